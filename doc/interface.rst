@@ -115,7 +115,8 @@ in heap             127       the vector has a deadline entry or one is on its w
 =================== ========= ==========================================================
 
 After reset every context and row is zero. A row of zeros therefore fires
-each moderated event at once.
+each moderated event at once. Indirect reads return the stored thresholds,
+not the values they read as.
 
 Time
 ~~~~
@@ -145,7 +146,10 @@ then sends one event to a vector:
   state;
 * otherwise to the queue's vector, as a moderated event if the queue is
   armed, and as a plain event if it is not. A plain event also sets the
-  queue's notify bit.
+  queue's notify bit. An error completion never sets it.
+
+The solicited flag acts only on moderated events. A solicited completion
+on a disarmed queue is a plain event and fires nothing.
 
 Every event adds one to its vector's window events and its bytes to the
 window bytes (plain and moderated alike, both saturating).
@@ -176,8 +180,10 @@ Error vector
 ~~~~~~~~~~~~
 
 Vector 0 is the error vector. Every error event, and every moderated
-event that reaches vector 0, fires it at once with count 1 and cause
-error. Vector 0 never holds a pending count and never schedules a check.
+event that reaches vector 0, fires it at once with cause error and count
+1. Error events are never merged. Consecutive completions of one armed
+queue whose vector is 0 can be merged, and such a group fires vector 0
+once with the group's count. Vector 0 never holds a pending count and never schedules a check.
 Its window counts are kept like those of any vector.
 
 Doorbells
@@ -217,7 +223,9 @@ window. A window close that comes while the previous sweep is still
 running adds one to the overrun counter and is otherwise ignored, so the
 rows not yet swept count both windows (saturating). A change of the
 profile table or of a profile select takes effect at the next window
-close.
+close. When ``WINDOW`` is lowered below the ticks already counted, the
+window closes at the next tick. Window sweeps and deadline checks go on
+while the unit enable is off.
 
 Fire requests
 ~~~~~~~~~~~~~
@@ -263,31 +271,32 @@ are ignored. Writes honour ``pstrb``. ``pprot`` is ignored. An access to
 an address not listed ends with ``pslverr`` high and has no effect (reads
 return 0). Writes to read-only fields are ignored without an error.
 
-=========== ================= ====== ========= ================================================
-Address     Name              Access Reset     Fields
-=========== ================= ====== ========= ================================================
+=========== ================= ====== ========== ================================================
+Address     Name              Access Reset      Fields
+=========== ================= ====== ========== ================================================
 0x000       ``ID``            RO     0x41494D01 identification
-0x004       ``CTRL``          RW     0         bit 0 unit enable
-0x008       ``WINDOW``        RW     256       bits 15:0 window length in ticks; a value
-                                               below 16 is stored as 16
-0x00C       ``STATUS``        RO     0         bit 0 initialization done, bit 1 sweep running,
-                                               bit 2 owed inserts waiting
-0x010       ``DROPPED``       RW1C   0         bits 15:0 dropped completions, saturating; any
-                                               write clears
-0x014       ``OVERRUNS``      RW1C   0         bits 15:0 window closes during a sweep,
-                                               saturating; any write clears
-0x018       ``OWED``          RW1C   0         bits 15:0 deadline checks refused by the insert
-                                               queue, saturating; any write clears
-0x020       ``IND_TARGET``    RW     0         bit 0 target (0 queue context, 1 vector row),
-                                               bits 26:16 index
-0x024       ``IND_CMD``       RW     0         write: bits 1:0 command (0 read, 1 field write,
-                                               2 whole-row write, 3 no effect);
-                                               read: bit 31 busy, bit 30 error
-0x028-0x034 ``IND_DATA0-3``   RW     0         row bits 31:0 to 127:96
-0x100-0x1FC ``PROFILE``       RW     see below entry of profile ``p`` and band ``b`` at
-                                               0x100 + 4 * (8p + b): bits 7:0 count threshold,
-                                               bits 25:16 time threshold
-=========== ================= ====== ========= ================================================
+0x004       ``CTRL``          RW     0          bit 0 unit enable
+0x008       ``WINDOW``        RW     256        bits 15:0 window length in ticks; a value
+                                                below 16 is stored as 16
+0x00C       ``STATUS``        RO     0          bit 0 initialization done, bit 1 sweep running,
+                                                bit 2 owed inserts waiting
+0x010       ``DROPPED``       RW1C   0          bits 15:0 dropped completions, saturating; any
+                                                write clears, whatever its strobes
+0x014       ``OVERRUNS``      RW1C   0          bits 15:0 window closes during a sweep,
+                                                saturating; any write clears
+0x018       ``OWED``          RW1C   0          bits 15:0 insert requests refused by the insert
+                                                queue, saturating; any write clears
+0x020       ``IND_TARGET``    RW     0          bit 0 target (0 queue context, 1 vector row),
+                                                bits 26:16 index
+0x024       ``IND_CMD``       RW     0          write: bits 1:0 command (0 read, 1 field write,
+                                                2 whole-row write, 3 no effect), taken only
+                                                when ``pstrb`` bit 0 is set;
+                                                read: bit 31 busy, bit 30 error, other bits 0
+0x028-0x034 ``IND_DATA0-3``   RW     0          row bits 31:0 to 127:96
+0x100-0x1FC ``PROFILE``       RW     see below  entry of profile ``p`` and band ``b`` at
+                                                0x100 + 4 * (8p + b): bits 7:0 count threshold,
+                                                bits 25:16 time threshold
+=========== ================= ====== ========== ================================================
 
 Every profile entry resets to count threshold 1 and time threshold 32.
 
@@ -300,14 +309,16 @@ the command has been carried out in the bank pipeline, after which a read
 leaves the row in ``IND_DATA0`` to ``IND_DATA3`` (a queue context in
 ``IND_DATA0`` and ``IND_DATA1``, with ``IND_DATA2`` and ``IND_DATA3``
 zero). A command written while busy is ignored. The error bit is set by a
-refused command and cleared by the next accepted one.
+refused command and cleared by the next accepted one. Command 3 leaves
+both bits unchanged.
 
 * A field write to a queue context changes only its enable bit and vector,
   taken from ``IND_DATA0`` bits 0 and 12:3.
 * A field write to a vector row changes only its profile select, taken
   from ``IND_DATA2`` bits 13:11.
 * A whole-row write is refused, with the error bit, while the unit enable
-  is on. To a queue context it writes all 64 bits. To a vector row it
+  is on. To a queue context it writes all 64 bits as given (software must
+  not set the notify bit together with the arm bit). To a vector row it
   writes every field except the pending count, the deadline and the
   in-heap bit, which keep their stored values, so that a row can never
   claim a deadline entry that does not exist, nor lose one that does.

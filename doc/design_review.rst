@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases
+through it: traffic patterns against the bank schedule, budgets across
+boundaries and corners, and the design's own hazards. Each finding below
+gives the failing case, its severity, the fix adopted in the design
+specification and the test or run that covers it. Findings R14 to R17 are
+later cases handled in the same way.
+
+Bench runs are named by their testbench run (``workload``, ``one_bank``,
+``latency``, ``resets``, ``reset_min``, ``backpressure``, ``indirect``,
+``error``, ``review``). Unit tests are the scripts in ``tests/unit``.
+Model tests are the reference model's tests of the same number. Timing runs
+are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Queues 0 to 3, one per context bank, all on vector 4, one
+       completion a cycle. Each event is a read-modify-write of the same
+       vector row, which its bank does only every second cycle, so
+       acceptance drops to 500 per kcycle.
+     - serious
+     - Events waiting in a vector bank for the same row are merged into
+       one operation (counts and bytes added, solicited ORed).
+     - ``workload`` run with shared vectors (1,000 per kcycle),
+       ``tests/unit/run_vstate.sh``, model test ``r1``
+   * - R2
+     - All completions in one context bank and their vectors in one vector
+       bank. Reserving slots for lanes and expiry checks left 437 to 469
+       completions per kcycle, below the floor of 500.
+     - serious
+     - Events always win a vector bank, completions and doorbells take
+       turns in a context bank, and other operations use idle slots. A
+       deferred sweep is counted as an overrun and the lateness of a
+       deferred check is stated.
+     - ``one_bank`` run with a window close and expiries due during it
+       (at least 500 per kcycle), model test ``r2``
+   * - R3
+     - A lane held its row from read to write. An event for that row, or a
+       lone completion meeting the lanes' reserved slots, took 11 cycles
+       against the limit of 10.
+     - serious
+     - No row is ever held. Every bank operation is one read-modify-write
+       (read at t, update in t+1 and t+2, write at t+3) with one level of
+       row forwarding, and the lanes work inside the update stage.
+     - ``latency`` run with sweeps running (at most 10 cycles), model
+       test ``r3``
+   * - R4
+     - With the lane hold, an expiry check on the held row fired count 3
+       and cleared the in-heap bit, then the lane wrote back pending 3 and
+       in-heap 1. The events were reported twice and the vector kept an
+       in-heap bit with no entry.
+     - serious
+     - As for R3. The sweep operation replaces only its own fields, so it
+       never undoes a check.
+     - ``review`` run (expiry and window close on one vector in adjacent
+       slots), ``tests/unit/run_vstate.sh``, model test ``r4``
+   * - R5
+     - Software changed a vector's profile by reading the row and writing
+       it back over the indirect registers. An expiry in between fired
+       count 5 and cleared in-heap, and the write restored pending 5 and
+       in-heap 1, so the vector never fired again. The same race on a
+       context restored the arm bit and pending count.
+     - serious
+     - Indirect writes change fields only (context enable and vector,
+       vector profile select), as a read-modify-write in the bank.
+       Whole-row writes are accepted only while the unit is disabled.
+     - ``indirect`` run (field write racing an expiry and an arm
+       doorbell), ``tests/unit/run_regs.sh``, model test ``r5``
+   * - R6
+     - 1,023 vectors each took one armed completion within 1,023 cycles
+       after an idle period. The 32-entry insert queue refused about 480
+       inserts, which were retried only by a later event or window close,
+       so a lone completion fired up to a window late.
+     - serious
+     - A refused insert sets the vector's bit in a 1,024-bit owed-insert
+       map, drained by a deadline check whenever the insert queue has room
+       (about 2,000 cycles for the whole burst).
+     - ``review`` run (every vector fires within its threshold plus
+       4 ticks), ``tests/unit/run_heap.sh``, model test ``r6``
+   * - R7
+     - With a 512-tick window and all completions on one vector, the
+       16-bit window event count reached 131,072 and read 0, so the busiest
+       vector fell into the lowest band. One 16 MB completion wrapped the
+       24-bit byte count.
+     - serious
+     - Window counts, their sum over an overrun, pending bytes and the
+       vector pending count saturate at all ones.
+     - ``review`` run (long window on one vector and a 16 MB completion),
+       model test ``r7``
+   * - R8
+     - Gated flops have a synchronous reset, but their gate enable was 0
+       during reset, so the heap levels, profile entries and lanes never
+       reset and the heap root was unknown after initialization.
+     - serious
+     - Every clock gate's enable includes the synchronous reset.
+     - four-state reset simulation (no control output unknown after
+       reset), ``resets`` run, model test ``r8``
+   * - R9
+     - Queue 8 armed, completion c1 counted on vector 5, then an arm
+       doorbell with consumed 0. The doorbell saw a pending completion and
+       sent a second moderated event, so c1 was counted twice.
+     - serious
+     - A notify bit in the context is set by a completion while the queue
+       is disarmed and cleared by arm. Arm sends its event only when the
+       bit was set and completions remain.
+     - ``review`` run (arm on an armed queue, arm after completions while
+       disarmed), ``tests/unit/run_qctx.sh``, model test ``r9``
+   * - R10
+     - A deadline that aged past half the 15-bit tick range during a long
+       ``fire_ready`` stall read as future, which held up pops for up to
+       9.6 ms more.
+     - minor
+     - A deadline has passed unless it lies 1 to 1,023 ticks ahead.
+     - ``backpressure`` run with a stall past the threshold range, model
+       test ``r10``
+   * - R11
+     - A stale entry that pops and is inserted again, then the real
+       expiry, is two pops and two inserts per vector and threshold. At
+       16 ticks that is 0.48 operations a cycle, 97% of the heap's rate.
+     - minor
+     - The minimum time threshold is 32 ticks, which halves the worst load
+       to 0.25 operations a cycle.
+     - ``tests/unit/run_heap.sh`` heap load at the minimum threshold
+   * - R12
+     - A window close lowered vector 7's threshold from 512 to 16 ticks.
+       Its new batch waited behind the old entry and fired 396 ticks late,
+       and the expiry rule gave no outcome for a row deadline earlier than
+       the popped one.
+     - minor
+     - A check fires whenever the row's own deadline has passed. The
+       lateness bound (the old threshold) is stated in the interface
+       specification.
+     - ``review`` run (threshold decrease), model test ``r12``
+   * - R13
+     - The slot rule put the write two cycles after the read, which lands
+       in a read slot. Kept at read plus two, the lane update had one cycle
+       and needed 1,120 to 1,320 ps.
+     - minor
+     - The write is at read plus three, giving every update two cycles.
+     - timing runs: placed timing of the lane and bank update paths
+   * - R14
+     - A saturating context pending count lost the wake-up when a polled
+       queue was armed again. After 65,537 completions while disarmed, arm
+       with consumed 65,535 computed 0 and sent nothing.
+     - serious
+     - Pending completions are counted modulo 65,536 and arm subtracts
+       modulo 65,536. Software keeps fewer than 65,536 unread completions.
+     - ``review`` run, ``tests/unit/run_qctx.sh``, model test ``r14``
+   * - R15
+     - One busy vector bank stopped timed interrupts in all four banks. A
+       popped vector waited for its bank's idle slot and blocked every
+       later pop.
+     - serious
+     - Every popped root and every refused insert goes into the owed-insert
+       map, served by one round-robin fetch per bank. The fetched deadline
+       check fires a row whose deadline has passed, so only the busy bank's
+       own checks wait.
+     - ``review`` run case (b), ``tests/unit/run_heap.sh``, model test
+       ``r15``
+   * - R16
+     - Whole-row writes could separate the in-heap bit from the heap. A
+       row restored after a reset kept an in-heap bit with no entry, and
+       zeros written over a live entry allowed a second entry.
+     - serious
+     - A whole-row vector write is a read-modify-write that keeps the
+       stored pending count, deadline and in-heap bit.
+     - ``indirect`` run, model test ``r16``
+   * - R17
+     - Scaling every cell delay by 1.05 for the aged corner also delayed
+       the capture clocks, which flattered setup, and hold was never timed
+       on fresh slow silicon.
+     - serious
+     - The constraints set an early cell derate of 0.905 (0.95 / 1.05) at
+       ``SS_eol``, so early paths see fresh silicon with 5% OCV and late
+       paths keep 1.05 on the aged tables. Hold is repaired and signed at
+       ``SS_eol`` as well as ``FF``.
+     - timing runs: setup and hold at ``SS_eol`` and ``FF``
