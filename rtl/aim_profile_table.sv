@@ -1,0 +1,37 @@
+module aim_profile_table (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic             prof_we,
+  input  logic [5:0]       prof_addr,
+  input  logic [17:0]      prof_wdata,
+  output logic [17:0]      prof_rdata,
+  output logic [63:0][17:0] entries
+);
+
+  import aim_pkg::*;
+
+  localparam logic [17:0] RESET_ENTRY = {10'(TIME_THR_MIN), 8'd1};
+
+  for (genvar i = 0; i < 64; i++) begin : g_entry
+    logic entry_clk;
+
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((prof_we && prof_addr == 6'(i)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        entries[i] <= RESET_ENTRY;
+      end else begin
+        entries[i] <= prof_wdata;
+      end
+    end
+  end
+
+  assign prof_rdata = entries[prof_addr];
+
+endmodule

@@ -1,0 +1,376 @@
+module aim_regs
+  import aim_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         bridge_req,
+  input  logic [9:0]   bridge_addr,
+  input  logic         bridge_write,
+  input  logic [31:0]  bridge_wdata,
+  input  logic [3:0]   bridge_strb,
+  output logic         bridge_ack,
+  output logic [31:0]  bridge_rdata,
+  output logic         bridge_error,
+  output logic         bridge_ready,
+  output logic         cfg_enable,
+  output logic [15:0]  cfg_window,
+  output logic         prof_we,
+  output logic [5:0]   prof_addr,
+  output logic [17:0]  prof_wdata,
+  input  logic [17:0]  prof_rdata,
+  output logic         ind_valid,
+  output logic         ind_target,
+  output logic [10:0]  ind_index,
+  output logic [1:0]   ind_cmd,
+  output logic [127:0] ind_wdata,
+  input  logic         ind_done,
+  input  logic [127:0] ind_rdata,
+  input  logic         init_done,
+  input  logic         sweep_active,
+  input  logic         owed_any,
+  input  logic [1:0]   dropped_count,
+  input  logic         overrun_inc,
+  input  logic [2:0]   refused_count
+);
+
+  localparam logic [1:0] IND_READ = 2'd0;
+  localparam logic [1:0] IND_WHOLE_ROW = 2'd2;
+  localparam logic [1:0] IND_NONE = 2'd3;
+  localparam logic [15:0] WINDOW_RESET = 16'd256;
+  localparam logic [15:0] WINDOW_FLOOR = 16'(WINDOW_MIN);
+
+  typedef enum logic [2:0] {
+    BRIDGE_WAIT,
+    BRIDGE_IDLE,
+    BRIDGE_COPY,
+    BRIDGE_EXEC,
+    BRIDGE_ACK
+  } bridge_state_t;
+
+  bridge_state_t state;
+  logic          req_seen;
+  logic          ack_level;
+  logic          core_ready;
+  logic [31:0]   resp_rdata;
+  logic          resp_error;
+  logic          copy_clk;
+  logic [9:0]    copy_addr;
+  logic          copy_write;
+  logic [31:0]   copy_wdata;
+  logic [3:0]    copy_strb;
+
+  logic          hit_id;
+  logic          hit_ctrl;
+  logic          hit_window;
+  logic          hit_status;
+  logic          hit_dropped;
+  logic          hit_overruns;
+  logic          hit_owed;
+  logic          hit_target;
+  logic          hit_cmd;
+  logic [3:0]    hit_data;
+  logic          hit_profile;
+  logic          mapped;
+  logic          exec;
+  logic          accept;
+  logic          write;
+  logic          counter_clear;
+  logic [31:0]   read_value;
+
+  logic          ctrl_enable;
+  logic [15:0]   window;
+  logic [15:0]   window_written;
+  logic [15:0]   dropped;
+  logic [15:0]   overruns;
+  logic [15:0]   owed;
+  logic          target;
+  logic [10:0]   index;
+  logic [1:0]    command;
+  logic          command_write;
+  logic          command_refused;
+  logic          ind_error;
+  logic          read_done;
+  logic [31:0]   data [4];
+  logic [127:0]  row_read;
+
+  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [2:0] increment);
+    logic [16:0] sum;
+    sum = {1'b0, count} + {14'd0, increment};
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  function automatic logic [31:0] byte_merge(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] strobe);
+    logic [31:0] merged;
+    for (int b = 0; b < 4; b++) begin
+      merged[8*b +: 8] = strobe[b] ? new_value[8*b +: 8] : old_value[8*b +: 8];
+    end
+    return merged;
+  endfunction
+
+  // bridge handshake
+  aim_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_req_sync (
+    .clk      (clk),
+    .rst      (rst),
+    .async_in (bridge_req),
+    .sync_out (req_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= BRIDGE_WAIT;
+      ack_level <= 1'b0;
+    end else begin
+      case (state)
+        BRIDGE_WAIT: begin
+          if (!req_seen) begin
+            state <= BRIDGE_IDLE;
+          end
+        end
+        BRIDGE_IDLE: begin
+          if (req_seen) begin
+            state <= BRIDGE_COPY;
+          end
+        end
+        BRIDGE_COPY: begin
+          state <= BRIDGE_EXEC;
+        end
+        BRIDGE_EXEC: begin
+          state <= BRIDGE_ACK;
+          ack_level <= 1'b1;
+        end
+        BRIDGE_ACK: begin
+          if (!req_seen) begin
+            state <= BRIDGE_IDLE;
+            ack_level <= 1'b0;
+          end
+        end
+        default: begin
+          state <= BRIDGE_WAIT;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= init_done;
+    end
+  end
+
+  assign bridge_ack = ack_level;
+  assign bridge_ready = core_ready;
+
+  // copy of the holding registers
+  aim_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      ((state == BRIDGE_COPY) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_addr <= bridge_addr;
+    copy_write <= bridge_write;
+    copy_wdata <= bridge_wdata;
+    copy_strb <= bridge_strb;
+  end
+
+  // address decode
+  assign hit_id = copy_addr == REG_ID[11:2];
+  assign hit_ctrl = copy_addr == REG_CTRL[11:2];
+  assign hit_window = copy_addr == REG_WINDOW[11:2];
+  assign hit_status = copy_addr == REG_STATUS[11:2];
+  assign hit_dropped = copy_addr == REG_DROPPED[11:2];
+  assign hit_overruns = copy_addr == REG_OVERRUNS[11:2];
+  assign hit_owed = copy_addr == REG_OWED[11:2];
+  assign hit_target = copy_addr == REG_IND_TARGET[11:2];
+  assign hit_cmd = copy_addr == REG_IND_CMD[11:2];
+  assign hit_profile = copy_addr[9:6] == REG_PROFILE[11:8];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      hit_data[w] = copy_addr == REG_IND_DATA0[11:2] + 10'(w);
+    end
+  end
+
+  assign mapped = hit_id | hit_ctrl | hit_window | hit_status | hit_dropped | hit_overruns | hit_owed
+                | hit_target | hit_cmd | (|hit_data) | hit_profile;
+
+  assign exec = state == BRIDGE_EXEC;
+  assign accept = exec && init_done && mapped;
+  assign write = accept && copy_write;
+  assign counter_clear = write && (|copy_strb[1:0]);
+
+  // read data
+  always_comb begin
+    read_value = '0;
+    if (hit_id) begin
+      read_value = ID_VALUE;
+    end
+    if (hit_ctrl) begin
+      read_value = {31'd0, ctrl_enable};
+    end
+    if (hit_window) begin
+      read_value = {16'd0, window};
+    end
+    if (hit_status) begin
+      read_value = {29'd0, owed_any, sweep_active, init_done};
+    end
+    if (hit_dropped) begin
+      read_value = {16'd0, dropped};
+    end
+    if (hit_overruns) begin
+      read_value = {16'd0, overruns};
+    end
+    if (hit_owed) begin
+      read_value = {16'd0, owed};
+    end
+    if (hit_target) begin
+      read_value = {5'd0, index, 15'd0, target};
+    end
+    if (hit_cmd) begin
+      read_value = {ind_valid, ind_error, 30'd0};
+    end
+    for (int w = 0; w < 4; w++) begin
+      if (hit_data[w]) begin
+        read_value = data[w];
+      end
+    end
+    if (hit_profile) begin
+      read_value = {6'd0, prof_rdata[17:8], 8'd0, prof_rdata[7:0]};
+    end
+  end
+
+  // The response is held from here until the next request, so the APB side
+  // can sample it at any time after it has seen the acknowledge.
+  always_ff @(posedge clk) begin
+    if (exec) begin
+      resp_rdata <= accept ? read_value : '0;
+      resp_error <= !accept;
+    end
+  end
+
+  assign bridge_rdata = resp_rdata;
+  assign bridge_error = resp_error;
+
+  // control and window
+  assign window_written = {copy_strb[1] ? copy_wdata[15:8] : window[15:8],
+                           copy_strb[0] ? copy_wdata[7:0] : window[7:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_enable <= 1'b0;
+      window <= WINDOW_RESET;
+    end else begin
+      if (write && hit_ctrl && copy_strb[0]) begin
+        ctrl_enable <= copy_wdata[0];
+      end
+      if (write && hit_window) begin
+        window <= (window_written < WINDOW_FLOOR) ? WINDOW_FLOOR : window_written;
+      end
+    end
+  end
+
+  assign cfg_enable = ctrl_enable;
+  assign cfg_window = window;
+
+  // event counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped <= '0;
+      overruns <= '0;
+      owed <= '0;
+    end else begin
+      if (counter_clear && hit_dropped) begin
+        dropped <= {14'd0, dropped_count};
+      end else begin
+        dropped <= saturating_add(dropped, {1'b0, dropped_count});
+      end
+      if (counter_clear && hit_overruns) begin
+        overruns <= {15'd0, overrun_inc};
+      end else begin
+        overruns <= saturating_add(overruns, {2'd0, overrun_inc});
+      end
+      if (counter_clear && hit_owed) begin
+        owed <= {13'd0, refused_count};
+      end else begin
+        owed <= saturating_add(owed, refused_count);
+      end
+    end
+  end
+
+  // profile table port
+  assign prof_addr = copy_addr[5:0];
+  assign prof_we = write && hit_profile;
+  assign prof_wdata = {copy_strb[3] ? copy_wdata[25:24] : prof_rdata[17:16],
+                       copy_strb[2] ? copy_wdata[23:16] : prof_rdata[15:8],
+                       copy_strb[0] ? copy_wdata[7:0] : prof_rdata[7:0]};
+
+  // indirect command
+  assign command = copy_wdata[1:0];
+  assign command_write = write && hit_cmd && copy_strb[0] && !ind_valid && command != IND_NONE;
+  assign command_refused = (command == IND_WHOLE_ROW && ctrl_enable) || (target && index[10]);
+  assign read_done = ind_valid && ind_done && ind_cmd == IND_READ;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ind_valid <= 1'b0;
+      ind_cmd <= IND_READ;
+      ind_error <= 1'b0;
+    end else begin
+      if (command_write && command_refused) begin
+        ind_error <= 1'b1;
+      end else if (command_write) begin
+        ind_error <= 1'b0;
+        ind_valid <= 1'b1;
+        ind_cmd <= command;
+      end else if (ind_done) begin
+        ind_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Target, index and data words ignore writes while a command is pending,
+  // because they are the command's operands until it is done.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      target <= 1'b0;
+      index <= '0;
+    end else if (write && hit_target && !ind_valid) begin
+      if (copy_strb[0]) begin
+        target <= copy_wdata[0];
+      end
+      if (copy_strb[2]) begin
+        index[7:0] <= copy_wdata[23:16];
+      end
+      if (copy_strb[3]) begin
+        index[10:8] <= copy_wdata[26:24];
+      end
+    end
+  end
+
+  // a queue context fills only the two low words
+  assign row_read = ind_target ? ind_rdata : {64'd0, ind_rdata[63:0]};
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      if (rst) begin
+        data[w] <= '0;
+      end else if (read_done) begin
+        data[w] <= row_read[32*w +: 32];
+      end else if (write && hit_data[w] && !ind_valid) begin
+        data[w] <= byte_merge(data[w], copy_wdata, copy_strb);
+      end
+    end
+  end
+
+  assign ind_target = target;
+  assign ind_index = index;
+  assign ind_wdata = {data[3], data[2], data[1], data[0]};
+
+endmodule

@@ -1,0 +1,32 @@
+#!/bin/sh
+# Unit test of the register file and the APB bridge.
+# AIM_RTL and AIM_BUILD select another source folder and build folder,
+# AIM_JOBS the build parallelism and AIM_SEED the random seed.
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${AIM_RTL:-$root/rtl}
+build=${AIM_BUILD:-$root/build/unit_regs}
+jobs=${AIM_JOBS:-4}
+seed=${AIM_SEED:-1}
+
+command -v verilator >/dev/null 2>&1 || { echo "run_regs: verilator not found" >&2; exit 1; }
+mkdir -p "$build"
+
+verilator --binary --timing -j "$jobs" \
+  --x-assign unique --x-initial unique \
+  -Wno-fatal -Wno-lint -Wno-style \
+  --top-module aim_regs_tb -Mdir "$build" \
+  "$rtl/aim_pkg.sv" "$rtl/aim_sync.sv" "$rtl/aim_clock_gate.sv" \
+  "$rtl/aim_apb.sv" "$rtl/aim_regs.sv" \
+  "$root/tests/unit/aim_regs_tb.sv" > "$build/build.log" 2>&1 \
+  || { cat "$build/build.log" >&2; echo "run_regs: build failed" >&2; exit 1; }
+
+status=0
+"$build/Vaim_regs_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$build/run.log" 2>&1 || status=$?
+cat "$build/run.log"
+if [ "$status" -ne 0 ] || ! grep -q "^aim_regs_tb PASS" "$build/run.log"; then
+  echo "run_regs: FAIL (exit status $status)" >&2
+  exit 1
+fi
+echo "run_regs: PASS"

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Unit testbench of the vector side, built and run for one and two lanes.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/unit_vstate"
+mkdir -p "$build"
+
+sources=(
+  "$root/rtl/aim_pkg.sv"
+  "$root/rtl/aim_clock_gate.sv"
+  "$root/rtl/aim_sram_256x128.sv"
+  "$root/tb/macros/fakeram_256x128.sv"
+  "$root/rtl/aim_timer.sv"
+  "$root/rtl/aim_fire.sv"
+  "$root/rtl/aim_profile_table.sv"
+  "$root/rtl/aim_lane.sv"
+  "$root/rtl/aim_vstate_bank.sv"
+  "$root/rtl/aim_vstate.sv"
+  "$root/tests/unit/aim_vstate_tb.sv"
+)
+
+status=0
+for lanes in 1 2; do
+  out="$build/lanes$lanes"
+  log="$out/sim.log"
+  mkdir -p "$out"
+  verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
+    --top-module aim_vstate_tb -GLANES="$lanes" \
+    --Mdir "$out/obj" -o aim_vstate_tb "${sources[@]}" > "$out/build.log" 2>&1 || {
+      echo "build failed for LANES=$lanes, see $out/build.log"
+      status=1
+      continue
+    }
+  "$out/obj/aim_vstate_tb" > "$log" 2>&1 || true
+  grep -E "ERROR|PASS|FAIL|^latency|%Error" "$log" | head -20
+  if ! grep -q "^PASS aim_vstate_tb LANES=$lanes" "$log" || grep -qE "ERROR|FAIL|%Error" "$log"; then
+    status=1
+  fi
+done
+
+if [ "$status" -ne 0 ]; then
+  echo "aim_vstate unit test FAILED"
+else
+  echo "aim_vstate unit test passed"
+fi
+exit "$status"
