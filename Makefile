@@ -4,13 +4,40 @@ THREADS ?= 8
 LANES ?= 1
 export BUILD THREADS LANES
 
-.PHONY: all tech synth place bench unit model early check-floorplan ci clean
+PYTEST := python3 -m pytest -q -p no:cacheprovider
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: all test-python unit function function-mutants early ci clean
 
 all: place
 
 include tech/tech.mk
 include tools/tools.mk
 include flow/flow.mk
+
+# model, technology check and floorplan check, with their failing cases
+test-python:
+	$(PYTEST) model tests
+
+# unit benches of the heap, the context and vector banks and the registers
+unit:
+	tests/unit/run_heap.sh
+	tests/unit/run_qctx.sh
+	tests/unit/run_vstate.sh
+	tests/unit/run_regs.sh
+
+# the sign-off command on the sources: lock, design.json and the testbench
+function: tech
+	signoff run signoff/aim.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+function-mutants: tech
+	signoff run signoff/aim.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# constraints and taps of the placed design
+early: place
+	signoff run signoff/aim.toml --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)/early
+
+ci: test-python unit function synth place check-floorplan equiv early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -698,8 +698,26 @@ is 2% of 0.63 V, 12.6 mV on each rail.
 Size and lane count
 -------------------
 
-``LANES`` is 2 in the plan and may be 1. The first synthesis sets
-``LANES`` and records the resulting cell count in this section.
+``LANES`` is 2 in the plan and may be 1. The first synthesis of the whole
+RTL, at 1142.8 ps on the SS_eol libraries with LVT and RVT cells, gave
+these counts (standard cells, macros excluded):
+
+======= ======== ========= =========== ==============
+LANES   cells    flops     clock gates cell area um2
+======= ======== ========= =========== ==============
+1       78,580   15,852    106         about 23,000
+2       79,903   15,886    107         about 23,400
+======= ======== ========= =========== ==============
+
+The lane moves the count by only 1.7%, because the cells lie mostly in
+the heap (about 33,000 with its 7,900 registers) and the four vector
+banks (about 30,000). ``LANES`` is therefore set to 1, which comes
+nearest the planned 50,000 cells. A sweep then takes 1,024 cycles with no
+events, 6.3% of the shortest window of 16 ticks. The flop count matches
+the plan's estimate of 15,000, while the cell count is 1.6 times the
+planned 50,000 and the cell area three times the plan's 7,500 um2. The
+specification's ceiling of 100,000 cells holds. The core is sized from
+the synthesized area (see Floorplan), not from the plan's estimate.
 
 Reference model
 ---------------

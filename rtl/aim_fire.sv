@@ -107,7 +107,14 @@ module aim_fire #(
   logic [2:0]            free_count;
   logic                  taken;
 
-  assign taken = fire_valid && fire_ready;
+  // The taken request returns its credit a cycle late, so the port drives a flop only.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= fire_valid && fire_ready;
+    end
+  end
 
   always_comb begin
     logic [1:0] bank;

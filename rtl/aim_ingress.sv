@@ -27,76 +27,78 @@ module aim_ingress
   output logic              dropped_inc
 );
 
-  // skid buffer of accepted pairs
-  logic        skid_cpl       [2];
-  logic [10:0] skid_cpl_queue [2];
-  logic [31:0] skid_bytes     [2];
-  logic        skid_solicited [2];
-  logic        skid_error     [2];
-  logic        skid_db        [2];
-  logic [10:0] skid_db_queue  [2];
-  logic [1:0]  skid_operation [2];
-  logic [15:0] skid_consumed  [2];
+  // skid buffer of accepted pairs: head register and one spare behind it
+  localparam int PAIR = 1 + 11 + 32 + 1 + 1 + 1 + 11 + 2 + 16;
 
-  logic       skid_read;
-  logic       skid_write;
-  logic [1:0] skid_used;
-  logic       port_ready;
-  logic       init_seen;
-  logic       accept;
-  logic       advance;
+  logic            head_valid;
+  logic [PAIR-1:0] head_pair;
+  logic            spare_valid;
+  logic [PAIR-1:0] spare_pair;
+  logic [PAIR-1:0] port_pair;
+  logic            port_ready;
+  logic            init_seen;
+  logic            accept;
+  logic            advance;
+  logic            spare_valid_next;
 
   assign cpl_ready = port_ready;
   assign db_ready = port_ready;
   assign accept = port_ready & (cpl_valid | db_valid);
+  assign port_pair = {cpl_valid,
+                      cpl_data[CPL_QUEUE_LSB +: 11],
+                      cpl_data[CPL_BYTES_LSB +: 32],
+                      cpl_data[CPL_SOLICITED_BIT],
+                      cpl_data[CPL_ERROR_BIT],
+                      db_valid,
+                      db_data[DB_QUEUE_LSB +: 11],
+                      db_data[DB_OP_LSB +: 2],
+                      db_data[DB_CONSUMED_LSB +: 16]};
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      skid_cpl[skid_write] <= cpl_valid;
-      skid_cpl_queue[skid_write] <= cpl_data[CPL_QUEUE_LSB +: 11];
-      skid_bytes[skid_write] <= cpl_data[CPL_BYTES_LSB +: 32];
-      skid_solicited[skid_write] <= cpl_data[CPL_SOLICITED_BIT];
-      skid_error[skid_write] <= cpl_data[CPL_ERROR_BIT];
-      skid_db[skid_write] <= db_valid;
-      skid_db_queue[skid_write] <= db_data[DB_QUEUE_LSB +: 11];
-      skid_operation[skid_write] <= db_data[DB_OP_LSB +: 2];
-      skid_consumed[skid_write] <= db_data[DB_CONSUMED_LSB +: 16];
-    end
-  end
-
-  logic [1:0] skid_used_next;
-
-  assign skid_used_next = skid_used + {1'b0, accept} - {1'b0, advance};
+  assign spare_valid_next = (spare_valid & ~advance) | (accept & head_valid & (spare_valid | ~advance));
 
   // the ports stay closed until initialization has run, whenever init_active rises after reset
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_read <= 1'b0;
-      skid_write <= 1'b0;
-      skid_used <= '0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
       port_ready <= 1'b0;
       init_seen <= 1'b0;
     end else begin
-      skid_read <= skid_read ^ advance;
-      skid_write <= skid_write ^ accept;
-      skid_used <= skid_used_next;
-      port_ready <= init_seen & ~init_active & (skid_used_next <= 2'd1);
+      head_valid <= accept | spare_valid | (head_valid & ~advance);
+      spare_valid <= spare_valid_next;
+      port_ready <= init_seen & ~init_active & ~spare_valid_next;
       init_seen <= init_seen | init_active;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (~head_valid | advance) begin
+      head_pair <= spare_valid ? spare_pair : port_pair;
+    end
+    if (accept & head_valid & ~(advance & ~spare_valid)) begin
+      spare_pair <= port_pair;
+    end
+  end
+
   // head pair
-  logic        head_valid;
   logic        head_cpl;
+  logic [10:0] head_cpl_queue;
+  logic [31:0] head_bytes;
+  logic        head_solicited;
+  logic        head_error;
+  logic        head_db_valid;
+  logic [10:0] head_db_queue;
+  logic [1:0]  head_operation;
+  logic [15:0] head_consumed;
   logic        head_db;
   logic [1:0]  cpl_bank;
   logic [1:0]  db_bank;
 
-  assign head_valid = skid_used != 2'd0;
-  assign head_cpl = skid_cpl[skid_read];
-  assign head_db = skid_db[skid_read] & ~skid_operation[skid_read][1];
-  assign cpl_bank = skid_cpl_queue[skid_read][1:0];
-  assign db_bank = skid_db_queue[skid_read][1:0];
+  assign {head_cpl, head_cpl_queue, head_bytes, head_solicited, head_error,
+          head_db_valid, head_db_queue, head_operation, head_consumed} = head_pair;
+  assign head_db = head_db_valid & ~head_operation[1];
+  assign cpl_bank = head_cpl_queue[1:0];
+  assign db_bank = head_db_queue[1:0];
 
   // steering
   // room is taken from the registered fill level and a pop in this cycle does not count,
@@ -134,15 +136,16 @@ module aim_ingress
     aim_qctx_fifo u_fifo (
       .clk            (clk),
       .rst            (rst),
-      .cpl_push       (advance & cfg_enable & cpl_here[b]),
-      .cpl_queue      (skid_cpl_queue[skid_read]),
-      .cpl_bytes      (skid_bytes[skid_read]),
-      .cpl_solicited  (skid_solicited[skid_read]),
-      .cpl_error      (skid_error[skid_read]),
-      .db_push        (advance & cfg_enable & db_here[b]),
-      .db_queue       (skid_db_queue[skid_read]),
-      .db_disarm      (skid_operation[skid_read][0]),
-      .db_consumed    (skid_consumed[skid_read]),
+      .push           (advance & cfg_enable),
+      .cpl_here       (cpl_here[b]),
+      .cpl_queue      (head_cpl_queue),
+      .cpl_bytes      (head_bytes),
+      .cpl_solicited  (head_solicited),
+      .cpl_error      (head_error),
+      .db_here        (db_here[b]),
+      .db_queue       (head_db_queue),
+      .db_disarm      (head_operation[0]),
+      .db_consumed    (head_consumed),
       .room_one       (room_one[b]),
       .room_two       (room_two[b]),
       .merge_sure     (merge_sure[b]),

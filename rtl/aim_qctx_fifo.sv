@@ -3,12 +3,13 @@ module aim_qctx_fifo (
   input  logic        rst,
 
   // completion and doorbell pushed in one cycle, completion first
-  input  logic        cpl_push,
+  input  logic        push,
+  input  logic        cpl_here,
   input  logic [10:0] cpl_queue,
   input  logic [31:0] cpl_bytes,
   input  logic        cpl_solicited,
   input  logic        cpl_error,
-  input  logic        db_push,
+  input  logic        db_here,
   input  logic [10:0] db_queue,
   input  logic        db_disarm,
   input  logic [15:0] db_consumed,
@@ -56,12 +57,13 @@ module aim_qctx_fifo (
   assign young_error = entry_error[young_index];
 
   // merge into the youngest entry
+  // the plan below does not depend on push, which only enables the writes at the end
   logic        merge;
   logic [32:0] merged_sum;
   logic [31:0] merged_bytes;
 
   // a lone entry that issues in this cycle has left for the bank and can no longer take a merge
-  assign merge = cpl_push
+  assign merge = cpl_here
                & (used != 3'd0)
                & ~young_doorbell
                & ~young_error
@@ -86,32 +88,34 @@ module aim_qctx_fifo (
   logic [1:0] db_index;
   logic [2:0] appends;
 
-  assign cpl_append = cpl_push & ~merge;
+  assign cpl_append = cpl_here & ~merge;
   assign db_index = cpl_append ? write_index + 2'd1 : write_index;
-  assign appends = {2'b00, cpl_append} + {2'b00, db_push};
+  assign appends = push ? ({2'b00, cpl_append} + {2'b00, db_here}) : 3'd0;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (merge && young_index == 2'(i)) begin
-        entry_count[i] <= young_count + 8'd1;
-        entry_data[i] <= merged_bytes;
-        entry_solicited[i] <= entry_solicited[i] | cpl_solicited;
-      end else if (cpl_append && write_index == 2'(i)) begin
-        entry_doorbell[i] <= 1'b0;
-        entry_queue[i] <= cpl_queue;
-        entry_count[i] <= 8'd1;
-        entry_data[i] <= cpl_bytes;
-        entry_solicited[i] <= cpl_solicited;
-        entry_error[i] <= cpl_error;
-        entry_disarm[i] <= 1'b0;
-      end else if (db_push && db_index == 2'(i)) begin
-        entry_doorbell[i] <= 1'b1;
-        entry_queue[i] <= db_queue;
-        entry_count[i] <= 8'd0;
-        entry_data[i] <= {16'd0, db_consumed};
-        entry_solicited[i] <= 1'b0;
-        entry_error[i] <= 1'b0;
-        entry_disarm[i] <= db_disarm;
+      if (push) begin
+        if (merge && young_index == 2'(i)) begin
+          entry_count[i] <= young_count + 8'd1;
+          entry_data[i] <= merged_bytes;
+          entry_solicited[i] <= entry_solicited[i] | cpl_solicited;
+        end else if (cpl_append && write_index == 2'(i)) begin
+          entry_doorbell[i] <= 1'b0;
+          entry_queue[i] <= cpl_queue;
+          entry_count[i] <= 8'd1;
+          entry_data[i] <= cpl_bytes;
+          entry_solicited[i] <= cpl_solicited;
+          entry_error[i] <= cpl_error;
+          entry_disarm[i] <= 1'b0;
+        end else if (db_here && db_index == 2'(i)) begin
+          entry_doorbell[i] <= 1'b1;
+          entry_queue[i] <= db_queue;
+          entry_count[i] <= 8'd0;
+          entry_data[i] <= {16'd0, db_consumed};
+          entry_solicited[i] <= 1'b0;
+          entry_error[i] <= 1'b0;
+          entry_disarm[i] <= db_disarm;
+        end
       end
     end
   end

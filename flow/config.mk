@@ -1,0 +1,49 @@
+export PLATFORM = asap7
+export DESIGN_NAME = aim
+export DESIGN_NICKNAME = aim
+
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+project_path = $(foreach file,$(1),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file)))
+
+# libraries
+include $(TECH_BUILD)/libs.mk
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x28,\
+  $(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Setup is timed on the derated slow corner and hold on the fast one. CORNER names the
+# slow corner, so that the stock single-corner steps read the same Liberty.
+export CORNERS = SS_eol FF
+export SS_EOL_LIB_FILES = $(call project_path,$(SS_EOL_LIBS) $(SRAM_LIBS))
+export FF_LIB_FILES = $(call project_path,$(FF_LIBS) $(SRAM_LIBS))
+export CORNER = SS_EOL
+export SS_EOL_NLDM_LIB_FILES = $(call project_path,$(SS_EOL_LIBS))
+export ADDITIONAL_LIBS = $(call project_path,$(SRAM_LIBS))
+export SS_EOL_TEMPERATURE = 100C
+export SS_EOL_VOLTAGE = 0.63
+
+# DFFHQx4 has no scan twin, so only DFFHQN flops reach the scan replacement. The
+# platform's list is replaced here because it also bars the scan flops and clock gates.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# floorplan
+include $(FLOW_BUILD)/floorplan.mk
+export FLOORPLAN_NUMBERS = $(FLOW_BUILD)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PLACE_DENSITY = 0.55
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# reports
+export SKIP_REPORT_METRICS = 1

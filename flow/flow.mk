@@ -1,0 +1,84 @@
+FLOW_BUILD ?= $(abspath $(BUILD))/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+FLOW_NETLIST ?= $(BUILD)/synth/aim.v
+FLOW_SDC ?= constraints/func.sdc
+OPENROAD_EXE ?= $(shell command -v openroad)
+PICTURE_EXE ?= openroad
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  PROJECT_DIR=$(CURDIR) TECH_BUILD=$(abspath $(BUILD))/tech FLOW_BUILD=$(FLOW_BUILD) \
+  WORK_HOME=$(FLOW_BUILD) RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_BUILD)/logs \
+  REPORTS_DIR=$(FLOW_REPORTS)/stages OBJECTS_DIR=$(FLOW_BUILD)/objects \
+  SDC_FILE=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place check-floorplan
+
+# A stamp per stage drops the stage's database when one of its own scripts changes, and
+# the flow then rebuilds from that stage on.
+FLOORPLAN_INPUTS := flow/config.mk flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
+  flow/scripts/layer_rc.tcl $(FLOW_BUILD)/floorplan.mk
+PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_BUILD)/floorplan.mk: $(FLOW_NETLIST) flow/floorplan.py
+	mkdir -p $(FLOW_BUILD)
+	python3 flow/floorplan.py --netlist $(FLOW_NETLIST) \
+	  --lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF)/$(macro).lef) \
+	  --make $@ --tcl $(FLOW_BUILD)/floorplan.tcl > $(FLOW_BUILD)/floorplan.log
+	cat $(FLOW_BUILD)/floorplan.log
+
+$(FLOW_BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS)
+	mkdir -p $(dir $@)
+	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+$(FLOW_BUILD)/stamps/place: $(PLACE_INPUTS)
+	mkdir -p $(dir $@)
+	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
+	touch $@
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_BUILD)/stamps/floorplan
+	$(ORFS) floorplan
+
+place: floorplan $(FLOW_BUILD)/stamps/place
+	$(ORFS) place
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/place_checked
+
+# fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro,
+# an unconnected supply pin or an illegal placement
+$(FLOW_BUILD)/place_checked: $(FLOW_RESULTS)/3_place.odb flow/scripts/check_place.tcl $(FLOW_SDC)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	touch $@
+
+$(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb flow/scripts/report_place.tcl $(FLOW_SDC)
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  PLACED_DEF=$@ TIMING_REPORTS=$(FLOW_REPORTS)
+	test -s $@
+
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PLACED_DEF=$< PICTURE=$@
+	test -s $@
+
+check-floorplan: $(FLOW_BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def \
+	  --numbers $(FLOW_BUILD)/floorplan.tcl --config flow/config.mk \
+	  --lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF)/$(macro).lef)
