@@ -5,7 +5,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set strap_width 1.6
 set strap_spacing 4.8
-set strap_pitch 12.8
+source $::env(PROJECT_DIR)/flow/scripts/pdn_pitch.tcl
+set strap_pitch $::grid_pitch(M9)
 set strap_offset 3.2
 set rail_offset [expr { 10 * 0.27 }]
 
@@ -45,7 +46,7 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid mesh -layer M8 -width 0.288 -spacing [expr { 23 * 0.27 - 0.288 }] \
-  -pitch [expr { 48 * 0.27 }] -offset $rail_offset
+  -pitch $::grid_pitch(M8) -offset $rail_offset
 add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
