@@ -116,16 +116,26 @@ module aim_fire #(
     end
   end
 
+  // room[k] is set while k + 1 more credits fit, so a grant needs only the rank
+  // of the bank among the requesting ones, not a running sum
+  logic [3:0] room;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      room[k] = used < COUNT_BITS'(CAPACITY - k);
+    end
+  end
+
   always_comb begin
     logic [1:0] bank;
-    logic [COUNT_BITS-1:0] granted;
+    logic [1:0] rank;
     grant = 4'd0;
-    granted = '0;
+    rank = 2'd0;
     for (int k = 0; k < 4; k++) begin
       bank = grant_pointer + 2'(k);
-      if (!credit_held[bank] && (used + granted < COUNT_BITS'(CAPACITY))) begin
-        grant[bank] = 1'b1;
-        granted = granted + 1'b1;
+      if (!credit_held[bank]) begin
+        grant[bank] = room[rank];
+        rank = rank + 2'd1;
       end
     end
   end

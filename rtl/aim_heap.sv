@@ -34,12 +34,67 @@ module aim_heap (
         || (ahead(a, now_plus_one) && ahead(b, now_plus_one) && difference[14]);
   endfunction
 
+  // a < b as a compare tree, since synthesis maps < and - to slow carry chains
+  function automatic logic less(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] below;
+    logic [15:0] same;
+    below = ~a & b;
+    same = ~(a ^ b);
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        below[i] = below[2*i+1] | (same[2*i+1] & below[2*i]);
+        same[i] = same[2*i+1] & same[2*i];
+      end
+    end
+    return below[0];
+  endfunction
+
   // time one cycle behind now_tick, which keeps every comparison valid
   logic [14:0] now_next;
 
   always_ff @(posedge clk) begin
     now_next <= now_tick + 15'd1;
   end
+
+  // keys not yet passed lie in [window_first, window_last], in one or two blocks of
+  // 1,024 ticks (window_split); one copy per four levels keeps the fanout down
+  localparam int WINDOWS = (LEVELS + 3) / 4;
+  logic [14:0] window_first [WINDOWS];
+  logic [14:0] window_last [WINDOWS];
+  logic window_split [WINDOWS];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < WINDOWS; j++) begin
+      window_first[j] <= now_tick + 15'd1;
+      window_last[j] <= now_tick + 15'd1023;
+      window_split[j] <= ((now_tick + 15'd1) >> 10) != ((now_tick + 15'd1023) >> 10);
+    end
+  end
+
+  // same result as ahead(), with the deadline placed in the first or second block
+  function automatic logic [1:0] place(input logic [14:0] deadline, input logic [14:0] first,
+                                       input logic [14:0] last, input logic split);
+    logic in_first;
+    logic in_last;
+    logic from_first;
+    logic to_last;
+    in_first = (deadline[14:10] == first[14:10]);
+    in_last = (deadline[14:10] == last[14:10]);
+    from_first = !less(16'(deadline[9:0]), 16'(first[9:0]));
+    to_last = !less(16'(last[9:0]), 16'(deadline[9:0]));
+    return {(in_first && from_first && (split || to_last)) || (split && in_last && to_last), in_first};
+  endfunction
+
+  // same result as earlier(); both ahead and in the same block means a compare of the low bits
+  function automatic logic sooner(input logic [14:0] a, input logic [14:0] b, input logic [14:0] first,
+                                  input logic [14:0] last, input logic split);
+    logic [1:0] a_place;
+    logic [1:0] b_place;
+    a_place = place(a, first, last, split);
+    b_place = place(b, first, last, split);
+    return b_place[1] && (!a_place[1] || (a_place[0] && !b_place[0])
+                          || (a_place[0] == b_place[0] && less(16'(a[9:0]), 16'(b[9:0]))));
+  endfunction
 
   // insert requests
   logic [3:0] request_valid;
@@ -134,26 +189,32 @@ module aim_heap (
   logic [24:0] next_entry [LEVELS];
   logic [24:0] next_item [LEVELS];
 
+  logic item_first [LEVELS];
+  logic right_first [LEVELS];
+  logic right_smaller [LEVELS];
+
   for (genvar j = 0; j < LEVELS; j++) begin : g_decide
     aim_heap_decide #(
       .LEAF (j == LEVELS - 1)
     ) u_decide (
-      .op          (token_op[j]),
-      .now_next    (now_next),
-      .node_count  (token_count[j]),
-      .node_entry  (token_entry[j]),
-      .item_entry  (token_item[j]),
-      .left_count  (left_count[j]),
-      .left_entry  (left_entry[j]),
-      .right_count (right_count[j]),
-      .right_entry (right_entry[j]),
-      .new_count   (new_count[j]),
-      .new_entry   (new_entry[j]),
-      .next_op     (next_op[j]),
-      .next_side   (next_side[j]),
-      .next_count  (next_count[j]),
-      .next_entry  (next_entry[j]),
-      .next_item   (next_item[j])
+      .op            (token_op[j]),
+      .node_count    (token_count[j]),
+      .node_entry    (token_entry[j]),
+      .item_entry    (token_item[j]),
+      .item_first    (item_first[j]),
+      .left_count    (left_count[j]),
+      .left_entry    (left_entry[j]),
+      .right_count   (right_count[j]),
+      .right_entry   (right_entry[j]),
+      .right_first   (right_first[j]),
+      .right_smaller (right_smaller[j]),
+      .new_count     (new_count[j]),
+      .new_entry     (new_entry[j]),
+      .next_op       (next_op[j]),
+      .next_side     (next_side[j]),
+      .next_count    (next_count[j]),
+      .next_entry    (next_entry[j]),
+      .next_item     (next_item[j])
     );
   end
 
@@ -161,20 +222,74 @@ module aim_heap (
   logic [9:0] node_count [1:127];
   logic [24:0] node_entry [1:127];
 
+  // from level 2 down a node is written a cycle after its decision; with ops two
+  // cycles apart the quad capture in the decision cycle forwards it and no other
+  // read comes before the write. adjacent levels never decide in the same cycle, so
+  // levels 2 and 3 share one write register, as do levels 4 and 5
+  logic [2:0] late_valid;
+  logic [2:0] late_lower;
+  logic [5:0] late_position [3];
+  logic [7:0] late_count [3];
+  logic [24:0] late_entry [3];
+
+  for (genvar q = 0; q < 3; q++) begin : g_late
+    localparam int UPPER = 2 + 2 * q;
+    localparam int LOWER = (q == 2) ? UPPER : UPPER + 1;
+    logic lower;
+
+    assign lower = (LOWER != UPPER) && (token_op[LOWER] != OP_NONE);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        late_valid[q] <= 1'b0;
+      end else begin
+        late_valid[q] <= (token_op[UPPER] != OP_NONE) || (token_op[LOWER] != OP_NONE);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      late_lower[q] <= lower;
+      late_position[q] <= lower ? token_position[LOWER][5:0] : token_position[UPPER][5:0];
+      late_count[q] <= lower ? new_count[LOWER][7:0] : new_count[UPPER][7:0];
+      late_entry[q] <= lower ? new_entry[LOWER] : new_entry[UPPER];
+    end
+  end
+
+  // flop levels with the late writes applied, for the checks
+  logic [9:0] view_count [1:127];
+  logic [24:0] view_entry [1:127];
+
   for (genvar level = 0; level < FLOP_LEVELS; level++) begin : g_flop
     localparam int NODES = 1 << level;
     localparam int COUNT_BITS = LEVELS - level;
     localparam int POSITION_MSB = (level == 0) ? 0 : level - 1;
+    localparam int POSITION_BITS = POSITION_MSB + 1;
     logic gated_clk;
     logic [COUNT_BITS-1:0] count [NODES];
     logic [24:0] entry [NODES];
-    logic [8:0] position;
+    logic write_valid;
+    logic [POSITION_MSB:0] write_position;
+    logic [COUNT_BITS-1:0] write_count;
+    logic [24:0] write_entry;
 
-    assign position = (level == 0) ? 9'd0 : token_position[level];
+    if (level < 2) begin : g_direct
+      assign write_valid = (token_op[level] != OP_NONE);
+      assign write_position = (level == 0) ? '0 : POSITION_BITS'(token_position[level]);
+      assign write_count = new_count[level][COUNT_BITS-1:0];
+      assign write_entry = new_entry[level];
+    end else begin : g_shared
+      localparam int Q = (level - 2) / 2;
+      localparam bit LOWER = (level == 3 || level == 5);
+
+      assign write_valid = late_valid[Q] && (late_lower[Q] == LOWER);
+      assign write_position = late_position[Q][POSITION_MSB:0];
+      assign write_count = late_count[Q][COUNT_BITS-1:0];
+      assign write_entry = late_entry[Q];
+    end
 
     aim_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((token_op[level] != OP_NONE) | rst),
+      .enable      (write_valid | rst),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -183,17 +298,26 @@ module aim_heap (
       if (rst) begin
         for (int p = 0; p < NODES; p++) begin
           count[p] <= '0;
-          entry[p] <= '0;
         end
-      end else if (token_op[level] != OP_NONE) begin
-        count[position[POSITION_MSB:0]] <= new_count[level][COUNT_BITS-1:0];
-        entry[position[POSITION_MSB:0]] <= new_entry[level];
+      end else if (write_valid) begin
+        count[write_position] <= write_count;
+      end
+    end
+
+    // the entry of an empty node is never used, so it needs no reset
+    always_ff @(posedge gated_clk) begin
+      if (write_valid) begin
+        entry[write_position] <= write_entry;
       end
     end
 
     for (genvar p = 0; p < NODES; p++) begin : g_view
       assign node_count[NODES + p] = 10'(count[p]);
       assign node_entry[NODES + p] = entry[p];
+      assign view_count[NODES + p] = (level >= 2 && write_valid && write_position == POSITION_BITS'(p))
+                                   ? 10'(write_count) : 10'(count[p]);
+      assign view_entry[NODES + p] = (level >= 2 && write_valid && write_position == POSITION_BITS'(p))
+                                   ? write_entry : entry[p];
     end
   end
 
@@ -213,15 +337,19 @@ module aim_heap (
       end
       assign index = 8'((1 << (j + 1)) + 32'(position));
 
+      logic [LEVELS-j-2:0] count;
+
       always_ff @(posedge clk) begin
         if (token_op[j+1] != OP_NONE && token_position[j+1] == position) begin
-          quad_count[j][k] <= new_count[j+1];
+          count <= new_count[j+1][LEVELS-j-2:0];
           quad_entry[j][k] <= new_entry[j+1];
         end else begin
-          quad_count[j][k] <= node_count[index[6:0]];
+          count <= node_count[index[6:0]][LEVELS-j-2:0];
           quad_entry[j][k] <= node_entry[index[6:0]];
         end
       end
+
+      assign quad_count[j][k] = 10'(count);
     end
   end
 
@@ -289,12 +417,12 @@ module aim_heap (
   logic [27:0] level7_word;
   logic level8_pending;
   logic [6:0] level8_row;
-  logic [63:0] level8_word;
+  logic [53:0] level8_word;
   logic level9_pending;
   logic [7:0] level9_row;
-  logic [63:0] level9_word;
-  logic [63:0] level8_pair;
-  logic [63:0] level9_pair;
+  logic [51:0] level9_word;
+  logic [53:0] level8_pair;
+  logic [51:0] level9_pair;
 
   logic [27:0] level7_left_view;
   logic [27:0] level7_right_view;
@@ -313,17 +441,17 @@ module aim_heap (
     end
     level8_view = l8_rdata;
     if (level8_pending && level8_row == token_position[7][6:0]) begin
-      level8_view = level8_word;
+      level8_view = 64'(level8_word);
     end
     level9_view = l9_rdata;
     if (level9_pending && level9_row == token_position[8][7:0]) begin
-      level9_view = level9_word;
+      level9_view = 64'(level9_word);
     end
   end
 
   always_ff @(posedge clk) begin
-    level8_pair <= level8_view;
-    level9_pair <= level9_view;
+    level8_pair <= level8_view[53:0];
+    level9_pair <= level9_view[51:0];
   end
 
   always_ff @(posedge clk) begin
@@ -410,7 +538,7 @@ module aim_heap (
         l8_ce = 1'b1;
         l8_we = 1'b1;
         l8_addr = level8_row;
-        l8_wdata = level8_word;
+        l8_wdata = 64'(level8_word);
       end else if (token_op[6] != OP_NONE) begin
         l8_ce = 1'b1;
       end
@@ -418,7 +546,7 @@ module aim_heap (
         l9_ce = 1'b1;
         l9_we = 1'b1;
         l9_addr = level9_row;
-        l9_wdata = level9_word;
+        l9_wdata = 64'(level9_word);
       end else if (token_op[7] != OP_NONE) begin
         l9_ce = 1'b1;
       end
@@ -455,12 +583,48 @@ module aim_heap (
     right_entry[9] = '0;
   end
 
+  // child order of both sibling pairs, ahead of the side select
+  logic [1:0] pair_right_first [1:5];
+  logic [1:0] pair_right_smaller [1:5];
+
+  always_comb begin
+    for (int j = 1; j <= 5; j++) begin
+      for (int p = 0; p < 2; p++) begin
+        pair_right_first[j][p] = sooner(quad_entry[j][2*p+1][14:0], quad_entry[j][2*p][14:0],
+                                        window_first[j/4], window_last[j/4], window_split[j/4]);
+        pair_right_smaller[j][p] = less(16'(quad_count[j][2*p+1]), 16'(quad_count[j][2*p]));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < LEVELS; j++) begin
+      item_first[j] = sooner(token_item[j][14:0], token_entry[j][14:0],
+                             window_first[j/4], window_last[j/4], window_split[j/4]);
+    end
+    right_first[0] = sooner(node_entry[3][14:0], node_entry[2][14:0],
+                            window_first[0], window_last[0], window_split[0]);
+    right_smaller[0] = less(16'(node_count[3]), 16'(node_count[2]));
+    for (int j = 1; j <= 5; j++) begin
+      right_first[j] = pair_right_first[j][token_position[j][0]];
+      right_smaller[j] = pair_right_smaller[j][token_position[j][0]];
+    end
+    for (int j = 6; j < LEVELS; j++) begin
+      right_first[j] = sooner(right_entry[j][14:0], left_entry[j][14:0],
+                              window_first[j/4], window_last[j/4], window_split[j/4]);
+      right_smaller[j] = less(16'(right_count[j]), 16'(left_count[j]));
+    end
+  end
+
   // issue: every second cycle, pops before inserts
   logic issue_slot;
   logic root_passed;
   logic [1:0] issue_op;
 
-  assign root_passed = (node_count[1] != 10'd0) && !ahead(node_entry[1][14:0], now_next);
+  logic [1:0] root_place;
+
+  assign root_place = place(node_entry[1][14:0], window_first[WINDOWS-1], window_last[WINDOWS-1], window_split[WINDOWS-1]);
+  assign root_passed = (node_count[1] != 10'd0) && !root_place[1];
 
   always_comb begin
     issue_op = OP_NONE;
@@ -497,16 +661,36 @@ module aim_heap (
   end
 
   always_ff @(posedge clk) begin
-    token_position[0] <= '0;
-    token_count[0] <= node_count[1];
     token_entry[0] <= node_entry[1];
     token_item[0] <= queue_head;
     for (int j = 1; j < LEVELS; j++) begin
-      token_position[j] <= {token_position[j-1][7:0], next_side[j-1]};
-      token_count[j] <= next_count[j-1];
       token_entry[j] <= next_entry[j-1];
       token_item[j] <= next_item[j-1];
     end
+  end
+
+  // position and count as wide as the level needs
+  assign token_position[0] = '0;
+
+  for (genvar j = 0; j < LEVELS; j++) begin : g_token
+    logic [LEVELS-j-1:0] count;
+
+    if (j == 0) begin : g_root
+      always_ff @(posedge clk) begin
+        count <= node_count[1];
+      end
+    end else begin : g_lower
+      logic [j-1:0] position;
+
+      always_ff @(posedge clk) begin
+        position <= j'({token_position[j-1][7:0], next_side[j-1]});
+        count <= next_count[j-1][LEVELS-j-1:0];
+      end
+
+      assign token_position[j] = 9'(position);
+    end
+
+    assign token_count[j] = 10'(count);
   end
 
   // owed-insert map
@@ -550,8 +734,10 @@ module aim_heap (
             assert (token_count[j] == 10'd0 || right_count[j] == 10'd0 || !earlier(right_entry[j][14:0], token_entry[j][14:0], now_next))
               else $error("heap: level %0d right child ahead of its parent", j);
           end
-          assert (token_count[j] <= 10'((1 << (LEVELS - j)) - 1))
-            else $error("heap: level %0d subtree count %0d out of range", j, token_count[j]);
+          if (j < LEVELS - 1 && next_op[j] != OP_NONE) begin
+            assert (next_count[j] <= 10'((1 << (LEVELS - j - 1)) - 1))
+              else $error("heap: level %0d subtree count %0d out of range", j + 1, next_count[j]);
+          end
         end
         if (token_op[j] == OP_INSERT) begin
           assert (token_count[j] != 10'((1 << (LEVELS - j)) - 1))
@@ -565,6 +751,20 @@ module aim_heap (
         end
       end
 
+      // precomputed orders against the subtracting reference
+      for (int j = 0; j < LEVELS; j++) begin
+        if (token_op[j] != OP_NONE) begin
+          assert (item_first[j] == earlier(token_item[j][14:0], token_entry[j][14:0], now_next))
+            else $error("heap: level %0d item order", j);
+          assert (right_first[j] == earlier(right_entry[j][14:0], left_entry[j][14:0], now_next))
+            else $error("heap: level %0d child order", j);
+          assert (right_smaller[j] == (right_count[j] < left_count[j]))
+            else $error("heap: level %0d child occupancy order", j);
+        end
+      end
+      assert (root_passed == ((node_count[1] != 10'd0) && !ahead(node_entry[1][14:0], now_next)))
+        else $error("heap: root passed");
+
       // order and occupancy of the flop levels, allowing for the operation between a parent and its child
       for (int h = 1; h < 64; h++) begin
         int level;
@@ -574,10 +774,10 @@ module aim_heap (
         if (token_op[level+1] != OP_NONE && int'(token_position[level+1][8:1]) == h - (1 << level)) begin
           delta = (token_op[level+1] == OP_INSERT) ? 1 : -1;
         end
-        assert (int'(node_count[h]) == (node_count[h] != 10'd0 ? 1 : 0) + int'(node_count[2*h]) + int'(node_count[2*h+1]) + delta)
-          else $error("heap: node %0d count %0d, children %0d and %0d", h, node_count[h], node_count[2*h], node_count[2*h+1]);
+        assert (int'(view_count[h]) == (view_count[h] != 10'd0 ? 1 : 0) + int'(view_count[2*h]) + int'(view_count[2*h+1]) + delta)
+          else $error("heap: node %0d count %0d, children %0d and %0d", h, view_count[h], view_count[2*h], view_count[2*h+1]);
         for (int c = 2 * h; c <= 2 * h + 1; c++) begin
-          assert (node_count[h] == 10'd0 || node_count[c] == 10'd0 || !earlier(node_entry[c][14:0], node_entry[h][14:0], now_next))
+          assert (view_count[h] == 10'd0 || view_count[c] == 10'd0 || !earlier(view_entry[c][14:0], view_entry[h][14:0], now_next))
             else $error("heap: node %0d ahead of its parent %0d", c, h);
         end
       end

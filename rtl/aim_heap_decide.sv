@@ -2,14 +2,16 @@ module aim_heap_decide #(
   parameter bit LEAF = 1'b0
 ) (
   input  logic [1:0]  op,
-  input  logic [14:0] now_next,
   input  logic [9:0]  node_count,
   input  logic [24:0] node_entry,
   input  logic [24:0] item_entry,
+  input  logic        item_first,
   input  logic [9:0]  left_count,
   input  logic [24:0] left_entry,
   input  logic [9:0]  right_count,
   input  logic [24:0] right_entry,
+  input  logic        right_first,
+  input  logic        right_smaller,
   output logic [9:0]  new_count,
   output logic [24:0] new_entry,
   output logic [1:0]  next_op,
@@ -23,37 +25,15 @@ module aim_heap_decide #(
   localparam logic [1:0] OP_INSERT = 2'd1;
   localparam logic [1:0] OP_POP = 2'd2;
 
-  // key(a) < key(b) at the tick before now_next
-  function automatic logic ahead(input logic [14:0] deadline, input logic [14:0] now_plus_one);
-    logic [14:0] offset;
-    offset = deadline - now_plus_one;
-    return (offset[14:10] == 5'd0) && (offset[9:0] != 10'h3FF);
-  endfunction
-
-  function automatic logic earlier(input logic [14:0] a, input logic [14:0] b, input logic [14:0] now_plus_one);
-    logic a_ahead;
-    logic b_ahead;
-    logic [14:0] difference;
-    a_ahead = ahead(a, now_plus_one);
-    b_ahead = ahead(b, now_plus_one);
-    difference = a - b;
-    return (!a_ahead && b_ahead) || (a_ahead && b_ahead && difference[14]);
-  endfunction
-
   logic node_empty;
-  logic item_first;
   logic take_right;
   logic left_occupied;
   logic right_occupied;
-  logic insert_right;
 
   assign node_empty = (node_count == 10'd0);
   assign left_occupied = (left_count != 10'd0);
   assign right_occupied = (right_count != 10'd0);
-
-  assign item_first = earlier(item_entry[14:0], node_entry[14:0], now_next);
-  assign insert_right = (right_count < left_count);
-  assign take_right = !left_occupied || (right_occupied && earlier(right_entry[14:0], left_entry[14:0], now_next));
+  assign take_right = !left_occupied || (right_occupied && right_first);
 
   always_comb begin
     new_count = node_count;
@@ -73,9 +53,9 @@ module aim_heap_decide #(
         new_entry = item_first ? item_entry : node_entry;
         next_item = item_first ? node_entry : item_entry;
         next_op = OP_INSERT;
-        next_side = insert_right;
-        next_count = insert_right ? right_count : left_count;
-        next_entry = insert_right ? right_entry : left_entry;
+        next_side = right_smaller;
+        next_count = right_smaller ? right_count : left_count;
+        next_entry = right_smaller ? right_entry : left_entry;
       end
     end else if (op == OP_POP) begin
       if (node_count == 10'd1 || LEAF) begin

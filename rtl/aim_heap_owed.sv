@@ -115,15 +115,16 @@ module aim_heap_owed (
       if (rst) begin
         bits <= '0;
         any <= '0;
-        for (int b = 0; b < 4; b++) begin
-          low[b] <= '0;
-        end
       end else begin
         bits <= next_bits[g];
         any <= next_any[g];
-        for (int b = 0; b < 4; b++) begin
-          low[b] <= next_low[g][b];
-        end
+      end
+    end
+
+    // read only where the group has a bit set, so no reset
+    always_ff @(posedge gated_clk) begin
+      for (int b = 0; b < 4; b++) begin
+        low[b] <= next_low[g][b];
       end
     end
 
@@ -177,7 +178,9 @@ module aim_heap_owed (
       end
     end
 
-    assign only_current = (found_row == candidate_row[b]);
+    // the search returns to the candidate only when no other bit of the bank is set
+    assign only_current = !(|(bank_any & ~(32'd1 << current_group)))
+                       && !(|(current_bits & ~(8'd1 << current_bit)));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -191,6 +194,15 @@ module aim_heap_owed (
         end
       end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!take[b] || only_current == (found_row == candidate_row[b]))
+          else $error("owed map: bank %0d search end", b);
+      end
+    end
+`endif
 
     assign fetch_valid[b] = candidate_valid[b] && room;
     assign fetch_vector[b] = {candidate_row[b], 2'(b)};

@@ -16,6 +16,38 @@ module aim_lane #(
 
   import aim_pkg::*;
 
+  // three-operand sum as carry-save plus a parallel-prefix adder, because the
+  // default adders ripple and the row comes late from the macro
+  function automatic logic [15:0] add3(logic [15:0] a, logic [15:0] b, logic [15:0] c, logic carry_in);
+    logic [15:0] x;
+    logic [15:0] y;
+    logic [15:0] p;
+    logic [15:0] g;
+    logic [15:0] g_next;
+    logic [15:0] p_next;
+    logic [15:0] propagate;
+    x = a ^ b ^ c;
+    y = {(a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]), 1'b0};
+    p = x ^ y;
+    g = x & y;
+    g[0] = g[0] | (p[0] & carry_in);
+    propagate = p;
+    for (int d = 1; d < 16; d = d * 2) begin
+      for (int i = 0; i < 16; i++) begin
+        if (i >= d) begin
+          g_next[i] = g[i] | (propagate[i] & g[i - d]);
+          p_next[i] = propagate[i] & propagate[i - d];
+        end else begin
+          g_next[i] = g[i];
+          p_next[i] = propagate[i];
+        end
+      end
+      g = g_next;
+      propagate = p_next;
+    end
+    return p ^ {g[14:0], carry_in};
+  endfunction
+
   // first cycle: pick the row, new averages
   logic [127:0] row;
   logic [15:0]  window_events;
@@ -38,8 +70,8 @@ module aim_lane #(
   assign byte_avg_old = row[ROW_BYTE_AVG_LSB +: 16];
 
   // the sums never exceed 16 bits: a - a/8 + e/8 <= 57,344 + 8,191
-  assign event_avg_new = event_avg_old - (event_avg_old >> 3) + (window_events >> 3);
-  assign byte_avg_new = byte_avg_old - (byte_avg_old >> 3) + 16'(window_bytes[23:11]);
+  assign event_avg_new = add3(event_avg_old, ~(event_avg_old >> 3), window_events >> 3, 1'b1);
+  assign byte_avg_new = add3(byte_avg_old, ~(byte_avg_old >> 3), 16'(window_bytes[23:11]), 1'b1);
 
   logic       stage_clk;
   logic [2:0] select_q;

@@ -45,6 +45,33 @@ module aim_qctx_bank
   localparam logic [1:0] CMD_FIELDS = 2'd1;
   localparam logic [1:0] CMD_ROW = 2'd2;
 
+  // parallel-prefix adder, because the default adders ripple and a 32-bit one does not fit
+  // after the selection logic at the slow corner
+  function automatic logic [31:0] add_saturated(logic [31:0] a, logic [31:0] b);
+    logic [31:0] p;
+    logic [31:0] g;
+    logic [31:0] propagate;
+    logic [31:0] g_next;
+    logic [31:0] p_next;
+    p = a ^ b;
+    g = a & b;
+    propagate = p;
+    for (int d = 1; d < 32; d = d * 2) begin
+      for (int i = 0; i < 32; i++) begin
+        if (i >= d) begin
+          g_next[i] = g[i] | (propagate[i] & g[i - d]);
+          p_next[i] = propagate[i] & propagate[i - d];
+        end else begin
+          g_next[i] = g[i];
+          p_next[i] = propagate[i];
+        end
+      end
+      g = g_next;
+      propagate = p_next;
+    end
+    return g[31] ? '1 : p ^ {g[30:0], 1'b0};
+  endfunction
+
   // stage registers
   logic         s1_valid;
   logic [1:0]   s1_kind;
@@ -57,6 +84,7 @@ module aim_qctx_bank
   logic         s1_disarm;
   logic [1:0]   s1_cmd;
   logic         s1_forward;
+  logic         s1_same_half;
 
   logic         s2_valid;
   logic [1:0]   s2_kind;
@@ -67,11 +95,13 @@ module aim_qctx_bank
   logic         s2_error;
   logic         s2_disarm;
   logic [1:0]   s2_cmd;
-  logic [127:0] s2_old_row;
+  logic [63:0]  s2_context;
+  logic [63:0]  s2_other;
 
   logic         s3_valid;
+  logic         s3_half;
   logic [7:0]   s3_row;
-  logic [127:0] s3_new_row;
+  logic [63:0]  s3_context;
 
   // issue
   // a read may not follow a read by one cycle, nor fall on the write of the read three cycles back
@@ -80,6 +110,7 @@ module aim_qctx_bank
   logic       fifo_go;
   logic       ind_go;
   logic [7:0] issue_row;
+  logic       issue_half;
 
   assign slot_free = ~s1_valid & ~s3_valid & ~init_active;
   assign fifo_go = fifo_valid & slot_free & event_room;
@@ -87,6 +118,7 @@ module aim_qctx_bank
   assign fifo_pop = fifo_go;
   assign ind_issue = ind_go;
   assign issue_row = fifo_go ? fifo_queue[10:3] : ind_index[10:3];
+  assign issue_half = fifo_go ? fifo_queue[2] : ind_index[2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -117,6 +149,7 @@ module aim_qctx_bank
     s1_cmd <= ind_cmd;
     s1_row <= issue_row;
     s1_forward <= s2_valid & (s2_row == issue_row);
+    s1_same_half <= s2_half == issue_half;
   end
 
   // macro
@@ -126,10 +159,11 @@ module aim_qctx_bank
   logic [127:0] ram_wdata;
   logic [127:0] ram_rdata;
 
+  // the half left unchanged is still held in stage 2, because no read follows a read directly
   assign ram_ce = init_active | s3_valid | fifo_go | ind_go;
   assign ram_we = init_active | s3_valid;
   assign ram_addr = init_active ? init_row : (s3_valid ? s3_row : issue_row);
-  assign ram_wdata = init_active ? '0 : s3_new_row;
+  assign ram_wdata = init_active ? '0 : (s3_half ? {s3_context, s2_other} : {s2_other, s3_context});
 
   aim_sram_256x128 u_ram (
     .clk   (clk),
@@ -142,16 +176,23 @@ module aim_qctx_bank
 
   // read stage
   // the operation two reads back writes this row in this very cycle, so its row is taken instead
-  logic [127:0] s1_old_row;
   logic [63:0]  s1_context;
+  logic [63:0]  s1_other;
   logic         s1_enable;
   logic         s1_arm;
   logic         s1_notify;
   logic [9:0]   s1_vector;
   logic [15:0]  s1_pending;
 
-  assign s1_old_row = s1_forward ? s3_new_row : ram_rdata;
-  assign s1_context = s1_half ? s1_old_row[127:64] : s1_old_row[63:0];
+  always_comb begin
+    if (s1_forward) begin
+      s1_context = s1_same_half ? s3_context : s2_other;
+      s1_other = s1_same_half ? s2_other : s3_context;
+    end else begin
+      s1_context = s1_half ? ram_rdata[127:64] : ram_rdata[63:0];
+      s1_other = s1_half ? ram_rdata[63:0] : ram_rdata[127:64];
+    end
+  end
   assign s1_enable = s1_context[CTX_ENABLE_BIT];
   assign s1_arm = s1_context[CTX_ARM_BIT];
   assign s1_notify = s1_context[CTX_NOTIFY_BIT];
@@ -218,11 +259,13 @@ module aim_qctx_bank
     s2_error <= s1_error;
     s2_disarm <= s1_disarm;
     s2_cmd <= s1_cmd;
-    s2_old_row <= s1_old_row;
+    s2_context <= s1_context;
+    if (s1_valid) begin
+      s2_other <= s1_other;
+    end
   end
 
   // update stage
-  logic [63:0] s2_context;
   logic        s2_enable;
   logic        s2_arm;
   logic        s2_notify;
@@ -230,7 +273,6 @@ module aim_qctx_bank
   logic [15:0] s2_pending;
   logic [31:0] s2_bytes;
 
-  assign s2_context = s2_half ? s2_old_row[127:64] : s2_old_row[63:0];
   assign s2_enable = s2_context[CTX_ENABLE_BIT];
   assign s2_arm = s2_context[CTX_ARM_BIT];
   assign s2_notify = s2_context[CTX_NOTIFY_BIT];
@@ -240,13 +282,11 @@ module aim_qctx_bank
 
   logic [15:0] pending_added;
   logic [15:0] pending_left;
-  logic [32:0] bytes_sum;
   logic [31:0] bytes_added;
 
   assign pending_added = s2_pending + {8'd0, s2_count};
   assign pending_left = s2_pending - s2_data[15:0];
-  assign bytes_sum = {1'b0, s2_bytes} + {1'b0, s2_data};
-  assign bytes_added = bytes_sum[32] ? 32'hffff_ffff : bytes_sum[31:0];
+  assign bytes_added = add_saturated(s2_bytes, s2_data);
 
   logic        new_enable;
   logic        new_arm;
@@ -311,7 +351,8 @@ module aim_qctx_bank
 
   always_ff @(posedge clk) begin
     s3_row <= s2_row;
-    s3_new_row <= s2_half ? {new_context, s2_old_row[63:0]} : {s2_old_row[127:64], new_context};
+    s3_half <= s2_half;
+    s3_context <= new_context;
   end
 
   assign ind_finish = s2_valid & (s2_kind == KIND_INDIRECT);

@@ -29,135 +29,220 @@ module aim_qctx_fifo (
   input  logic        pop
 );
 
-  logic        entry_doorbell  [4];
-  logic [10:0] entry_queue     [4];
-  logic [7:0]  entry_count     [4];
-  logic [31:0] entry_data      [4];
-  logic        entry_solicited [4];
-  logic        entry_error     [4];
-  logic        entry_disarm    [4];
+  // parallel-prefix adder, because the default adders ripple and a 32-bit one does not fit
+  // after the selection logic at the slow corner
+  function automatic logic [31:0] add_saturated(logic [31:0] a, logic [31:0] b);
+    logic [31:0] p;
+    logic [31:0] g;
+    logic [31:0] propagate;
+    logic [31:0] g_next;
+    logic [31:0] p_next;
+    p = a ^ b;
+    g = a & b;
+    propagate = p;
+    for (int d = 1; d < 32; d = d * 2) begin
+      for (int i = 0; i < 32; i++) begin
+        if (i >= d) begin
+          g_next[i] = g[i] | (propagate[i] & g[i - d]);
+          p_next[i] = propagate[i] & propagate[i - d];
+        end else begin
+          g_next[i] = g[i];
+          p_next[i] = propagate[i];
+        end
+      end
+      g = g_next;
+      propagate = p_next;
+    end
+    return g[31] ? '1 : p ^ {g[30:0], 1'b0};
+  endfunction
 
-  logic [1:0] read_index;
-  logic [1:0] write_index;
-  logic [2:0] used;
-
-  // youngest entry
-  logic [1:0]  young_index;
+  // the youngest entry sits in its own registers so that a merge adds without a read mux,
+  // and the three older entries form a ring behind it
+  logic        young_valid;
   logic        young_doorbell;
   logic [10:0] young_queue;
   logic [7:0]  young_count;
-  logic [31:0] young_bytes;
+  logic [31:0] young_data;
+  logic        young_solicited;
   logic        young_error;
+  logic        young_disarm;
 
-  assign young_index = write_index - 2'd1;
-  assign young_doorbell = entry_doorbell[young_index];
-  assign young_queue = entry_queue[young_index];
-  assign young_count = entry_count[young_index];
-  assign young_bytes = entry_data[young_index];
-  assign young_error = entry_error[young_index];
+  logic        older_doorbell  [3];
+  logic [10:0] older_queue     [3];
+  logic [7:0]  older_count     [3];
+  logic [31:0] older_data      [3];
+  logic        older_solicited [3];
+  logic        older_error     [3];
+  logic        older_disarm    [3];
+
+  logic [1:0] read_index;
+  logic [1:0] write_index;
+  logic [1:0] older_used;
+  logic [2:0] used;
+
+  assign used = {1'b0, older_used} + {2'b00, young_valid};
 
   // merge into the youngest entry
   // the plan below does not depend on push, which only enables the writes at the end
+  logic        young_match;
+  logic        young_leaves;
   logic        merge;
-  logic [32:0] merged_sum;
-  logic [31:0] merged_bytes;
+  logic [31:0] merged_data;
+
+  assign young_match = ~young_doorbell
+                     & ~young_error
+                     & ~cpl_error
+                     & (young_queue == cpl_queue)
+                     & (young_count != 8'd255);
 
   // a lone entry that issues in this cycle has left for the bank and can no longer take a merge
-  assign merge = cpl_here
-               & (used != 3'd0)
-               & ~young_doorbell
-               & ~young_error
-               & ~cpl_error
-               & (young_queue == cpl_queue)
-               & (young_count != 8'd255)
-               & ~(pop & (used == 3'd1));
+  assign young_leaves = pop & (older_used == 2'd0);
+  assign merge = cpl_here & young_valid & young_match & ~young_leaves;
 
   // a merge that holds whatever the bank does in this cycle, so a full queue can still take it
-  assign merge_sure = (used >= 3'd2)
-                    & ~young_doorbell
-                    & ~young_error
-                    & ~cpl_error
-                    & (young_queue == cpl_queue)
-                    & (young_count != 8'd255);
+  assign merge_sure = (older_used != 2'd0) & young_match;
 
-  assign merged_sum = {1'b0, young_bytes} + {1'b0, cpl_bytes};
-  assign merged_bytes = merged_sum[32] ? 32'hffff_ffff : merged_sum[31:0];
+  assign merged_data = add_saturated(young_data, cpl_bytes);
 
   // appends
   logic       cpl_append;
-  logic [1:0] db_index;
-  logic [2:0] appends;
+  logic       append_any;
+  logic       append_two;
+  logic       young_stays;
+  logic       young_moves;
+  logic [1:0] write_next;
+  logic [1:0] appends;
 
   assign cpl_append = cpl_here & ~merge;
-  assign db_index = cpl_append ? write_index + 2'd1 : write_index;
-  assign appends = push ? ({2'b00, cpl_append} + {2'b00, db_here}) : 3'd0;
+  assign append_any = push & (cpl_append | db_here);
+  assign append_two = push & cpl_append & db_here;
+  assign young_stays = young_valid & ~young_leaves;
+  assign young_moves = append_any & young_stays;
+  assign write_next = (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
+  assign appends = {1'b0, young_moves} + {1'b0, append_two};
+
+  // youngest entry: merged, or the last of the new entries
+  always_ff @(posedge clk) begin
+    if (push) begin
+      if (db_here) begin
+        young_doorbell <= 1'b1;
+        young_queue <= db_queue;
+        young_count <= 8'd0;
+        young_data <= {16'd0, db_consumed};
+        young_solicited <= 1'b0;
+        young_error <= 1'b0;
+        young_disarm <= db_disarm;
+      end else if (cpl_append) begin
+        young_doorbell <= 1'b0;
+        young_queue <= cpl_queue;
+        young_count <= 8'd1;
+        young_data <= cpl_bytes;
+        young_solicited <= cpl_solicited;
+        young_error <= cpl_error;
+        young_disarm <= 1'b0;
+      end else if (merge) begin
+        young_count <= young_count + 8'd1;
+        young_data <= merged_data;
+        young_solicited <= young_solicited | cpl_solicited;
+      end
+    end
+  end
+
+  // older ring: the youngest entry moves in first, then a completion followed by a doorbell
+  // a completion merged in the cycle a doorbell arrives moves on with the youngest entry
+  logic        cpl_first;
+  logic [7:0]  moved_count;
+  logic [31:0] moved_data;
+  logic        moved_solicited;
+
+  assign cpl_first = append_two & ~young_stays;
+  assign moved_count = merge ? young_count + 8'd1 : young_count;
+  assign moved_data = merge ? merged_data : young_data;
+  assign moved_solicited = young_solicited | (merge & cpl_solicited);
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (push) begin
-        if (merge && young_index == 2'(i)) begin
-          entry_count[i] <= young_count + 8'd1;
-          entry_data[i] <= merged_bytes;
-          entry_solicited[i] <= entry_solicited[i] | cpl_solicited;
-        end else if (cpl_append && write_index == 2'(i)) begin
-          entry_doorbell[i] <= 1'b0;
-          entry_queue[i] <= cpl_queue;
-          entry_count[i] <= 8'd1;
-          entry_data[i] <= cpl_bytes;
-          entry_solicited[i] <= cpl_solicited;
-          entry_error[i] <= cpl_error;
-          entry_disarm[i] <= 1'b0;
-        end else if (db_here && db_index == 2'(i)) begin
-          entry_doorbell[i] <= 1'b1;
-          entry_queue[i] <= db_queue;
-          entry_count[i] <= 8'd0;
-          entry_data[i] <= {16'd0, db_consumed};
-          entry_solicited[i] <= 1'b0;
-          entry_error[i] <= 1'b0;
-          entry_disarm[i] <= db_disarm;
-        end
+    for (int i = 0; i < 3; i++) begin
+      if ((young_moves && write_index == 2'(i)) || (cpl_first && write_index == 2'(i))) begin
+        older_doorbell[i] <= cpl_first ? 1'b0 : young_doorbell;
+        older_queue[i] <= cpl_first ? cpl_queue : young_queue;
+        older_count[i] <= cpl_first ? 8'd1 : moved_count;
+        older_data[i] <= cpl_first ? cpl_bytes : moved_data;
+        older_solicited[i] <= cpl_first ? cpl_solicited : moved_solicited;
+        older_error[i] <= cpl_first ? cpl_error : young_error;
+        older_disarm[i] <= cpl_first ? 1'b0 : young_disarm;
+      end else if (append_two && young_stays && write_next == 2'(i)) begin
+        older_doorbell[i] <= 1'b0;
+        older_queue[i] <= cpl_queue;
+        older_count[i] <= 8'd1;
+        older_data[i] <= cpl_bytes;
+        older_solicited[i] <= cpl_solicited;
+        older_error[i] <= cpl_error;
+        older_disarm[i] <= 1'b0;
       end
     end
   end
 
   // pointers
+  logic       older_pop;
+  logic [1:0] older_used_next;
+  logic       young_valid_next;
   logic [2:0] used_next;
+  logic [1:0] read_step;
+  logic [1:0] write_step;
 
-  assign used_next = used + appends - {2'b00, pop};
+  assign older_pop = pop & (older_used != 2'd0);
+  assign older_used_next = older_used + appends - {1'b0, older_pop};
+  assign young_valid_next = append_any | young_stays;
+  assign used_next = {1'b0, older_used_next} + {2'b00, young_valid_next};
+  assign read_step = (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
+  assign write_step = (write_next == 2'd2) ? 2'd0 : write_next + 2'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_index <= '0;
       write_index <= '0;
-      used <= '0;
+      older_used <= '0;
+      young_valid <= 1'b0;
       room_one <= 1'b0;
       room_two <= 1'b0;
     end else begin
-      read_index <= read_index + {1'b0, pop};
-      write_index <= write_index + appends[1:0];
-      used <= used_next;
+      if (older_pop) begin
+        read_index <= read_step;
+      end
+      if (appends == 2'd1) begin
+        write_index <= write_next;
+      end else if (appends == 2'd2) begin
+        write_index <= write_step;
+      end
+      older_used <= older_used_next;
+      young_valid <= young_valid_next;
       room_one <= used_next <= 3'd3;
       room_two <= used_next <= 3'd2;
     end
   end
 
-  // head
-  assign head_valid = used != 3'd0;
-  assign head_doorbell = entry_doorbell[read_index];
-  assign head_queue = entry_queue[read_index];
-  assign head_count = entry_count[read_index];
-  assign head_data = entry_data[read_index];
-  assign head_solicited = entry_solicited[read_index];
-  assign head_error = entry_error[read_index];
-  assign head_disarm = entry_disarm[read_index];
+  // head: the oldest entry of the ring, or the youngest when the ring is empty
+  logic head_young;
+
+  assign head_young = older_used == 2'd0;
+  assign head_valid = young_valid;
+  assign head_doorbell = head_young ? young_doorbell : older_doorbell[read_index];
+  assign head_queue = head_young ? young_queue : older_queue[read_index];
+  assign head_count = head_young ? young_count : older_count[read_index];
+  assign head_data = head_young ? young_data : older_data[read_index];
+  assign head_solicited = head_young ? young_solicited : older_solicited[read_index];
+  assign head_error = head_young ? young_error : older_error[read_index];
+  assign head_disarm = head_young ? young_disarm : older_disarm[read_index];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(pop && used == 3'd0))
         else $error("bank fifo popped while empty");
-      assert (used_next <= 3'd4)
+      assert ({1'b0, older_used} + {1'b0, appends} <= 3'd3 + {2'b00, older_pop})
         else $error("bank fifo overflow");
+      assert (older_used == 2'd0 || young_valid)
+        else $error("bank fifo ring filled behind an empty youngest entry");
     end
   end
 `endif

@@ -100,7 +100,8 @@ module aim_regs
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
-  function automatic logic [31:0] byte_merge(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] strobe);
+  function automatic logic [31:0] byte_merge(input logic [31:0] old_value, input logic [31:0] new_value,
+                                             input logic [3:0] strobe);
     logic [31:0] merged;
     for (int b = 0; b < 4; b++) begin
       merged[8*b +: 8] = strobe[b] ? new_value[8*b +: 8] : old_value[8*b +: 8];
@@ -109,6 +110,8 @@ module aim_regs
   endfunction
 
   // bridge handshake
+  // The request synchronizer resets to 1, so that after a reset a request is
+  // served only once it has been seen low and then high again.
   aim_sync #(
     .RESET_VALUE (1'b1)
   ) u_req_sync (
@@ -165,7 +168,9 @@ module aim_regs
   assign bridge_ack = ack_level;
   assign bridge_ready = core_ready;
 
-  // copy of the holding registers
+  // The copy is taken one cycle after the synchronized request rises, when the
+  // holding registers have been stable for at least two core cycles. It also
+  // loads during reset, which is harmless because it is always reloaded before use.
   aim_clock_gate u_copy_gate (
     .clk         (clk),
     .enable      ((state == BRIDGE_COPY) | rst),
@@ -206,43 +211,20 @@ module aim_regs
   assign write = accept && copy_write;
   assign counter_clear = write && (|copy_strb[1:0]);
 
-  // read data
+  // read data, the hits are exclusive
   always_comb begin
-    read_value = '0;
-    if (hit_id) begin
-      read_value = ID_VALUE;
-    end
-    if (hit_ctrl) begin
-      read_value = {31'd0, ctrl_enable};
-    end
-    if (hit_window) begin
-      read_value = {16'd0, window};
-    end
-    if (hit_status) begin
-      read_value = {29'd0, owed_any, sweep_active, init_done};
-    end
-    if (hit_dropped) begin
-      read_value = {16'd0, dropped};
-    end
-    if (hit_overruns) begin
-      read_value = {16'd0, overruns};
-    end
-    if (hit_owed) begin
-      read_value = {16'd0, owed};
-    end
-    if (hit_target) begin
-      read_value = {5'd0, index, 15'd0, target};
-    end
-    if (hit_cmd) begin
-      read_value = {ind_valid, ind_error, 30'd0};
-    end
+    read_value = ({32{hit_id}} & ID_VALUE)
+               | ({32{hit_ctrl}} & {31'd0, ctrl_enable})
+               | ({32{hit_window}} & {16'd0, window})
+               | ({32{hit_status}} & {29'd0, owed_any, sweep_active, init_done})
+               | ({32{hit_dropped}} & {16'd0, dropped})
+               | ({32{hit_overruns}} & {16'd0, overruns})
+               | ({32{hit_owed}} & {16'd0, owed})
+               | ({32{hit_target}} & {5'd0, index, 15'd0, target})
+               | ({32{hit_cmd}} & {ind_valid, ind_error, 30'd0})
+               | ({32{hit_profile}} & {6'd0, prof_rdata[17:8], 8'd0, prof_rdata[7:0]});
     for (int w = 0; w < 4; w++) begin
-      if (hit_data[w]) begin
-        read_value = data[w];
-      end
-    end
-    if (hit_profile) begin
-      read_value = {6'd0, prof_rdata[17:8], 8'd0, prof_rdata[7:0]};
+      read_value = read_value | ({32{hit_data[w]}} & data[w]);
     end
   end
 

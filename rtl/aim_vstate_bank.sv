@@ -72,18 +72,52 @@ module aim_vstate_bank #(
     logic        error;
   } event_t;
 
+  // parallel-prefix adder, since the default adders ripple and a 24-bit one alone
+  // takes most of a cycle at the slow corner
+  function automatic logic [24:0] add(logic [23:0] a, logic [23:0] b, logic carry_in);
+    logic [23:0] p;
+    logic [23:0] g;
+    logic [23:0] g_next;
+    logic [23:0] p_next;
+    logic [23:0] propagate;
+    p = a ^ b;
+    g = a & b;
+    g[0] = g[0] | (p[0] & carry_in);
+    propagate = p;
+    for (int d = 1; d < 24; d = d * 2) begin
+      for (int i = 0; i < 24; i++) begin
+        if (i >= d) begin
+          g_next[i] = g[i] | (propagate[i] & g[i - d]);
+          p_next[i] = propagate[i] & propagate[i - d];
+        end else begin
+          g_next[i] = g[i];
+          p_next[i] = propagate[i];
+        end
+      end
+      g = g_next;
+      propagate = p_next;
+    end
+    return {g[23], p ^ {g[22:0], carry_in}};
+  endfunction
+
+  function automatic logic [15:0] add_saturated_16(logic [15:0] a, logic [15:0] b);
+    logic [24:0] sum;
+    sum = add({8'd0, a}, {8'd0, b}, 1'b0);
+    return sum[16] ? '1 : sum[15:0];
+  endfunction
+
+  function automatic logic [23:0] add_saturated_24(logic [23:0] a, logic [23:0] b);
+    logic [24:0] sum;
+    sum = add(a, b, 1'b0);
+    return sum[24] ? '1 : sum[23:0];
+  endfunction
+
   function automatic event_t merge(event_t older, event_t newer);
-    event_t     sum;
-    logic [16:0] events;
-    logic [24:0] bytes;
-    logic [16:0] moderated;
-    events = {1'b0, older.win_events} + {1'b0, newer.win_events};
-    bytes = {1'b0, older.win_bytes} + {1'b0, newer.win_bytes};
-    moderated = {1'b0, older.mod_events} + {1'b0, newer.mod_events};
+    event_t sum;
     sum.row = older.row;
-    sum.win_events = events[16] ? '1 : events[15:0];
-    sum.win_bytes = bytes[24] ? '1 : bytes[23:0];
-    sum.mod_events = moderated[16] ? '1 : moderated[15:0];
+    sum.win_events = add_saturated_16(older.win_events, newer.win_events);
+    sum.win_bytes = add_saturated_24(older.win_bytes, newer.win_bytes);
+    sum.mod_events = add_saturated_16(older.mod_events, newer.mod_events);
     sum.solicited = older.solicited || newer.solicited;
     sum.error = older.error || newer.error;
     return sum;
@@ -104,12 +138,16 @@ module aim_vstate_bank #(
   assign read_slot = !rst && !init_active && (slot_cycle[0] == BANK_ID[1]);
   assign sweep_slot = (LANES == 2) || (slot_cycle[1] == BANK_ID[0]);
 
-  // source pick among the channels
+  // channel pick, registered before the queue
   logic [3:0] request;
   logic [1:0] pick_pointer;
   logic       source_valid;
   logic [1:0] source_channel;
   event_t     source;
+  logic       pick_valid;
+  event_t     pick;
+  logic       pick_load;
+  logic       pick_leaves;
 
   always_comb begin
     logic [1:0] channel;
@@ -133,89 +171,108 @@ module aim_vstate_bank #(
   assign source.solicited = cand_solicited[source_channel];
   assign source.error = cand_error[source_channel];
 
-  // event queue
-  event_t [3:0] queue;
-  event_t [3:0] queue_next;
-  logic [2:0]   queue_count;
-  logic [2:0]   queue_count_next;
-  logic [1:0]   youngest;
-  logic         match_head;
-  logic         match_youngest;
-  event_t       merged_head;
-  event_t       merged_youngest;
-  logic         source_taken;
-  event_t       issue_event;
-
-  logic         event_available;
-  logic         event_issue;
-
-  assign youngest = 2'(queue_count - 3'd1);
-  assign match_head = source_valid && (queue_count != 3'd0) && (source.row == queue[0].row) && mergeable(source.row);
-  assign match_youngest = source_valid && (queue_count != 3'd0) && (source.row == queue[youngest].row) && mergeable(source.row);
-  assign merged_head = merge(queue[0], source);
-  assign merged_youngest = merge(queue[youngest], source);
-
-  assign event_available = (queue_count != 3'd0) || source_valid;
-  assign event_issue = read_slot && event_available && credit_held;
-
-  always_comb begin
-    queue_next = queue;
-    queue_count_next = queue_count;
-    source_taken = 1'b0;
-    issue_event = queue[0];
-    if (event_issue) begin
-      for (int i = 0; i < 3; i++) begin
-        queue_next[i] = queue[i + 1];
-      end
-      if (queue_count == 3'd0) begin
-        issue_event = source;
-        source_taken = 1'b1;
-      end else if (match_head) begin
-        issue_event = merged_head;
-        source_taken = 1'b1;
-        queue_count_next = queue_count - 3'd1;
-      end else if (source_valid) begin
-        source_taken = 1'b1;
-        if (queue_count >= 3'd2 && match_youngest) begin
-          queue_next[youngest - 2'd1] = merged_youngest;
-          queue_count_next = queue_count - 3'd1;
-        end else begin
-          queue_next[youngest] = source;
-        end
-      end else begin
-        queue_count_next = queue_count - 3'd1;
-      end
-    end else if (source_valid) begin
-      if (match_youngest) begin
-        queue_next[youngest] = merged_youngest;
-        source_taken = 1'b1;
-      end else if (queue_count != 3'd4) begin
-        queue_next[queue_count[1:0]] = source;
-        queue_count_next = queue_count + 3'd1;
-        source_taken = 1'b1;
-      end
-    end
-  end
+  assign pick_load = source_valid && (!pick_valid || pick_leaves);
 
   always_comb begin
     cand_taken = 4'd0;
-    cand_taken[source_channel] = source_taken;
+    cand_taken[source_channel] = pick_load;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= 3'd0;
+      pick_valid <= 1'b0;
       pick_pointer <= 2'd0;
     end else begin
-      queue_count <= queue_count_next;
-      if (source_taken) begin
+      pick_valid <= pick_load || (pick_valid && !pick_leaves);
+      if (pick_load) begin
         pick_pointer <= source_channel + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    queue <= queue_next;
+    if (pick_load) begin
+      pick <= source;
+    end
+  end
+
+  // event queue, a ring of four entries
+  // A picked event merges only into the youngest entry, and never into the one
+  // being issued. An older entry of a vector may sit ahead of a younger one of
+  // the same vector, and merging past the younger one would move events across
+  // its solicited flag.
+  event_t [3:0] queue;
+  logic [1:0]   queue_head;
+  logic [1:0]   queue_tail;
+  logic [1:0]   youngest;
+  logic [2:0]   queue_count;
+  logic [2:0]   queue_count_next;
+  logic         match_youngest;
+  logic         queue_append;
+  logic         queue_merge;
+  event_t       write_event;
+  event_t       issue_event;
+
+  logic         event_available;
+  logic         event_issue;
+
+  assign match_youngest = (queue_count != 3'd0) && (pick.row == queue[youngest].row) && mergeable(pick.row);
+  assign write_event = queue_merge ? merge(queue[youngest], pick) : pick;
+  assign issue_event = (queue_count == 3'd0) ? pick : queue[queue_head];
+
+  assign event_available = (queue_count != 3'd0) || pick_valid;
+  assign event_issue = read_slot && event_available && credit_held;
+
+  always_comb begin
+    queue_append = 1'b0;
+    queue_merge = 1'b0;
+    pick_leaves = 1'b0;
+    if (event_issue && queue_count == 3'd0) begin
+      pick_leaves = 1'b1;
+    end else if (pick_valid) begin
+      if (match_youngest && !(event_issue && queue_count == 3'd1)) begin
+        queue_merge = 1'b1;
+        pick_leaves = 1'b1;
+      end else if (event_issue || queue_count != 3'd4) begin
+        queue_append = 1'b1;
+        pick_leaves = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    queue_count_next = queue_count;
+    if (event_issue && queue_count != 3'd0 && !queue_append) begin
+      queue_count_next = queue_count - 3'd1;
+    end else if (queue_append && !(event_issue && queue_count != 3'd0)) begin
+      queue_count_next = queue_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 3'd0;
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      youngest <= 2'd0;
+    end else begin
+      queue_count <= queue_count_next;
+      if (event_issue && queue_count != 3'd0) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      if (queue_append) begin
+        queue_tail <= queue_tail + 2'd1;
+        youngest <= queue_tail;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if ((queue_append && queue_tail == 2'(i)) || (queue_merge && youngest == 2'(i))) begin
+        queue[i] <= write_event;
+      end
+    end
   end
 
   // idle slots rotate over checks, sweep rows and indirect commands
@@ -391,12 +448,12 @@ module aim_vstate_bank #(
 
   assign row_in = op_forward ? row_q : ram_rdata;
   assign pending = row_in[ROW_PENDING_LSB +: 16];
-  assign pending_sum = {1'b0, pending} + {1'b0, op_event.mod_events};
+  assign pending_sum = 17'(add({8'd0, pending}, {8'd0, op_event.mod_events}, 1'b0));
   assign pending_saturated = pending_sum[16] ? '1 : pending_sum[15:0];
   assign count_threshold = (row_in[ROW_COUNT_THR_LSB +: 8] == 8'd0) ? 8'd1 : row_in[ROW_COUNT_THR_LSB +: 8];
   assign threshold_reached = pending_sum >= {9'd0, count_threshold};
   assign moderated = op_event.mod_events != 16'd0;
-  assign until_deadline = row_in[ROW_DEADLINE_LSB +: 15] - now_tick;
+  assign until_deadline = 15'(add({9'd0, row_in[ROW_DEADLINE_LSB +: 15]}, {9'd0, ~now_tick}, 1'b1));
   assign deadline_passed = !((until_deadline != 15'd0) && (until_deadline[14:10] == 5'd0));
 
   always_comb begin
@@ -473,10 +530,10 @@ module aim_vstate_bank #(
   logic         insert;
   logic [14:0]  insert_deadline;
 
-  assign events_sum = {1'b0, row_q[ROW_WIN_EVENTS_LSB +: 16]} + {1'b0, op_event.win_events};
-  assign bytes_sum = {1'b0, row_q[ROW_WIN_BYTES_LSB +: 24]} + {1'b0, op_event.win_bytes};
+  assign events_sum = 17'(add({8'd0, row_q[ROW_WIN_EVENTS_LSB +: 16]}, {8'd0, op_event.win_events}, 1'b0));
+  assign bytes_sum = add(row_q[ROW_WIN_BYTES_LSB +: 24], op_event.win_bytes, 1'b0);
   assign time_threshold = (row_q[ROW_TIME_THR_LSB +: 10] < 10'(TIME_THR_MIN)) ? 10'(TIME_THR_MIN) : row_q[ROW_TIME_THR_LSB +: 10];
-  assign batch_deadline = now_tick + {5'd0, time_threshold};
+  assign batch_deadline = 15'(add({9'd0, now_tick}, {14'd0, time_threshold}, 1'b0));
 
   always_comb begin
     row_next = row_q;
@@ -554,6 +611,12 @@ module aim_vstate_bank #(
         else $error("vector bank %0d read in two adjacent cycles", BANK);
       assert (!(check_issue && fetch_vector[1:0] != BANK_ID))
         else $error("vector bank %0d fetched a vector of another bank", BANK);
+      assert (queue_count <= 3'd4)
+        else $error("vector bank %0d event queue overflow", BANK);
+      assert (!(pick_valid && pick_load && !pick_leaves))
+        else $error("vector bank %0d overwrote its picked event", BANK);
+      assert (!(queue_merge && queue_append))
+        else $error("vector bank %0d merged and appended one event", BANK);
     end
   end
 `endif

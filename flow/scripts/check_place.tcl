@@ -19,8 +19,25 @@ foreach line [split $sdc_messages "\n"] {
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set setup_messages [sta::redirect_string_end]
-if {[regexp {unconstrained} $setup_messages]} {
-  lappend failures "unconstrained endpoints: [string trim $setup_messages]"
+# scan_out and the chain heads' scan inputs have false paths in functional mode, which
+# check_setup also lists; the shift mode times them
+set unconstrained {}
+set listing 0
+foreach line [split $setup_messages "\n"] {
+  if {[regexp {There are [0-9]+ unconstrained endpoints} $line]} {
+    set listing 1
+    continue
+  }
+  if {$listing && [regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
+    if {![string match {scan_out\[*\]} $endpoint] && ![string match */SI $endpoint]} {
+      lappend unconstrained $endpoint
+    }
+  } else {
+    set listing 0
+  }
+}
+if {[llength $unconstrained] > 0} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
 }
 
 # macros inside the core, on the grid, apart from each other

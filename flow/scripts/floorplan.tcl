@@ -34,3 +34,7 @@ puts "keep-out: [join $keepout { }] um, blocked on M1 to M7"
 
 # scan flops
 source [file join [file dirname [info script]] scan_replace.tcl]
+
+# The swap rebuilds every flop, and the exceptions that named flops were dropped with
+# them, so the constraints are read again before the stage writes its own copy.
+read_sdc $::env(SDC_FILE)

@@ -87,6 +87,7 @@ module aim_heap_tb;
   bit record_pops = 1'b0;
   int now_history [3];
   int lone_offsets [7] = '{1, 2, 5, 0, -3, 30, 1023};
+  int block_ticks [4] = '{1022, 1023, 2047, 32767};
 
   task automatic fail(input string message);
     errors++;
@@ -337,6 +338,23 @@ module aim_heap_tb;
       drain(40000);
     end
     phase_done("lone");
+
+    // deadlines just passed at the end of a block of 1,024 ticks
+    tick_period = 600;
+    foreach (block_ticks[i]) begin
+      @(negedge clk);
+      time_runs = 1'b0;
+      now_tick = 15'(block_ticks[i]);
+      repeat (4) @(negedge clk);
+      tick_phase = 0;
+      time_runs = 1'b1;
+      activate(300 + 4 * i, 1024, 1'b1);
+      repeat (4) @(negedge clk);
+      activate(301 + 4 * i, 1025, 1'b1);
+      drain(40000);
+    end
+    tick_period = 16;
+    phase_done("block");
 
     // twenty deadlines inserted latest first leave in deadline order
     record_pops = 1'b1;

@@ -179,6 +179,10 @@ module aim_regs_tb;
 
   assign prof_rdata = profile_table[prof_addr];
 
+  // monitors start once the first reset of their domain has been applied
+  bit core_monitor_on = 1'b0;
+  bit apb_monitor_on = 1'b0;
+
   // indirect responder
   int           responder_delay_min = 0;
   int           responder_delay_max = 8;
@@ -197,7 +201,7 @@ module aim_regs_tb;
       ind_done <= 1'b0;
       ind_rdata <= '0;
       requests_at_reset <= requests;
-    end else begin
+    end else if (core_monitor_on) begin
       if (responder_state != 0) begin
         if (!ind_valid || ind_cmd != request_cmd || ind_target != request_target
             || ind_index != request_index || ind_wdata != request_wdata) begin
@@ -270,9 +274,10 @@ module aim_regs_tb;
   // request is recorded before the core can copy it.
   always @(negedge clk) begin
     if (rst) begin
+      core_monitor_on = 1'b1;
       req_low_seen = 1'b0;
       req_fresh = 1'b0;
-    end else begin
+    end else if (core_monitor_on) begin
       if (!bridge_req) begin
         req_low_seen = 1'b1;
         req_low_since_ack = 1'b1;
@@ -294,8 +299,9 @@ module aim_regs_tb;
         copies_checked++;
         if (bridge_addr != started_addr || bridge_write != started_write || bridge_wdata != started_wdata
             || bridge_strb != started_strb) begin
-          fail($sformatf("core copied holding registers that differ from the request's: %03h %0b %08h %h vs %03h %0b %08h %h",
-            bridge_addr, bridge_write, bridge_wdata, bridge_strb, started_addr, started_write, started_wdata, started_strb));
+          fail($sformatf("core copied %03h %0b %08h %h, the request was %03h %0b %08h %h", bridge_addr,
+                         bridge_write, bridge_wdata, bridge_strb, started_addr, started_write, started_wdata,
+                         started_strb));
         end
       end
       if (ack_previous && {bridge_error, bridge_rdata} != response_previous) begin
@@ -308,6 +314,9 @@ module aim_regs_tb;
 
   always @(posedge pclk) begin
     #(10.0);
+    if (presetn_low_edges >= 3) begin
+      apb_monitor_on = 1'b1;
+    end
     if (!bridge_ack) begin
       ack_low_seen = 1'b1;
     end
@@ -316,11 +325,11 @@ module aim_regs_tb;
     end else begin
       ready_low_edges++;
     end
-    if (bridge_req && req_previous && {bridge_addr, bridge_write, bridge_wdata, bridge_strb}
+    if (apb_monitor_on && bridge_req && req_previous && {bridge_addr, bridge_write, bridge_wdata, bridge_strb}
         != {started_addr, started_write, started_wdata, started_strb}) begin
       fail("holding registers changed while the request was high");
     end
-    if (bridge_req && !req_previous) begin
+    if (apb_monitor_on && bridge_req && !req_previous) begin
       if (!ack_low_seen) begin
         fail("request raised before the acknowledge was seen low");
       end
@@ -340,8 +349,8 @@ module aim_regs_tb;
   bit bus_noise = 1'b0;
 
   always @(posedge pclk) begin
+    #(DRIVE_DELAY);
     if (bus_noise && !presetn && !psel) begin
-      #(DRIVE_DELAY);
       pwrite = 1'($urandom);
       paddr = 12'($urandom);
       pwdata = $urandom;
@@ -515,6 +524,12 @@ module aim_regs_tb;
     forever begin
       if (abort_on_reset && !presetn && presetn_low_edges >= abort_edges) begin
         result.aborted = 1'b1;
+        if (bus_noise) begin
+          pwrite = 1'($urandom);
+          paddr = 12'($urandom);
+          pwdata = $urandom;
+          pstrb = 4'($urandom);
+        end
         break;
       end
       if (penable && pready) begin
@@ -673,7 +688,7 @@ module aim_regs_tb;
       addr = ($urandom_range(9) < 7) ? random_mapped_address(1'b0) : random_unmapped_address();
       data = $urandom;
       strobe = 4'($urandom);
-      if ($urandom_range(1)) begin
+      if ($urandom_range(1) == 1) begin
         write_register(addr, data, strobe, "random write");
       end else begin
         read_register(addr, "random read");
@@ -761,7 +776,6 @@ module aim_regs_tb;
     bit          issued;
     bit          busy;
     int          requests_before;
-    logic [63:0] context_value;
     requests_before = requests;
     busy = ind_valid;
     expect_write(REG_IND_CMD, data, strobe, 1'b0, tag);
@@ -777,14 +791,10 @@ module aim_regs_tb;
                        request_index));
       end
       if (data[1:0] == 2'd0) begin
-        context_value = ind_rdata[63:0];
         m_data[0] = ind_rdata[31:0];
         m_data[1] = ind_rdata[63:32];
         m_data[2] = m_target ? ind_rdata[95:64] : '0;
         m_data[3] = m_target ? ind_rdata[127:96] : '0;
-        if (context_value != {m_data[1], m_data[0]}) begin
-          fail("row split");
-        end
       end
     end
     for (int w = 0; w < 4; w++) begin
@@ -849,6 +859,7 @@ module aim_regs_tb;
     requests_before = requests;
     expect_write(REG_IND_CMD, 32'h0, 4'h1, 1'b0, "busy read command");
     model_command(32'h0, 4'h1, 1'b0, issued);
+    if (!issued) fail("model: busy command refused");
     expect_read(REG_IND_CMD, 32'h8000_0000, 1'b0, "busy set");
     expect_write(REG_IND_CMD, 32'h1, 4'h1, 1'b0, "command while busy");
     expect_write(REG_IND_TARGET, 32'h0001_0000, 4'hF, 1'b0, "target while busy");
@@ -972,9 +983,9 @@ module aim_regs_tb;
     strobe = 4'($urandom);
     before_value = model_read(addr);
     data = $urandom;
-    if (write && $urandom_range(1)) begin
-      data = before_value ^ {$urandom_range(1, 255), $urandom_range(1, 255), $urandom_range(1, 255),
-                             $urandom_range(1, 255)};
+    if (write && $urandom_range(1) == 1) begin
+      data = before_value ^ {8'($urandom_range(255, 1)), 8'($urandom_range(255, 1)), 8'($urandom_range(255, 1)),
+                             8'($urandom_range(255, 1))};
     end
 
     // the access under test

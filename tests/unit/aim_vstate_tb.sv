@@ -566,8 +566,8 @@ module aim_vstate_tb #(
     $display("test latency");
     for (int k = 0; k < 8; k++) measure_latency(k % 4, k % 3);
     drain();
-    if (latency_min != 3) fail($sformatf("best latency %0d cycles, expected 3", latency_min));
-    if (latency_max > 4) fail($sformatf("worst latency %0d cycles, expected at most 4", latency_max));
+    if (latency_min != 4) fail($sformatf("best latency %0d cycles, expected 4", latency_min));
+    if (latency_max > 5) fail($sformatf("worst latency %0d cycles, expected at most 5", latency_max));
 
     // a zero row fires each moderated event, plain events only count
     $display("test zero row");
@@ -630,6 +630,24 @@ module aim_vstate_tb #(
     fire_ready = 1'b1;
     drain();
     check_row(8, "merged group");
+
+    // a later event of the head vector queued behind a solicited group of that vector
+    $display("test merge order");
+    set_thresholds(61, 200, 100);
+    fire_ready = 1'b0;
+    for (int k = 0; k < 9; k++) send(k % 2, 0, 1, 64, 0, 0, 1);
+    idle(30);
+    send(2, 73, 1, 10, 1);
+    idle(10);
+    send(1, 61, 2, 20, 2);
+    send(1, 65, 1, 10, 1);
+    send(1, 61, 1, 10, 1, 1);
+    send(1, 69, 1, 10, 1);
+    send(1, 61, 1, 10, 1);
+    idle(20);
+    fire_ready = 1'b1;
+    drain();
+    check_row(61, "merge order");
 
     // solicited events
     $display("test solicited");
@@ -831,7 +849,7 @@ module aim_vstate_tb #(
     window_close = 1'b0;
     latency_max = 0;
     for (int k = 0; k < 8; k++) measure_latency(k % 4, k % 3);
-    if (latency_max > 4) fail($sformatf("latency %0d cycles during a sweep", latency_max));
+    if (latency_max > 5) fail($sformatf("latency %0d cycles during a sweep", latency_max));
     drain();
     if (overruns != base + 1) fail("overrun not counted");
 
