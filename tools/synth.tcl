@@ -36,6 +36,10 @@ set_clock_gating -off
 read_rtl -top aim -parameter LANES=$::env(LANES) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# gatesyn keeps no margin of its own; a late derate 5% over the layout's leaves room
+# for the wires, repair buffers and scan muxes that placement adds
+set_timing_derate -late 1.10 -cell_delay
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist $out_dir/aim.v
