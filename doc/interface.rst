@@ -308,7 +308,9 @@ Software writes ``IND_TARGET`` and, for a write, ``IND_DATA0`` to
 the command has been carried out in the bank pipeline, after which a read
 leaves the row in ``IND_DATA0`` to ``IND_DATA3`` (a queue context in
 ``IND_DATA0`` and ``IND_DATA1``, with ``IND_DATA2`` and ``IND_DATA3``
-zero). A command written while busy is ignored. The error bit is set by a
+zero). A command written while busy is ignored, and so are writes to
+``IND_TARGET`` and ``IND_DATA0`` to ``IND_DATA3``, so that the operands stay
+fixed until the command is done. The error bit is set by a
 refused command and cleared by the next accepted one. Command 3 leaves
 both bits unchanged.
 

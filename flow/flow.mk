@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   PROJECT_DIR=$(CURDIR) TECH_BUILD=$(abspath $(BUILD))/tech FLOW_BUILD=$(FLOW_BUILD) \
   WORK_HOME=$(FLOW_BUILD) RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_BUILD)/logs \
   REPORTS_DIR=$(FLOW_REPORTS)/stages OBJECTS_DIR=$(FLOW_BUILD)/objects \
-  SDC_FILE=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+  SDC_FILE=$(abspath $(FLOW_SDC)) PROJECT_SDC=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place check-floorplan check-grid
@@ -69,6 +69,9 @@ $(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb flow/scripts/report_place.
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 	  PLACED_DEF=$@ TIMING_REPORTS=$(FLOW_REPORTS)
+	test -s $@
+
+$(FLOW_RESULTS)/3_place.v: $(FLOW_BUILD)/placed.def
 	test -s $@
 
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/scripts/picture.tcl

@@ -209,7 +209,7 @@ module aim_regs
   assign exec = state == BRIDGE_EXEC;
   assign accept = exec && init_done && mapped;
   assign write = accept && copy_write;
-  assign counter_clear = write && (|copy_strb[1:0]);
+  assign counter_clear = write;
 
   // read data, the hits are exclusive
   always_comb begin

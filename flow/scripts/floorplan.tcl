@@ -37,4 +37,4 @@ source [file join [file dirname [info script]] scan_replace.tcl]
 
 # The swap rebuilds every flop, and the exceptions that named flops were dropped with
 # them, so the constraints are read again before the stage writes its own copy.
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(PROJECT_SDC)

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 write_def $::env(PLACED_DEF)
+write_verilog $::env(RESULTS_DIR)/3_place.v
 
 # constraints as the slow corner reads them
 set ::timing_corner SS_eol

@@ -440,9 +440,9 @@ module aim_regs_tb;
         window_value = {strobe[1] ? data[15:8] : m_window[15:8], strobe[0] ? data[7:0] : m_window[7:0]};
         m_window = (window_value < 16'd16) ? 16'd16 : window_value;
       end
-      4: if (|strobe[1:0]) m_dropped = '0;
-      5: if (|strobe[1:0]) m_overruns = '0;
-      6: if (|strobe[1:0]) m_owed = '0;
+      4: m_dropped = '0;
+      5: m_overruns = '0;
+      6: m_owed = '0;
       8: begin
         if (!busy) begin
           if (strobe[0]) m_target = data[0];
@@ -747,8 +747,9 @@ module aim_regs_tb;
       fail("counter model arithmetic");
     end
 
-    write_register(REG_DROPPED, 32'h0, 4'b1100, "counter write outside field");
-    read_register(REG_DROPPED, "dropped kept");
+    write_register(REG_DROPPED, 32'h0, 4'b1100, "counter clear by any write");
+    read_register(REG_DROPPED, "dropped cleared by any write");
+    count_events(5, 2'd1, 1'b0, 3'd0);
     write_register(REG_DROPPED, 32'h0, 4'b0010, "counter clear");
     write_register(REG_OVERRUNS, 32'hFFFF_FFFF, 4'b0001, "counter clear");
     read_register(REG_DROPPED, "dropped cleared");
@@ -1162,25 +1163,5 @@ module aim_regs_tb;
     #(10_000_000_000.0);
     $fatal(1, "aim_regs_tb FAIL: time limit reached");
   end
-
-endmodule
-
-// behavioural clock gate cell for simulation
-module ICGx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
 
 endmodule

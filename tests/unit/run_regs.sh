@@ -19,6 +19,7 @@ verilator --binary --timing -j "$jobs" \
   --top-module aim_regs_tb -Mdir "$build" \
   "$rtl/aim_pkg.sv" "$rtl/aim_sync.sv" "$rtl/aim_clock_gate.sv" \
   "$rtl/aim_apb.sv" "$rtl/aim_regs.sv" \
+  "$root/tests/unit/cells/ICGx1_ASAP7_75t_L.sv" \
   "$root/tests/unit/aim_regs_tb.sv" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log" >&2; echo "run_regs: build failed" >&2; exit 1; }
 
