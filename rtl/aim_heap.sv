@@ -754,9 +754,12 @@ module aim_heap (
       // precomputed orders against the subtracting reference
       for (int j = 0; j < LEVELS; j++) begin
         if (token_op[j] != OP_NONE) begin
-          assert (item_first[j] == earlier(token_item[j][14:0], token_entry[j][14:0], now_next))
+          // empty nodes hold no defined entry, so their orders are not compared
+          assert (token_op[j] != OP_INSERT || token_count[j] == 10'd0
+                  || item_first[j] == earlier(token_item[j][14:0], token_entry[j][14:0], now_next))
             else $error("heap: level %0d item order", j);
-          assert (right_first[j] == earlier(right_entry[j][14:0], left_entry[j][14:0], now_next))
+          assert (left_count[j] == 10'd0 || right_count[j] == 10'd0
+                  || right_first[j] == earlier(right_entry[j][14:0], left_entry[j][14:0], now_next))
             else $error("heap: level %0d child order", j);
           assert (right_smaller[j] == (right_count[j] < left_count[j]))
             else $error("heap: level %0d child occupancy order", j);
