@@ -39,3 +39,22 @@ $(SYNTH_DIR)/aim.v: $(SYNTH_DIR)/inputs.sha256 $(BUILD)/tech/libs.mk
 $(SYNTH_DIR)/aim.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+include tools/equiv.mk
+
+# The testbench's runs in the four-state simulator, with the same plusargs as design.json.
+SIM_RUNS_DIR := $(BUILD)/sim
+SIM_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+  tests/unit/cells/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: bench-sim
+bench-sim:
+	mkdir -p $(SIM_RUNS_DIR)
+	@python3 -c "import json; [print(r) for r in json.load(open('design.json'))['bench']['plusargs']]" > $(SIM_RUNS_DIR)/runs.txt
+	@status=0; while read -r run; do \
+	  name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+	  $(SIM_EXE) sim $(SIM_FILES) --top aim_tb --seed 1 $$run +period_ns=1.1428 > $(SIM_RUNS_DIR)/$$name.log 2>&1; \
+	  rc=$$?; last=$$(tail -1 $(SIM_RUNS_DIR)/$$name.log); \
+	  if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "FAIL $$name (exit $$rc): $$last"; status=1; \
+	  else echo "PASS $$name"; fi; \
+	done < $(SIM_RUNS_DIR)/runs.txt; exit $$status
