@@ -79,12 +79,16 @@ set_output_delay {*}$apb_clock -max 5000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # scan ports
-# In functional mode scan_en is 0, so scan_in reaches only deselected scan inputs and
-# scan_out only shows the last flop of a chain. Neither carries a function here; the
-# shift mode times both.
-set_false_path -from [get_ports {scan_in[*]}]
-# scan_out carries no function while scan_en is 0; the shift mode times it
-set_false_path -to [get_ports {scan_out[*]}]
+# The specification budgets the scan ports in shift mode only. Here scan_en is 0, so
+# scan_in reaches only deselected scan inputs and scan_out only shows the last flop of
+# a chain; a zero delay on the chain's clock keeps them constrained (chains 0 to 14 on
+# clk, 15 on pclk).
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_clock 0 $core_chains
+set_output_delay {*}$core_clock 0 $core_chain_ends
+set_input_delay {*}$apb_clock 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_clock 0 [get_ports {scan_out[15]}]
 
 # asynchronous resets
 # The resets have no budget of their own. A zero delay gives each one its clock, and the

@@ -19,8 +19,6 @@ foreach line [split $sdc_messages "\n"] {
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set setup_messages [sta::redirect_string_end]
-# scan_out and the chain heads' scan inputs have false paths in functional mode, which
-# check_setup also lists; the shift mode times them
 set unconstrained {}
 set listing 0
 foreach line [split $setup_messages "\n"] {
@@ -29,9 +27,7 @@ foreach line [split $setup_messages "\n"] {
     continue
   }
   if {$listing && [regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
-    if {![string match {scan_out\[*\]} $endpoint] && ![string match */SI $endpoint]} {
-      lappend unconstrained $endpoint
-    }
+    lappend unconstrained $endpoint
   } else {
     set listing 0
   }

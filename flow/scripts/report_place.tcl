@@ -46,3 +46,8 @@ source $::env(SDC_FILE)
 report_slack $reports/place_hold.rpt FF min
 report_checks -corner FF -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -digits 1 > $reports/place_hold_paths.rpt
+
+# hold on fresh slow silicon: the aged tables with the early derate of 0.905
+set ::timing_corner SS_eol
+source $::env(SDC_FILE)
+report_slack $reports/place_hold_ss.rpt SS_eol min
