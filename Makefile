@@ -37,7 +37,7 @@ function-mutants: tech
 early: place
 	signoff run signoff/aim.toml --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)/early
 
-ci: test-python unit function bench-sim synth place check-floorplan equiv early
+ci: test-python unit function bench-sim synth place check-floorplan check-grid equiv early
 
 clean:
 	rm -rf $(BUILD)/*

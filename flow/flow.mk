@@ -21,7 +21,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 # A stamp per stage drops the stage's database when one of its own scripts changes, and
 # the flow then rebuilds from that stage on.
 FLOORPLAN_INPUTS := flow/config.mk flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
-  flow/scripts/layer_rc.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl $(FLOW_BUILD)/floorplan.mk
+  flow/scripts/layer_rc.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl \
+  flow/scripts/pdn_pitch.tcl flow/scripts/pdn_straps.tcl $(FLOW_BUILD)/floorplan.mk
 PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -86,7 +87,6 @@ check-floorplan: $(FLOW_BUILD)/placed.def
 	  --lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF)/$(macro).lef)
 
-# Strap continuity of the power grid. It fails today on the broken M8 straps (listed as
-# open), so it runs on its own and not inside the flow.
+# every strap of the grid runs across the core and both supplies are connected
 check-grid: $(FLOW_RESULTS)/3_place.odb flow/scripts/check_grid.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_grid_run.tcl RUN_LOG_NAME_STEM=check_grid

@@ -8,14 +8,13 @@ set strap_spacing 4.8
 source $::env(PROJECT_DIR)/flow/scripts/pdn_pitch.tcl
 set strap_pitch $::grid_pitch(M9)
 set strap_offset 3.2
-set rail_offset [expr { 10 * 0.27 }]
 
 # rails and M9 straps, with single-cut stacks between them
 define_pdn_grid -name rails -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid rails -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid rails -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid rails -layer M9 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset
+  -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid rails -layers {M1 M2}
 
 # The stacks keep minimum-width metal on M3 to M8, so that a strap costs the signal
@@ -36,17 +35,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -macro -cells $sram_masters -name sram -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch 0.08 \
   -min_width_layers {M5 M6 M7 M8}
-pdngen
 
-# M8 straps are narrow and centred on a rail of their own net, between the stacks of the
-# other net on either side; a wide strap would cut those stacks and float their rails.
-# They go in a second pass, which the flow builds after this script, because the builder
-# fails on rails under a layer that runs parallel to them.
-pdngen -reset
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name mesh -voltage_domains CORE -pins {M8 M9}
-add_pdn_stripe -grid mesh -layer M8 -width 0.288 -spacing [expr { 23 * 0.27 - 0.288 }] \
-  -pitch $::grid_pitch(M8) -offset $rail_offset
-add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+# The M8 straps are laid by pdn_straps.tcl once the builder has run.
