@@ -7,7 +7,7 @@ export BUILD THREADS LANES
 PYTEST := python3 -m pytest -q -p no:cacheprovider
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all test-python unit function function-mutants early ci clean
+.PHONY: all test-python unit function function-mutants early ci print-ci-steps clean
 
 all: place
 
@@ -37,7 +37,12 @@ function-mutants: tech
 early: place
 	signoff run signoff/aim.toml --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)/early
 
-ci: test-python unit function bench-sim synth place check-floorplan check-grid equiv early
+CI_STEPS := test-python unit function bench-sim synth place check-floorplan check-grid equiv early
+
+ci: $(CI_STEPS)
+
+print-ci-steps:
+	@echo $(CI_STEPS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -33,7 +33,8 @@ monitor keep-out is the empty square at the northeast corner.
 | equivalence, synthesized and placed netlists | proved | proved | `make equiv`, 7de98f1 |
 | clock skew, insertion, clock slew | 80 ps, 350 ps, 60 ps | not built yet | |
 | static IR drop | under 2% per rail | not run | |
-| signals M1 to M7, power M8 and M9 | as planned | M8 straps broken (open) | `make check-grid` |
+| power grid: M1 and M2 rails, M8 and M9 straps | every strap across the core, supplies connected | held, 16 straps per net on M8 | `make check-grid`, cbe7b33 |
+| signals on M1 to M7 | no signal above M7 | held in the flow settings; not routed yet | `make check-floorplan` |
 
 The throughput and latency figures come from the testbench, which the
 sign-off command runs in Verilator and `make bench-sim` runs in the
@@ -48,14 +49,11 @@ Closed at this point: the specification (`doc/spec.rst`), the interface
 R17), the reference model (`model/`), the whole RTL at full size with its
 twelve macros, the testbench (nine runs, all passing), the unit benches,
 the technology script for the aged corner, the constraints of both modes,
-synthesis, and the flow through detailed placement with scan, within 16 ps
-of the period at SS_eol.
+synthesis, and the flow through detailed placement with scan and the power
+grid, within 16 ps of the period at SS_eol.
 
 Open:
 
-- The power grid's M8 straps are cut by the grid builder next to the other
-  net's rail stacks; the M9 straps are whole and both supplies pass
-  `check_power_grid`. `make check-grid` fails on it.
 - Clock tree, routing, GDS and the whole sign-off run have not been done,
   so the design is not signed off. Of the sign-off command's checks, only
   `lock`, `design`, `bench` and the early checks on the placed DEF have
@@ -72,7 +70,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model and script tests, the unit benches, the sign-off
 command's `lock`, `design` and `bench` checks, the testbench in the
 four-state simulator, synthesis, the flow through detailed placement with
-its placement gate, the floorplan check, the equivalence checks and the
+its placement gate, the floorplan and grid checks, the equivalence checks and the
 sign-off command's early check on the placed DEF. Other targets:
 `make tech`, `make synth`, `make floorplan`, `make place`, `make unit`,
 `make bench-sim`, `make equiv`, `make check-grid`, `make function-mutants`.
