@@ -12,8 +12,16 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 001   6edf87d    synthesis    0.0         0.0        not run                  22,918 um2 001-first-synthesis.rst
 002   cf2d9f1    placement    -138.1      -69.7      -4.1                     26,421 um2 002-first-placement.rst
 002   7de98f1    placement    -15.6       -0.016     +2.1                     26,460 um2 002-first-placement.rst
+003   db8c4b5    placement    +10.5       0.0        +2.7                     26,451 um2 (below)
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ===========
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
 estimated parasitics and ideal clocks, before clock tree synthesis and
 timing repair.
+
+Run 003 is the clean-checkout CI run of commit db8c4b5, whose synthesis
+input changed only by the scan ports' delays in mode ``func``. Setup met at
+``SS_eol`` (+10.5 ps), hold at ``FF`` was +2.7 ps and hold at ``SS_eol``
+with the early derate of 0.905 was +25.5 ps. The 26 ps between runs 002
+and 003 come from synthesis building the netlist anew, not from a change of
+logic.
