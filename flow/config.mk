@@ -42,9 +42,29 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_DENSITY = 0.55
 
+# clock tree
+# One SLVT size builds the whole tree. Its nets get no non-default rule, because timing
+# repair after the tree stops on ruled nets. CTS_TREE_ARGS carries the router's own
+# options from tools/tools.mk, which bound the skew.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST) -sink_clustering_enable \
+  -repair_clock_nets -apply_ndr none $(CTS_TREE_ARGS)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export CLOCK_LAYERS_TCL
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
+
+# finishing
+# The kit's deck has no density rule, so no metal fill is drawn; the platform's filler
+# cells close every row.
+export USE_FILL = 0
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   SDC_FILE=$(abspath $(FLOW_SDC)) PROJECT_SDC=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place check-floorplan check-grid
+.PHONY: floorplan place cts route finish clock-report check-floorplan check-grid
 
 # A stamp per stage drops the stage's database when one of its own scripts changes, and
 # the flow then rebuilds from that stage on.
@@ -24,6 +24,8 @@ FLOORPLAN_INPUTS := flow/config.mk flow/scripts/floorplan.tcl flow/scripts/scan_
   flow/scripts/layer_rc.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl \
   flow/scripts/pdn_pitch.tcl flow/scripts/pdn_straps.tcl $(FLOW_BUILD)/floorplan.mk
 PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
+CTS_INPUTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+ROUTE_INPUTS := flow/scripts/route_pre.tcl $(BUILD)/tech/clock_layers.tcl $(CLOCK_TRUNK_TCL)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
@@ -53,12 +55,95 @@ $(FLOW_BUILD)/stamps/place: $(PLACE_INPUTS)
 	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
+$(FLOW_BUILD)/stamps/cts: $(CTS_INPUTS)
+	mkdir -p $(dir $@)
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(FLOW_BUILD)/stamps/route: $(ROUTE_INPUTS)
+	mkdir -p $(dir $@)
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	touch $@
+
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_BUILD)/stamps/floorplan
 	$(ORFS) floorplan
 
 place: floorplan $(FLOW_BUILD)/stamps/place
 	$(ORFS) place
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/place_checked
+
+cts: place $(FLOW_BUILD)/stamps/cts
+	$(ORFS) cts
+	$(MAKE) --no-print-directory $(FLOW_REPORTS)/cts_setup.rpt
+
+route: cts $(FLOW_BUILD)/stamps/route
+	$(ORFS) route
+	$(MAKE) --no-print-directory $(FLOW_REPORTS)/route_setup.rpt
+
+# sign-off reads the final DEF and GDS under the names of its configuration
+finish: route
+	$(ORFS) finish
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/final_setup.rpt \
+	  $(FLOW_BUILD)/clock.png
+	$(MAKE) --no-print-directory clock-report
+
+$(FLOW_BUILD)/final.def: $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+
+$(FLOW_BUILD)/final.gds: $(FLOW_RESULTS)/6_final.gds
+	cp $< $@
+
+$(FLOW_BUILD)/clock.png: $(FLOW_BUILD)/final.def flow/scripts/picture_clock.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/picture_clock.tcl RUN_LOG_NAME_STEM=picture_clock \
+	  FINAL_DEF=$< PICTURE=$@
+	test -s $@
+
+# timing of each stage: estimates after the tree, extraction after routing
+$(FLOW_REPORTS)/cts_setup.rpt: $(FLOW_RESULTS)/4_cts.odb flow/scripts/report_timing.tcl $(FLOW_SDC)
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_cts \
+	  STAGE=cts STAGE_DB=4_cts.odb STAGE_PARASITICS=placement TIMING_REPORTS=$(FLOW_REPORTS)
+
+$(FLOW_REPORTS)/route_setup.rpt: $(FLOW_RESULTS)/5_route.odb flow/scripts/report_timing.tcl $(FLOW_SDC)
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_route \
+	  STAGE=route STAGE_DB=5_route.odb STAGE_PARASITICS=extraction TIMING_REPORTS=$(FLOW_REPORTS)
+
+$(FLOW_REPORTS)/final_setup.rpt: $(FLOW_RESULTS)/6_final.odb flow/scripts/report_timing.tcl $(FLOW_SDC)
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_final \
+	  STAGE=final STAGE_DB=6_final.odb STAGE_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
+	  TIMING_REPORTS=$(FLOW_REPORTS)
+
+# Clock tree of the final layout, one corner a session. Skew and insertion are judged at
+# the slow corner, the clock slew at every corner, and the wires above the leaf level once.
+CLOCK_CORNERS := SS_eol TT FF
+CLOCK_SLEW_LIMIT ?= 60
+CLOCK_SKEW_LIMIT ?= 80
+CLOCK_LATENCY_LIMIT ?= 350
+CLOCK_DB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_LIMITS_SS_eol = CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) \
+  CLOCK_LAYER_REPORT=$(FLOW_REPORTS)/clock_layers.rpt
+CLOCK_LIMITS_TT = CLOCK_SKEW_LIMIT= CLOCK_LATENCY_LIMIT= CLOCK_LAYER_REPORT=
+CLOCK_LIMITS_FF = $(CLOCK_LIMITS_TT)
+CLOCK_LIBS_TT = TT_LIB_FILES="$(abspath $(TT_LIBS) $(SRAM_LIBS))"
+
+clock-report:
+	mkdir -p $(FLOW_REPORTS)
+	rm -f $(FLOW_REPORTS)/clock_layers.rpt
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),\
+	  rm -f $(FLOW_REPORTS)/clock_$(corner).rpt; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(corner) \
+	    CORNERS=$(corner) $(CLOCK_LIBS_$(corner)) CLOCK_CORNER=$(corner) \
+	    CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+	    CLOCK_REPORT=$(FLOW_REPORTS)/clock_$(corner).rpt CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	    $(CLOCK_LIMITS_$(corner)) > /dev/null 2>&1 || status=1; \
+	  cat $(FLOW_REPORTS)/clock_$(corner).rpt || status=1;) \
+	tail -1 $(FLOW_REPORTS)/clock_layers.rpt || status=1; \
+	exit $$status
 
 # fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro,
 # an unconnected supply pin or an illegal placement

@@ -1,0 +1,104 @@
+Integration notes
+=================
+
+The block ``aim`` is delivered as a hard macro for the NIC's top level. This
+document gives what the chip team needs to place, feed, clock and time it.
+Its ports and registers are specified in the interface document, and its
+internal design in the design specification.
+
+Outline and pins
+----------------
+
+The outline follows from the synthesized cell area and the twelve SRAM
+macros at a starting utilization of 52% and an aspect ratio of 1.10 (see
+the design specification, Floorplan). The die is 229.2 x 208.4 um with a
+core margin of 1.08 um.
+
+============================== ======= ===============================================
+Pins                           Edge    Note
+============================== ======= ===============================================
+``cpl_*``, ``db_*``            west    facing the completion engine and doorbell block
+``fire_*``                     east    below the monitor keep-out
+``clk``, ``rst_n``             south   the clock rises from here to the mid-height gap
+``pclk``, ``presetn``, APB     south
+``scan_*``                     south
+``VDD``, ``VSS``               M9      the block's straps, running to the die edge
+============================== ======= ===============================================
+
+Signal pins lie on the router's layers up to M7. No signal wire of the
+block lies above M7.
+
+Monitor keep-out
+----------------
+
+A 30 x 30 um square at the northeast corner of the die is kept free for the
+chip's aging and temperature monitor. It holds no cell, no row and no block
+wire on M1 to M7. The block's supply straps on M8 and M9 cross it, so the
+monitor must take its own supply from them or route its connections on M1
+to M7 only.
+
+Power
+-----
+
+The block has follow-pin rails on M1 and M2 and supply straps on M8 and M9.
+
+====== =========== ========== =========== ==================================
+Layer  Direction   Width      Pitch       Connection
+====== =========== ========== =========== ==================================
+M9     vertical    1.6 um     12.8 um     stacks to every rail of its net
+M8     horizontal  0.288 um   12.96 um    V8 arrays to the M9 straps of its net
+====== =========== ========== =========== ==================================
+
+Each M8 strap lies over a rail of its own net. The SRAM macros' M4 supply
+bars are stacked up to the M9 straps. The chip's grid must feed the block
+from above through the M9 straps. The IR-drop analysis of the block places
+its voltage sources on the M9 straps at the pitch of the chip's supply
+bumps, because that is where the chip's grid meets them. The drop inside
+the block adds to the chip's own, so the chip's budget must leave the
+block its share of the 2% per rail.
+
+Clocks and resets
+-----------------
+
+========= ========== ========================================================
+Clock     Period     Note
+========= ========== ========================================================
+``clk``   1142.8 ps  core clock, 875 MHz, from the NIC transport clock
+``pclk``  10 ns      APB clock, asynchronous to ``clk``
+========= ========== ========================================================
+
+In scan shift both clocks run at 100 MHz. The block's only clock crossing
+is its APB bridge, which synchronizes a four-phase handshake in both
+directions. Both resets are asynchronous inputs, synchronized inside the
+block, and must stay low for at least four cycles of their own clock while
+that clock runs.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the block's registers.
+
+===================== ============== ==============
+Ports                 input delay    output delay
+===================== ============== ==============
+``cpl_*``             460 ps         460 ps
+``db_*``              570 ps         570 ps
+``fire_*``            515 ps         515 ps
+APB                   5 ns           5 ns
+``scan_*`` (shift)    4 ns           4 ns
+===================== ============== ==============
+
+Setup is signed at ``SS_eol``: the slow corner (0.63 V, 100 C) with every
+cell delay of the kit scaled by 1.05 for end of life, and an early cell
+derate of 0.905 so that early paths see fresh silicon with 5% OCV. Hold
+is signed at ``FF`` and at ``SS_eol``. The SRAM macros have typical views
+only and carry a 10% derate, so figures that rest on them are estimates.
+
+Scan
+----
+
+Every flop is a scan flop. Sixteen chains are stitched by location: chains
+0 to 14 on ``clk`` and chain 15 on ``pclk``, none mixing clocks. The flops
+have only an inverting output, so each chain inverts at some stages; a
+pattern must be loaded as the chain's stitched order gives it. In shift
+mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz.
