@@ -58,3 +58,8 @@ bench-sim:
 	  if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "FAIL $$name (exit $$rc): $$last"; status=1; \
 	  else echo "PASS $$name"; fi; \
 	done < $(SIM_RUNS_DIR)/runs.txt; exit $$status
+
+# the router's own options: the clock tree's skew bound, and a per-net layer range that
+# holds every clock net above the leaf level, gate feeds included, on M6 and M7
+export CTS_TREE_ARGS = -max_skew 50
+export CLOCK_TRUNK_TCL = $(CURDIR)/tools/clock_trunk.tcl
