@@ -31,13 +31,13 @@ function: tech
 	signoff run signoff/aim.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
 function-mutants: tech
-	signoff run signoff/aim.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/aim.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # constraints and taps of the placed design
 early: place
 	signoff run signoff/aim.toml --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)/early
 
-CI_STEPS := test-python unit function bench-sim synth place check-floorplan check-grid equiv early
+CI_STEPS := test-python unit function-mutants bench-sim synth place check-floorplan check-grid equiv early
 
 ci: $(CI_STEPS)
 

@@ -183,7 +183,7 @@ Vector 0 is the error vector. Every error event, and every moderated
 event that reaches vector 0, fires it at once with cause error and count
 1. Error events are never merged. Consecutive completions of one armed
 queue whose vector is 0 can be merged, and such a group fires vector 0
-once with the group's count. Vector 0 never holds a pending count and never schedules a check.
+once with cause error and the group's count. Vector 0 never holds a pending count and never schedules a check.
 Its window counts are kept like those of any vector.
 
 Doorbells
@@ -285,7 +285,9 @@ Address     Name              Access Reset      Fields
 0x014       ``OVERRUNS``      RW1C   0          bits 15:0 window closes during a sweep,
                                                 saturating; any write clears
 0x018       ``OWED``          RW1C   0          bits 15:0 insert requests refused by the insert
-                                                queue, saturating; any write clears
+                                                queue (full, or another request took its
+                                                one entry of that cycle), saturating; any
+                                                write clears
 0x020       ``IND_TARGET``    RW     0          bit 0 target (0 queue context, 1 vector row),
                                                 bits 26:16 index
 0x024       ``IND_CMD``       RW     0          write: bits 1:0 command (0 read, 1 field write,

@@ -27,6 +27,8 @@ module aim_tb;
   localparam int CMD_FIELD = 1;
   localparam int CMD_ROW = 2;
 
+  localparam int STALL_LATENCY = 128;
+
   localparam int CAUSE_COUNT = 0;
   localparam int CAUSE_TIME = 1;
   localparam int CAUSE_ERROR = 2;
@@ -167,6 +169,27 @@ module aim_tb;
   int          predicted [VECTORS];
   int          expect_q [VECTORS][$];
 
+  // solicited events waiting for their fire
+  typedef struct packed {
+    longint order;
+    longint cycle;
+    longint stall;
+  } solicited_t;
+
+  solicited_t  solicited_wait [VECTORS][$];
+  bit          solicited_strict = 1'b0;
+  int          solicited_limit = 200;
+  longint      solicited_latency_max = 0;
+
+  // fire latency of each vector bank
+  bit          bank_latency_on = 1'b0;
+  longint      bank_latency_max [4];
+
+  // deadline window of time fires, for phases with known thresholds
+  bit          time_strict = 1'b0;
+  longint      time_late_limit = 0;
+  longint      time_late_max [4];
+
   // error vector
   longint      error_queue [$];
   longint      error_events = 0;
@@ -235,6 +258,7 @@ module aim_tb;
     for (int v = 0; v < VECTORS; v++) begin
       unreported[v].delete();
       expect_q[v].delete();
+      solicited_wait[v].delete();
       events_total[v] = 0;
       fired_total[v] = 0;
       solicited_events[v] = 0;
@@ -286,8 +310,14 @@ module aim_tb;
     item.solicited = solicited;
     unreported[v].push_back(item);
     events_total[v]++;
-    if (solicited)
+    if (solicited) begin
+      solicited_t record;
+      record.order = events_total[v];
+      record.cycle = cycle;
+      record.stall = stall_cycles;
+      solicited_wait[v].push_back(record);
       solicited_events[v]++;
+    end
     if (exact) begin
       if (count_lo[v] != count_hi[v])
         fail($sformatf("bench: exact prediction with an unknown count threshold on vector %0d", v));
@@ -359,6 +389,49 @@ module aim_tb;
     endcase
   endfunction
 
+  // due cycle of the oldest pending event; the unit's tick may lag the bench's by a few cycles
+  function automatic void check_time_window(input int v);
+    event_t item;
+    longint opened;
+    longint due_early;
+    longint due_late;
+    item = unreported[v][0];
+    if (item.time_lo != item.time_hi)
+      return;
+    opened = item.cycle - ready_cycle;
+    due_early = ready_cycle + ((opened - 16) / TICK + item.time_lo) * TICK - 16;
+    due_late = ready_cycle + ((opened + 16) / TICK + item.time_lo) * TICK + 16;
+    if (cycle < due_early)
+      fail($sformatf("vector %0d time fire at cycle %0d, before its deadline at cycle %0d", v, cycle, due_early));
+    if (cycle - due_late - (stall_cycles - item.stall) > time_late_limit)
+      fail($sformatf("vector %0d time fire %0d cycles after its deadline, limit %0d", v, cycle - due_late, time_late_limit));
+    if (cycle - due_late > time_late_max[v % 4])
+      time_late_max[v % 4] = cycle - due_late;
+  endfunction
+
+  // a solicited fire reports every solicited event its count covers, and no other fire may cover one
+  function automatic void settle_solicited(input int v, input int cause, input longint covered);
+    int settled;
+    longint latency;
+    settled = 0;
+    while (solicited_wait[v].size() != 0 && solicited_wait[v][0].order <= covered) begin
+      latency = cycle - solicited_wait[v][0].cycle - (stall_cycles - solicited_wait[v][0].stall);
+      if (latency > solicited_latency_max)
+        solicited_latency_max = latency;
+      if (cause != CAUSE_SOLICITED && solicited_strict)
+        fail($sformatf("vector %0d fired cause %0d count %0d covering the solicited event accepted at cycle %0d", v, cause, covered - fired_total[v], solicited_wait[v][0].cycle));
+      void'(solicited_wait[v].pop_front());
+      settled++;
+    end
+    // several queues on a vector can reorder events, so outside strict phases the oldest is taken
+    if (cause == CAUSE_SOLICITED && settled == 0) begin
+      if (solicited_strict || solicited_wait[v].size() == 0)
+        fail($sformatf("vector %0d solicited fire of count %0d covers no solicited event", v, covered - fired_total[v]));
+      else
+        void'(solicited_wait[v].pop_front());
+    end
+  endfunction
+
   function automatic void on_fire(input logic [31:0] data);
     int v;
     int count;
@@ -383,13 +456,15 @@ module aim_tb;
         fail($sformatf("vector %0d fired cause %0d count %0d, expected nothing but a time fire of count %0d", v, cause, count, predicted[v]));
       predicted[v] = 0;
     end
+    // a group of one armed queue on vector 0 may fire once with its count
     if (v == 0) begin
-      if (cause != CAUSE_ERROR || count != 1)
-        fail($sformatf("error vector fired cause %0d count %0d, expected cause error count 1", cause, count));
-      if (error_fires >= error_events)
-        fail("error vector fired with no error event outstanding");
-      error_fires++;
-      void'(error_queue.pop_front());
+      if (cause != CAUSE_ERROR || count == 0)
+        fail($sformatf("error vector fired cause %0d count %0d, expected cause error", cause, count));
+      if (error_fires + count > error_events)
+        fail($sformatf("error vector fired count %0d with %0d error events outstanding", count, error_events - error_fires));
+      error_fires += count;
+      for (int i = 0; i < count; i++)
+        void'(error_queue.pop_front());
       return;
     end
     if (cause == CAUSE_ERROR)
@@ -398,6 +473,9 @@ module aim_tb;
       fail($sformatf("vector %0d fired with count 0", v));
     if (fired_total[v] + count > events_total[v])
       fail($sformatf("vector %0d fired count %0d with only %0d moderated events unreported", v, count, events_total[v] - fired_total[v]));
+    if (bank_latency_on && unreported[v].size() != 0
+        && cycle - unreported[v][0].cycle - (stall_cycles - unreported[v][0].stall) > bank_latency_max[v % 4])
+      bank_latency_max[v % 4] = cycle - unreported[v][0].cycle - (stall_cycles - unreported[v][0].stall);
     any_solicited = 0;
     for (int i = 0; i < count && i < unreported[v].size(); i++)
       any_solicited |= unreported[v][i].solicited;
@@ -412,6 +490,8 @@ module aim_tb;
       end
       CAUSE_TIME: begin
         age = cycle - unreported[v][0].cycle;
+        if (time_strict)
+          check_time_window(v);
         if (age + 64 < longint'(TICK) * (unreported[v][0].time_lo - 1))
           fail($sformatf("vector %0d time fire %0d cycles after its batch opened, threshold %0d ticks", v, age, unreported[v][0].time_lo));
         if (count >= count_hi[v])
@@ -425,6 +505,7 @@ module aim_tb;
       end
       default: ;
     endcase
+    settle_solicited(v, cause, fired_total[v] + count);
     fired_total[v] += count;
     for (int i = 0; i < count; i++)
       void'(unreported[v].pop_front());
@@ -445,6 +526,10 @@ module aim_tb;
           fail($sformatf("vector %0d: event accepted at cycle %0d still unreported after %0d cycles (threshold %0d ticks)", v, item.cycle, cycle - item.cycle, item.time_hi));
       end
     end
+    for (int v = 1; v < VECTORS; v++)
+      if (solicited_wait[v].size() != 0
+          && cycle - solicited_wait[v][0].cycle - (stall_cycles - solicited_wait[v][0].stall) > solicited_limit)
+        fail($sformatf("vector %0d: solicited event accepted at cycle %0d not fired after %0d cycles", v, solicited_wait[v][0].cycle, solicited_limit));
     if (error_queue.size() != 0 && cycle - error_queue[0] > 1024 + stall_cycles)
       fail($sformatf("error event accepted at cycle %0d never fired", error_queue[0]));
   endfunction
@@ -1396,6 +1481,69 @@ module aim_tb;
       check_context(hot_queues[i]);
     if (figure < 500 || transfers < 500)
       fail($sformatf("one bank accepted %0d completions and %0d transfers per kcycle, below 500", figure, transfers));
+
+    // solicited completions waiting in context bank 0, one queue per vector
+    begin
+      int solicited_queues [6] = '{40, 44, 48, 52, 56, 60};
+      longint solicited_before;
+      foreach (solicited_queues[i]) begin
+        enable_queue(solicited_queues[i], 600 + i);
+        send_doorbell(solicited_queues[i], 0, 0);
+      end
+      wait_fifos_empty();
+      wait_cycles(20);
+      solicited_before = 0;
+      foreach (solicited_queues[i])
+        solicited_before += solicited_fires[600 + i];
+      prefix_check = 1;
+      solicited_strict = 1;
+      solicited_limit = 64;
+      for (int phase = 0; phase < 4; phase++) begin
+        fire_ready_mode = (phase == 2) ? 2 : ((phase == 1) ? 1 : 0);
+        fire_low_permille = 300;
+        workload_on = 1;
+        fork
+          begin
+            int last;
+            last = -1;
+            while (workload_on) begin
+              if (cpl_fifo.size() < 6) begin
+                int q;
+                do
+                  q = solicited_queues[$urandom_range(5)];
+                while (q == last);
+                last = q;
+                repeat ((phase == 3) ? $urandom_range(5, 1) : $urandom_range(2, 1))
+                  cpl_fifo.push_back(completion(q, $urandom_range(2048, 64), 0, $urandom_range(99) < 20));
+              end
+              if (db_fifo.size() < 2 && $urandom_range(99) < 30) begin
+                int q;
+                q = solicited_queues[$urandom_range(5)];
+                db_fifo.push_back(doorbell(q, 0, (ctx_pending[q] > 1) ? int'(ctx_pending[q]) - 1 : 0));
+              end
+              @(posedge clk);
+            end
+          end
+        join_none
+        wait_cycles((phase == 2) ? 400 : 2000);
+        workload_on = 0;
+        if (phase != 2)
+          wait_fifos_empty();
+      end
+      fire_ready_mode = 0;
+      wait_fifos_empty();
+      drain(longint'(TICK) * 48);
+      prefix_check = 0;
+      solicited_strict = 0;
+      solicited_limit = 200;
+      check_conservation();
+      foreach (solicited_queues[i]) begin
+        solicited_before -= solicited_fires[600 + i];
+        check_context(solicited_queues[i]);
+      end
+      if (solicited_before > -50)
+        fail($sformatf("only %0d solicited fires from context bank 0", -solicited_before));
+    end
   endtask
 
   // single completions that fire at once
@@ -1453,6 +1601,75 @@ module aim_tb;
     end
     check_expectations_met();
     check_conservation();
+
+    // one completion a cycle, every one firing, all four vector banks at once
+    begin
+      longint c0;
+      longint a0;
+      longint f0;
+      longint rate;
+      longint fire_rate;
+      workload_on = 1;
+      fork
+        begin
+          int n;
+          n = 0;
+          while (workload_on) begin
+            while (cpl_fifo.size() < 4) begin
+              cpl_fifo.push_back(completion(queues[n % queues.size()], 64, 0, 0));
+              n++;
+            end
+            @(posedge clk);
+          end
+        end
+      join_none
+      wait_cycles(200);
+      c0 = cycle;
+      a0 = cpl_accepted;
+      f0 = fires_seen;
+      wait_cycles(4000);
+      rate = (cpl_accepted - a0) * 1000 / (cycle - c0);
+      fire_rate = (fires_seen - f0) * 1000 / (cycle - c0);
+      workload_on = 0;
+      wait_fifos_empty();
+      drain(2000);
+      check_expectations_met();
+      $display("all banks firing: %0d completions and %0d fires per kcycle", rate, fire_rate);
+      if (rate < 990 || fire_rate < 990)
+        fail($sformatf("with every completion firing, %0d completions and %0d fires per kcycle, below 990", rate, fire_rate));
+
+      // the generator stalls half the time; every vector bank still fires within a bounded wait
+      bank_latency_max = '{default: 0};
+      bank_latency_on = 1;
+      fire_ready_mode = 1;
+      fire_low_permille = 500;
+      workload_on = 1;
+      fork
+        begin
+          int n;
+          n = 0;
+          while (workload_on) begin
+            while (cpl_fifo.size() < 4) begin
+              cpl_fifo.push_back(completion(queues[n % queues.size()], 64, 0, 0));
+              n++;
+            end
+            @(posedge clk);
+          end
+        end
+      join_none
+      wait_cycles(4000);
+      workload_on = 0;
+      wait_fifos_empty();
+      fire_ready_mode = 0;
+      drain(2000);
+      bank_latency_on = 0;
+      check_expectations_met();
+      $display("fire latency under random stalls: %0d, %0d, %0d, %0d cycles in banks 0 to 3",
+               bank_latency_max[0], bank_latency_max[1], bank_latency_max[2], bank_latency_max[3]);
+      for (int b = 0; b < 4; b++)
+        if (bank_latency_max[b] > STALL_LATENCY)
+          fail($sformatf("vector bank %0d fire waited %0d cycles under random stalls, limit %0d", b, bank_latency_max[b], STALL_LATENCY));
+    end
     $display("FIGURE fire_latency_max_cycles %0d", worst);
     $display("latency measured over %0d completions", measured);
     if (worst > 10)
@@ -1798,6 +2015,52 @@ module aim_tb;
     if (data[31:3] != 0 || !data[0])
       fail($sformatf("STATUS reads 0x%08x", data));
 
+    // every profile entry at full width, each bit both ways
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 64; i++)
+        apb_write(A_PROFILE + 12'(4 * i), profile_pattern(i, pass));
+      for (int i = 0; i < 64; i++)
+        expect_register(A_PROFILE + 12'(4 * i), profile_pattern(i, pass), $sformatf("PROFILE %0d, pattern %0d", i, pass));
+    end
+
+    // a close loads exactly the written entry: row 200 + p takes profile p and lands in band p
+    wait_sweep(longint'(TICK) * 20);
+    for (int p = 0; p < 8; p++) begin
+      written = '0;
+      written[55:40] = (p == 0) ? 16'd1 : 16'(3 << (2 * p));
+      written[77:75] = 3'(p);
+      apb_write(A_DATA0, written[31:0]);
+      apb_write(A_DATA1, written[63:32]);
+      apb_write(A_DATA2, written[95:64]);
+      apb_write(A_DATA3, written[127:96]);
+      ind_command(1'b1, 200 + p, CMD_ROW, error);
+      if (error)
+        fail($sformatf("whole-row write of vector row %0d refused", 200 + p));
+      event_average[200 + p] = longint'(written[55:40]);
+      row_profile[200 + p] = p;
+    end
+    wait_sweep(longint'(TICK) * 20);
+    for (int v = 0; v < VECTORS; v++)
+      model_estimate(v);
+    model_close_end();
+    for (int p = 0; p < 8; p++) begin
+      if (band_of(event_average[200 + p]) != p)
+        fail($sformatf("bench: row %0d lands in band %0d", 200 + p, band_of(event_average[200 + p])));
+      read_row(200 + p, row);
+      if (int'(row[85:78]) != profile_count[p][p] || int'(row[95:86]) != profile_time[p][p])
+        fail($sformatf("vector %0d loaded count %0d time %0d at the close, profile %0d band %0d holds count %0d time %0d",
+                       200 + p, row[85:78], row[95:86], p, p, profile_count[p][p], profile_time[p][p]));
+      row_count_raw[200 + p] = profile_count[p][p];
+      row_time_raw[200 + p] = profile_time[p][p];
+      check_row(200 + p, 1, 1);
+    end
+    for (int i = 0; i < 64; i++)
+      apb_write(A_PROFILE + 12'(4 * i), 32'h00200001);
+    apb_write(A_TARGET, 0);
+    apb_write(A_DATA0, 0);
+    apb_write(A_DATA1, 0);
+    apb_write(A_DATA2, 0);
+
     // unmapped addresses
     foreach (unmapped[i]) begin
       apb_transfer(1'b0, 12'(unmapped[i]), 0, 0, data, error);
@@ -1865,6 +2128,12 @@ module aim_tb;
     wait_fifos_empty();
     wait_cycles(10);
     expect_register(A_DROPPED, 5, "DROPPED");
+    apb_transfer(1'b1, A_DROPPED, 32'd0, 4'b0000, data, error);
+    expect_register(A_DROPPED, 0, "DROPPED after a write without strobes");
+    send_completion(7, 10, 0, 0);
+    wait_fifos_empty();
+    wait_cycles(10);
+    expect_register(A_DROPPED, 1, "DROPPED counting again");
     apb_write(A_DROPPED, 0);
     expect_register(A_DROPPED, 0, "DROPPED after clear");
     apb_time_check = 0;
@@ -2070,7 +2339,21 @@ module aim_tb;
     check_expectations_met();
     exact_off();
     check_conservation();
+    expect_register(A_OWED, 32'd0, "OWED with few vectors");
   endtask
+
+  // distinct per entry, every field bit set in half the entries and flipped by the second pass
+  function automatic logic [31:0] profile_pattern(input int index, input int pass);
+    logic [7:0] count;
+    logic [9:0] time_threshold;
+    count = 8'(index * 73 + 29);
+    time_threshold = 10'(index * 331 + 517);
+    if (pass != 0) begin
+      count = ~count;
+      time_threshold = ~time_threshold;
+    end
+    return {6'd0, time_threshold, 8'd0, count};
+  endfunction
 
   // error vector, solicited completions, drops
   task automatic test_error();
@@ -2092,6 +2375,18 @@ module aim_tb;
     ind_command(1'b1, 9, CMD_ROW, error);
     if (error)
       fail("whole-row write of vector row 9 refused");
+    written[85:78] = 8'd3;
+    written[95:86] = 10'd1000;
+    apb_write(A_DATA2, written[95:64]);
+    ind_command(1'b1, 18, CMD_ROW, error);
+    if (error)
+      fail("whole-row write of vector row 18 refused");
+    row_count_raw[18] = 3;
+    row_time_raw[18] = 1000;
+    count_lo[18] = 3;
+    count_hi[18] = 3;
+    time_lo[18] = 1000;
+    time_hi[18] = 1000;
     row_count_raw[9] = 50;
     row_time_raw[9] = 100;
     count_lo[9] = 50;
@@ -2103,6 +2398,10 @@ module aim_tb;
     enable_queue(6, 17);
     enable_queue(10, 0);
     enable_queue(14, 0);
+    enable_queue(26, 18);
+    enable_queue(27, 18);
+    enable_queue(30, 18);
+    send_doorbell(26, 0, 0);
     send_doorbell(3, 0, 0);
     send_doorbell(10, 0, 0);
     send_doorbell(20, 0, 0);
@@ -2127,6 +2426,56 @@ module aim_tb;
     wait_fifos_empty();
     drain(2000);
     check_expectations_met();
+
+    // plain events, solicited or not, never fire a vector one short of its threshold
+    send_completion(26, 10, 0, 0);
+    send_completion(26, 10, 0, 0);
+    wait_fifos_empty();
+    wait_cycles(20);
+    for (int i = 0; i < 6; i++) begin
+      send_completion(27, 20, 0, i % 2);
+      wait_cycles(i);
+    end
+    for (int i = 0; i < 4; i++)
+      send_completion(30, 30, 1, i % 2);
+    wait_fifos_empty();
+    wait_cycles(300);
+    check_expectations_met();
+    check_row(18, 1, 0);
+    check_context(27);
+    check_context(30);
+
+    // threshold lowered under the pending count: still only a moderated event fires
+    apb_write(A_CTRL, 0);
+    wait_cycles(10);
+    written = '0;
+    written[85:78] = 8'd1;
+    written[95:86] = 10'd1000;
+    apb_write(A_DATA0, written[31:0]);
+    apb_write(A_DATA1, written[63:32]);
+    apb_write(A_DATA2, written[95:64]);
+    apb_write(A_DATA3, written[127:96]);
+    ind_command(1'b1, 18, CMD_ROW, error);
+    if (error)
+      fail("whole-row write of vector row 18 refused");
+    row_count_raw[18] = 1;
+    count_lo[18] = 1;
+    count_hi[18] = 1;
+    window_events[18] = 0;
+    window_bytes[18] = 0;
+    apb_write(A_CTRL, 1);
+    wait_cycles(10);
+    send_completion(27, 20, 0, 0);
+    send_completion(27, 20, 0, 1);
+    wait_fifos_empty();
+    wait_cycles(100);
+    check_expectations_met();
+    check_row(18, 1, 0);
+    send_completion(26, 10, 0, 0);
+    drain(2000);
+    check_expectations_met();
+    if (count_fires[18] != 1)
+      fail("vector 18 did not fire once on count");
 
     // error burst, one completion a cycle
     for (int i = 0; i < 400; i++)
@@ -2174,6 +2523,7 @@ module aim_tb;
     apb_write(A_DROPPED, 32'h12345678);
     expect_register(A_DROPPED, 0, "DROPPED after clear");
     check_conservation();
+    expect_register(A_OWED, 32'd0, "OWED with few vectors");
   endtask
 
   // directed tests of the review findings
@@ -2186,6 +2536,7 @@ module aim_tb;
     logic [31:0] data;
     int cold [$];
     int hot [$];
+    bit bench_error;
 
     start_unit(16);
     write_profile_all_bands(0, 4, 32);
@@ -2247,6 +2598,8 @@ module aim_tb;
     if (events_total[70] != 2 || fired_total[70] != 2)
       fail("bench: arm doorbell sequence did not give two events on vector 70");
     check_context(201);
+
+    expect_register(A_OWED, 32'd0, "OWED after sparse batches");
 
     // R4: deadlines that pass at a window close
     wait_tick(48, 100);
@@ -2324,13 +2677,32 @@ module aim_tb;
         send_doorbell(1023 + v, 0, 0);
     wait_fifos_empty();
     wait_cycles(longint'(TICK) * 4);
+    exact_on();
+    time_strict = 1;
+    time_late_limit = 2400;
+    time_late_max = '{default: 0};
     for (int v = 1; v < VECTORS; v++)
       if (v != 60 && v != 70 && v != 71 && v != 81)
         send_completion(1023 + v, 64, 0, 0);
     wait_fifos_empty();
     drain(longint'(TICK) * 40);
+    check_expectations_met();
+    exact_off();
+    time_strict = 0;
+    $display("time fires after their deadline by up to %0d, %0d, %0d, %0d cycles in banks 0 to 3",
+             time_late_max[0], time_late_max[1], time_late_max[2], time_late_max[3]);
     apb_read(A_OWED, data);
     $display("owed inserts after the burst: %0d", data[15:0]);
+    apb_read(A_STATUS, data);
+    if (data[2])
+      fail("STATUS shows owed inserts waiting after every vector fired");
+    apb_transfer(1'b1, A_OWED, 32'd0, 4'b0000, data, bench_error);
+    expect_register(A_OWED, 32'd0, "OWED after a write without strobes");
+    apb_read(A_OVERRUNS, data);
+    if (data[15:0] != 0) begin
+      apb_transfer(1'b1, A_OVERRUNS, 32'd0, 4'b0000, data, bench_error);
+      expect_register(A_OVERRUNS, 32'd0, "OVERRUNS after a write without strobes");
+    end
 
     // R11: heap load at the minimum time threshold
     write_profile_all_bands(0, 2, 32);
@@ -2385,6 +2757,63 @@ module aim_tb;
         fail($sformatf("vector %0d did not fire on time during the busy bank", cold[i]));
     drain(longint'(TICK) * 40);
     check_conservation();
+
+    // refused inserts of vector bank 2 in a few groups at a time, each round behind a burst of other banks
+    begin
+      int targets [6][$];
+      int fillers [$];
+      int next_filler;
+      longint start_tick;
+      targets[0] = '{0, 1, 2, 3};
+      targets[1] = '{4, 250, 251};
+      targets[2] = '{16, 18, 40, 64, 65, 128};
+      targets[3] = '{5, 6, 7, 8, 9, 10, 11, 12, 200, 201, 202, 203};
+      targets[4] = '{255};
+      targets[5] = '{31, 32, 95, 96, 159, 160, 223, 224};
+      for (int v = 1; v < VECTORS; v++)
+        if (v[1:0] != 2 && v != 60 && v != 71 && v != 81)
+          fillers.push_back(v);
+      next_filler = 0;
+      apb_write(A_OWED, 32'd0);
+      exact_on();
+      time_strict = 1;
+      time_late_limit = 320;
+      time_late_max = '{default: 0};
+      start_tick = tick_now() + 1;
+      for (int round = 0; round < 6; round++) begin
+        wait_tick(start_tick + 2 * round, 64);
+        repeat (80) begin
+          send_completion(1023 + fillers[next_filler], 64, 0, 0);
+          next_filler++;
+        end
+        for (int i = 0; i < targets[round].size(); i++) begin
+          send_completion(1023 + 4 * targets[round][i] + 2, 64, 0, 0);
+          send_completion(1023 + fillers[next_filler], 64, 0, 0);
+          next_filler++;
+        end
+        wait_fifos_empty();
+      end
+      drain(longint'(TICK) * 40);
+      check_expectations_met();
+      exact_off();
+      time_strict = 0;
+      $display("bank 2 rounds: time fires after their deadline by up to %0d, %0d, %0d, %0d cycles in banks 0 to 3",
+               time_late_max[0], time_late_max[1], time_late_max[2], time_late_max[3]);
+      for (int round = 0; round < 6; round++)
+        for (int i = 0; i < targets[round].size(); i++)
+          if (time_fires[4 * targets[round][i] + 2] == 0)
+            fail($sformatf("vector %0d never fired on time", 4 * targets[round][i] + 2));
+      apb_read(A_OWED, data);
+      if (data[15:0] == 0)
+        fail("bench: the bank 2 rounds caused no refused inserts");
+      $display("owed inserts in the bank 2 rounds: %0d", data[15:0]);
+      apb_read(A_STATUS, data);
+      if (data[2])
+        fail("STATUS shows owed inserts waiting after the bank 2 rounds");
+      check_row(2, 0, 1);
+      check_row(4 * 255 + 2, 0, 1);
+      check_conservation();
+    end
   endtask
 
   // watchdog
@@ -2413,6 +2842,7 @@ module aim_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin
+      $display("solicited latency up to %0d cycles", solicited_latency_max);
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
     end
