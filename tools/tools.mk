@@ -63,3 +63,4 @@ bench-sim:
 # holds every clock net above the leaf level, gate feeds included, on M6 and M7
 export CTS_TREE_ARGS = -max_skew 50
 export CLOCK_TRUNK_TCL = $(CURDIR)/tools/clock_trunk.tcl
+include tools/sim.mk

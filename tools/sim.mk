@@ -1,0 +1,49 @@
+# Scan shift and reset runs in the four-state simulator. The kit has RVT models only, so
+# the LVT and SLVT cells of each netlist get wrappers generated into the run's folder.
+SIM_THREADS ?= 4
+SIM_KIT_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_KIT_MODELS = $(sort $(wildcard $(SIM_KIT_DIR)/asap7sc7p5t_*_RVT_*.v))
+SIM_MODELS := tests/unit/cells/ICGx1_ASAP7_75t_L.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv \
+  tb/macros/fakeram7_128x64.sv tb/macros/fakeram7_64x28.sv
+SIM_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_GATE_OPTIONS := -nospecify --threads $(SIM_THREADS) --seed 1
+
+# netlist, folder
+define sim_cell_views
+@test -f $(1) || { echo "no netlist $(1)"; exit 1; }
+@test -n "$(SIM_KIT_MODELS)" || { echo "no cell models in $(SIM_KIT_DIR)"; exit 1; }
+mkdir -p $(2)
+python3 tests/scan/cell_flavours.py $(1) --kit $(SIM_KIT_DIR) --models $(SIM_MODELS) --out $(2)/flavours.v
+endef
+
+.PHONY: scan-sim reset-sim reset-sim-rtl reset-sim-netlist
+
+# shift through every chain of the routed netlist
+SCAN_NETLIST ?= $(abspath $(BUILD))/flow/results/6_final.v
+SCAN_DIR ?= $(BUILD)/scan_sim
+SCAN_EXTRA ?= 16
+
+scan-sim:
+	$(call sim_cell_views,$(SCAN_NETLIST),$(SCAN_DIR))
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --map $(SCAN_DIR)/chains.txt --order $(SCAN_DIR)/order.txt
+	SIM_EXE=$(SIM_EXE) tools/sim_run.sh $(SCAN_DIR)/scan.log "SCAN PASS" $(SIM_KIT_MODELS) $(SCAN_DIR)/flavours.v \
+	  $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv --top scan_shift_tb $(SIM_GATE_OPTIONS) \
+	  +map=$(SCAN_DIR)/chains.txt +extra=$(SCAN_EXTRA)
+
+# known outputs after reset, from an all-X start, on the RTL and the synthesized netlist
+RESET_NETLIST ?= $(BUILD)/synth/aim.v
+RESET_DIR ?= $(BUILD)/reset_sim
+RESET_RTL ?= $(SIM_RTL)
+
+reset-sim: reset-sim-rtl reset-sim-netlist
+
+reset-sim-rtl:
+	mkdir -p $(RESET_DIR)
+	SIM_EXE=$(SIM_EXE) tools/sim_run.sh $(RESET_DIR)/rtl.log "RESET PASS" $(RESET_RTL) $(SIM_MODELS) \
+	  tests/reset/reset_x_tb.sv --top reset_x_tb --threads $(SIM_THREADS) --seed 1
+
+reset-sim-netlist:
+	$(call sim_cell_views,$(RESET_NETLIST),$(RESET_DIR))
+	SIM_EXE=$(SIM_EXE) tools/sim_run.sh $(RESET_DIR)/netlist.log "RESET PASS" $(SIM_KIT_MODELS) \
+	  $(RESET_DIR)/flavours.v $(SIM_MODELS) $(RESET_NETLIST) tests/reset/reset_x_tb.sv --top reset_x_tb \
+	  $(SIM_GATE_OPTIONS)
