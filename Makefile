@@ -7,9 +7,9 @@ export BUILD THREADS LANES
 PYTEST := python3 -m pytest -q -p no:cacheprovider
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all test-python unit function function-mutants early ci print-ci-steps clean
+.PHONY: all test-python unit function function-mutants early ci print-ci-steps signoff clean
 
-all: place
+all: views
 
 include tech/tech.mk
 include tools/tools.mk
@@ -32,6 +32,13 @@ function: tech
 
 function-mutants: tech
 	signoff run signoff/aim.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+# The whole sign-off from committed files, one step after the other. The first step
+# that fails stops it. The sign-off command passes on SIGNOFF PASS and OPEN.
+signoff:
+	$(MAKE) --no-print-directory -j1 finish views check-floorplan check-grid clock-report slvt-share \
+	  scan-sim reset-sim equiv SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	signoff run signoff/aim.toml -j 4 --out $(SIGNOFF_OUT)/aim
 
 # constraints and taps of the placed design
 early: place

@@ -175,3 +175,65 @@ check-floorplan: $(FLOW_BUILD)/placed.def
 # every strap of the grid runs across the core and both supplies are connected
 check-grid: $(FLOW_RESULTS)/3_place.odb flow/scripts/check_grid.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_grid_run.tcl RUN_LOG_NAME_STEM=check_grid
+
+# hand-off views of the final layout
+# Each corner's model is written in a session of its own, because with several corners
+# loaded the fast model takes the slow corner's clock-to-output. The routed layout has
+# one extraction, so every corner reads 6_final.spef.
+VIEWS_DIR := $(abspath $(BUILD))/views
+VIEWS_CORNERS := SS_eol TT FF
+VIEWS_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
+VIEWS_LIBS_TT = TT_LIB_FILES="$(abspath $(TT_LIBS) $(SRAM_LIBS))"
+VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/aim_$(corner).lib)
+VIEWS_COPIES := $(VIEWS_DIR)/aim.gds $(VIEWS_DIR)/aim.v $(VIEWS_DIR)/aim.spef $(VIEWS_DIR)/func.sdc \
+  $(VIEWS_DIR)/shift.sdc
+STA_EXE ?= sta
+
+.PHONY: views check-views slvt-share
+
+views: finish
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS) $(VIEWS_COPIES)
+	$(MAKE) --no-print-directory check-views
+
+# corner
+define views_model
+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+  CORNERS=$(1) $(VIEWS_LIBS_$(1)) VIEWS_CORNER=$(1) VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
+  VIEWS_SPEF=$(VIEWS_PARASITICS) VIEWS_SDC=$(abspath constraints/func.sdc) VIEWS_LIB=$(VIEWS_DIR)/aim_$(1).lib \
+  $(if $(filter SS_eol,$(1)),VIEWS_LEF=$(VIEWS_DIR)/aim.lef) > /dev/null \
+  || { tail -20 $(FLOW_BUILD)/logs/views_$(1).log; exit 1; }
+
+endef
+
+$(VIEWS_DIR)/aim.lef $(VIEWS_MODELS) &: $(FLOW_RESULTS)/6_final.odb $(VIEWS_PARASITICS) constraints/func.sdc \
+    flow/scripts/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS)
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_model,$(corner)))
+
+$(VIEWS_DIR)/aim.gds: $(FLOW_BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/aim.v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/aim.spef: $(VIEWS_PARASITICS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# every model reads back with the netlist's ports, and the abstract has the die's size
+check-views:
+	VIEWS_MODELS="$(VIEWS_MODELS)" VIEWS_LEF=$(VIEWS_DIR)/aim.lef VIEWS_NETLIST=$(VIEWS_DIR)/aim.v \
+	  VIEWS_DEF=$(FLOW_BUILD)/final.def $(STA_EXE) -no_splash -exit flow/scripts/views_check.tcl
+
+# threshold flavours of the routed netlist
+SLVT_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+slvt-share:
+	python3 scripts/slvt_share.py $(SLVT_NETLIST)

@@ -170,3 +170,13 @@ if { $stitched != $scan_total } {
   utl::error FLW 306 "$stitched of $scan_total scan flops stitched"
 }
 puts "scan stitch: $stitched flops on $chain chains"
+
+# scan enable tree
+# Both modes hold scan_en constant by case analysis, and repair passes constant nets by,
+# so the net gets its buffers here with the case analysis lifted for the repair.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set scan_enable_loads [llength [get_pins -of_objects [get_nets scan_en]]]
+puts "scan enable: port net drives $scan_enable_loads pins after repair"
