@@ -14,6 +14,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 002   7de98f1    placement    -15.6       -0.016     +2.1                     26,460 um2 002-first-placement.rst
 003   db8c4b5    placement    +10.5       0.0        +2.7                     26,451 um2 (below)
 004   924214a    final        +112.6      0.0        +12.2     0        315   26,973 um2 004-first-route.rst
+005   924214a    sign-off     met         0.0        met       0        2,124 26,973 um2 005-first-signoff.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ===========
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
