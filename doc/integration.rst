@@ -45,17 +45,27 @@ The block has follow-pin rails on M1 and M2 and supply straps on M8 and M9.
 ====== =========== ========== =========== ==================================
 Layer  Direction   Width      Pitch       Connection
 ====== =========== ========== =========== ==================================
-M9     vertical    1.6 um     12.8 um     stacks to every rail of its net
-M8     horizontal  0.288 um   12.96 um    V8 arrays to the M9 straps of its net
+M9     vertical    1.6 um     6.4 um      stacks to every rail of its net
+M8     horizontal  0.4 um     4.32 um     V8 arrays to the M9 straps of its net
 ====== =========== ========== =========== ==================================
 
-Each M8 strap lies over a rail of its own net. The SRAM macros' M4 supply
-bars are stacked up to the M9 straps. The chip's grid must feed the block
-from above through the M9 straps. The IR-drop analysis of the block places
-its voltage sources on the M9 straps at the pitch of the chip's supply
-bumps, because that is where the chip's grid meets them. The drop inside
-the block adds to the chip's own, so the chip's budget must leave the
-block its share of the 2% per rail.
+Each M8 strap lies over a rail of its own net, narrow enough to pass
+between the other net's rail stacks. The SRAM macros' M4 supply bars are
+stacked up to the M9 straps, and every bar is joined to the grid. The short
+SRAMs, which draw as much current through far fewer bars, have full via
+arrays.
+
+The chip's grid feeds the block from above through its M9 straps, at the
+chip's supply bumps. Each rail has its own bumps on a 50 um grid. A VDD
+bump is placed over the centre of the die, and the VSS bumps are offset
+from the VDD bumps by 25 um in both directions. M9 is thin, so a bump's pad
+spreads its current over the straps below it. The drop analysis of the
+block therefore feeds each net on every strap of that net under a bump's
+16 um pad, at three points along each strap. These points are the power
+sources of the sign-off configuration, written by ``make ir-drop``. If the
+chip's bumps fall elsewhere, the block's drop must be analysed again with
+their positions. The drop inside the block adds to the chip's own, so the
+chip's budget must leave the block its share of the 2% per rail.
 
 Clocks and resets
 -----------------

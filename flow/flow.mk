@@ -237,3 +237,10 @@ SLVT_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
 slvt-share:
 	python3 scripts/slvt_share.py $(SLVT_NETLIST)
+
+# static drop of both supplies, fed at the chip's bumps
+IR_LOGIC_MW ?= 50
+.PHONY: ir-drop
+ir-drop: $(FLOW_RESULTS)/6_final.odb flow/scripts/ir_drop.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop \
+	  IR_REPORTS=$(FLOW_REPORTS)/ir IR_LOGIC_MW=$(IR_LOGIC_MW) IR_LIMITS=$(CURDIR)/signoff/aim.limits.toml
