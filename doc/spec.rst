@@ -368,7 +368,10 @@ between ``aim_apb`` in ``pclk`` and ``aim_regs`` in ``clk``:
 
 The holding registers are stable whenever the request is high, so they
 need no synchronizer. After any reset each side waits for the other's
-level to be low before it starts. The core's ready state (out of reset and
+level to be low before it starts, and the core side also waits for the
+end of initialization. At power-up the core can leave reset before the APB
+reset has cleared the request level, so until then its synchronized copy
+means nothing. The core's ready state (out of reset and
 initialized) crosses to ``pclk`` through a synchronizer, and the bridge ends
 every transfer with ``pslverr`` while it is low.
 

@@ -121,6 +121,9 @@ module aim_regs
     .sync_out (req_seen)
   );
 
+  // The bridge also stays in BRIDGE_WAIT until initialization is done. At power-up
+  // the core can leave reset before the APB reset has cleared the request level,
+  // so the synchronized request means nothing until then.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= BRIDGE_WAIT;
@@ -128,7 +131,7 @@ module aim_regs
     end else begin
       case (state)
         BRIDGE_WAIT: begin
-          if (!req_seen) begin
+          if (!req_seen && init_done) begin
             state <= BRIDGE_IDLE;
           end
         end

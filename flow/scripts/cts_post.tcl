@@ -106,6 +106,12 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
+# The scan enable tree is repaired again with its case analysis lifted, with a margin
+# for the wires that routing adds, since repair passes constant nets by.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -176,7 +176,7 @@ puts "scan stitch: $stitched flops on $chain chains"
 # so the net gets its buffers here with the case analysis lifted for the repair.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set scan_enable_loads [llength [get_pins -of_objects [get_nets scan_en]]]
 puts "scan enable: port net drives $scan_enable_loads pins after repair"
