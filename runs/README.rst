@@ -15,6 +15,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 003   db8c4b5    placement    +10.5       0.0        +2.7                     26,451 um2 (below)
 004   924214a    final        +112.6      0.0        +12.2     0        315   26,973 um2 004-first-route.rst
 005   924214a    sign-off     met         0.0        met       0        2,124 26,973 um2 005-first-signoff.rst
+006   e1a78bb    sign-off     +66.3       0.0        +11.4     0        3     14,161 um2 006-second-signoff.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ===========
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -27,3 +28,6 @@ input changed only by the scan ports' delays in mode ``func``. Setup met at
 with the early derate of 0.905 was +25.5 ps. The 26 ps between runs 002
 and 003 come from synthesis building the netlist anew, not from a change of
 logic.
+
+Cell area in the flow's rows (the flow's design area) counts the SRAMs' 12,475 um2;
+the sign-off runs' figure counts standard cells alone, without fill or taps.

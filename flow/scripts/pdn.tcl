@@ -48,6 +48,7 @@ define_pdn_grid -macro -cells $sram_masters -name sram -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch 0.08 \
   -min_width_layers {M5 M6 M7 M8}
 define_pdn_grid -macro -cells $short_masters -name sram_short -voltage_domains CORE
-add_pdn_connect -grid sram_short -layers {M4 M9} -cut_pitch 0.08
+# six columns keep the M7 pads of the arrays under the deck's 0.64 um width limit
+add_pdn_connect -grid sram_short -layers {M4 M9} -cut_pitch 0.08 -max_columns 6
 
 # The M8 straps are laid by pdn_straps.tcl once the builder has run.
