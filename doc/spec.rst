@@ -739,5 +739,10 @@ predict the ``OWED`` counter or ``STATUS`` bit 2, which depend on timing.
 RTL status
 ----------
 
-This section records the state of each unit's RTL against this
-specification once the first synthesis has run.
+Every unit is written at full size and meets this specification in the
+testbench, the unit benches, the reference model's cases and the sign-off
+command's bench, coverage, mutant, equivalence and RTL checks. The RTL is
+frozen at commit a24fafb, with ``LANES`` = 1, on the die outline of
+229.23 x 208.44 um (core 227.07 x 206.28 um at a margin of 1.08 um) that the
+floorplan uses. A later RTL change needs a reason from a report, a review
+or a failing test, recorded in ``runs/``.

@@ -81,6 +81,12 @@ each item with its figure):
   command advises, because the backpressure run's stall past 1,023 ticks
   alone is about 560,000 cycles.
 
+## RTL freeze
+
+The RTL is frozen at commit a24fafb (`LANES` = 1) on the die outline of
+229.23 x 208.44 um. A later RTL change needs a reason from a report, a
+review or a failing test, recorded in `runs/`.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
