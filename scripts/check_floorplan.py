@@ -203,6 +203,11 @@ def check_floorplan(report, design, numbers):
                 f"{aspect:.3f}:1")
 
 
+def layer_index(layer):
+    match = re.fullmatch(r"M(\d+)", layer or "")
+    return int(match.group(1)) if match else 0
+
+
 def check_keepout(report, design, masters):
     die = design["die"]
     keepout = (die[2] - KEEPOUT_SIZE, die[3] - KEEPOUT_SIZE, die[2], die[3])
@@ -215,10 +220,11 @@ def check_keepout(report, design, masters):
     rows = [row for row in design["rows"] if overlaps(row, keepout)]
     report.item("keep-out rows", not rows, f"{len(rows)} rows reach into it")
 
+    # the rule holds M1 to M7; the supply straps' pins on M8 and M9 may cross it
     pins = [name for name, p in design["pins"].items()
             if p["x"] is not None and keepout[0] <= p["x"] <= keepout[2]
-            and keepout[1] <= p["y"] <= keepout[3]]
-    report.item("keep-out pins", not pins, f"{len(pins)} pins in it"
+            and keepout[1] <= p["y"] <= keepout[3] and layer_index(p["layer"]) <= 7]
+    report.item("keep-out pins", not pins, f"{len(pins)} pins on M1 to M7 in it"
                 + (f", such as {pins[0]}" if pins else ""))
 
     placement = [rect for layer, rect in design["blockages"] if layer == "PLACEMENT"]
