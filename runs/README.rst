@@ -16,6 +16,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 004   924214a    final        +112.6      0.0        +12.2     0        315   26,973 um2 004-first-route.rst
 005   924214a    sign-off     met         0.0        met       0        2,124 26,973 um2 005-first-signoff.rst
 006   e1a78bb    sign-off     +66.3       0.0        +11.4     0        3     14,161 um2 006-second-signoff.rst
+007   ad23916    final        +68.7       0.0        +13.2     0        0     not read   (below)
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ===========
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -31,3 +32,12 @@ logic.
 
 Cell area in the flow's rows (the flow's design area) counts the SRAMs' 12,475 um2;
 the sign-off runs' figure counts standard cells alone, without fill or taps.
+
+Run 007 is the layout of commit ad23916 (the scan enable repaired again
+after the tree, the short SRAMs' via arrays limited to six columns),
+judged by the sign-off command's drc, ir, routing, grid and macros checks
+only: all five passed, with no DRC marker beyond a stock block's, no router
+marker, and a drop of 1.87% (13.1 mV), up from 1.55% because the narrower
+arrays carry the short SRAMs' current through fewer cuts. Its electrical
+check (run alone on commit a24fafb's layout) still found 20 scan-enable
+pins over 100 ps at SS_eol, worst 272 ps.

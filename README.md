@@ -41,14 +41,15 @@ extracted parasitics, propagated clocks) unless the row names another run.
 | starting utilization, aspect | 52%, 1:1 to 1.2:1 | 52.0%, 1.10 | `make check-floorplan` |
 | keep-out, pin sides, macros, 16 chains | as planned | all held | `make check-floorplan` |
 | power grid: M1 and M2 rails, M8 and M9 straps | every strap across the core | held | `make check-grid`, e1a78bb |
-| static IR drop | under 2% per rail | 1.55% worst (estimate: typical-only SRAM power) | run 006, e1a78bb |
+| static IR drop | under 2% per rail | 1.87% worst after the via arrays were narrowed (1.55% in run 006; estimate: typical-only SRAM power) | run 007, ad23916 |
+| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 007, ad23916 |
 | power on the workload | not specified | 59.0 mW at TT, 41.7 mW of it in the SRAMs (estimate) | run 006, e1a78bb |
 | router markers | none | 0 | final layout, e1a78bb |
 | equivalence, synthesized and placed netlists | proved | proved | `make equiv` |
 | scan shift through all 16 chains | every bit back | passed on the routed netlist | `make scan-sim` |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | run 006, e1a78bb |
 | line and branch coverage | 90% | 99.9%, 98.4% | run 006, e1a78bb |
-| whole sign-off run | SIGNOFF PASS | FAIL: 25 checks pass; drc, electrical, record fail; sdc open | run 006, e1a78bb |
+| whole sign-off run | SIGNOFF PASS | FAIL: 25 checks pass; drc, electrical, record fail; sdc open; drc passes on the next layout (run 007) | run 006, e1a78bb |
 
 The throughput and latency figures come from the testbench, which the
 sign-off command runs in Verilator and `make bench-sim` runs in the
@@ -71,9 +72,6 @@ each item with its figure):
 - `electrical`: the scan enable tree, which the repairs pass by because
   both modes hold it constant, has pins over the 100 ps slew limit (696 in
   run 006; 20 after the repair added in commit a24fafb).
-- `drc`: three `M7.W.2` markers at the short SRAMs' via arrays, addressed
-  by limiting the arrays to six columns (ad23916) but not yet judged by a
-  whole run.
 - `record`: no run has been recorded in `runs/signoff.csv` yet.
 - `sdc`: the scan ports in mode `func` have no budget in the
   specification's limits.
