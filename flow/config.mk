@@ -60,6 +60,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export CLOCK_LAYERS_TCL
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
 
 # finishing
 # The kit's deck has no density rule, so no metal fill is drawn; the platform's filler

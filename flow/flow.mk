@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/scripts/floorplan.tcl flow/scripts/scan_
   flow/scripts/pdn_pitch.tcl flow/scripts/pdn_straps.tcl $(FLOW_BUILD)/floorplan.mk
 PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
 CTS_INPUTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
-ROUTE_INPUTS := flow/scripts/route_pre.tcl $(BUILD)/tech/clock_layers.tcl $(CLOCK_TRUNK_TCL)
+ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl $(BUILD)/tech/clock_layers.tcl $(CLOCK_TRUNK_TCL)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
