@@ -38,6 +38,9 @@ after the tree, the short SRAMs' via arrays limited to six columns),
 judged by the sign-off command's drc, ir, routing, grid and macros checks
 only: all five passed, with no DRC marker beyond a stock block's, no router
 marker, and a drop of 1.87% (13.1 mV), up from 1.55% because the narrower
-arrays carry the short SRAMs' current through fewer cuts. Its electrical
-check (run alone on commit a24fafb's layout) still found 20 scan-enable
-pins over 100 ps at SS_eol, worst 272 ps.
+arrays carry the short SRAMs' current through fewer cuts. The electrical
+check on commit a24fafb's layout still found 20 scan-enable pins over
+100 ps at SS_eol, worst 272 ps, behind buffers that timing repair added at
+global routing; with the scan enable repaired once more after global
+routing (commit cb5e1d1, setup +43.3 ps, hold +12.4 ps, no router marker)
+the electrical check passed.

@@ -43,6 +43,7 @@ extracted parasitics, propagated clocks) unless the row names another run.
 | power grid: M1 and M2 rails, M8 and M9 straps | every strap across the core | held | `make check-grid`, e1a78bb |
 | static IR drop | under 2% per rail | 1.87% worst after the via arrays were narrowed (1.55% in run 006; estimate: typical-only SRAM power) | run 007, ad23916 |
 | DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 007, ad23916 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met | run 007, cb5e1d1 |
 | power on the workload | not specified | 59.0 mW at TT, 41.7 mW of it in the SRAMs (estimate) | run 006, e1a78bb |
 | router markers | none | 0 | final layout, e1a78bb |
 | equivalence, synthesized and placed netlists | proved | proved | `make equiv` |
@@ -66,12 +67,13 @@ testbench (nine runs), the unit benches, the technology script for the aged
 corner, the constraints of both modes, synthesis, and the flow through
 placement, scan, clock tree, routing, GDS and the hand-off views.
 
-Open, so the design is not signed off (run 006; `signoff/pending` lists
-each item with its figure):
+Open, so the design is not signed off (`signoff/pending` lists each item
+with its reason). Of run 006's failures, the DRC markers are gone on the
+layout of commit ad23916 (drc, ir, routing, grid and macros checks passed)
+and the scan enable's slew misses on that of commit cb5e1d1 (electrical
+check passed), both in run 007, but no whole run has been made on the
+latest layout yet.
 
-- `electrical`: the scan enable tree, which the repairs pass by because
-  both modes hold it constant, has pins over the 100 ps slew limit (696 in
-  run 006; 20 after the repair added in commit a24fafb).
 - `record`: no run has been recorded in `runs/signoff.csv` yet.
 - `sdc`: the scan ports in mode `func` have no budget in the
   specification's limits.
