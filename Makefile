@@ -7,7 +7,7 @@ export BUILD THREADS LANES
 PYTEST := python3 -m pytest -q -p no:cacheprovider
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all test-python unit function function-mutants early ci print-ci-steps signoff clean
+.PHONY: all test-python unit function function-mutants early ci print-ci-steps signoff record clean
 
 all: views
 
@@ -39,6 +39,10 @@ signoff:
 	$(MAKE) --no-print-directory -j1 finish views check-floorplan check-grid clock-report slvt-share \
 	  scan-sim reset-sim equiv SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	signoff run signoff/aim.toml -j 4 --out $(SIGNOFF_OUT)/aim
+
+# the same whole run, writing its main figures into runs/signoff.csv
+record:
+	signoff run signoff/aim.toml -j 4 --record --out $(SIGNOFF_OUT)/aim
 
 # constraints and taps of the placed design
 early: place

@@ -17,6 +17,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 005   924214a    sign-off     met         0.0        met       0        2,124 26,973 um2 005-first-signoff.rst
 006   e1a78bb    sign-off     +66.3       0.0        +11.4     0        3     14,161 um2 006-second-signoff.rst
 007   ad23916    final        +68.7       0.0        +13.2     0        0     not read   (below)
+008   b3e10f7    sign-off     +59.0       0.0        +12.2     0        0     14,167 um2 008-third-signoff.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ===========
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -44,3 +45,8 @@ check on commit a24fafb's layout still found 20 scan-enable pins over
 global routing; with the scan enable repaired once more after global
 routing (commit cb5e1d1, setup +43.3 ps, hold +12.4 ps, no router marker)
 the electrical check passed.
+
+Run 008 is the first run recorded in ``signoff.csv``, which the sign-off
+command writes from a whole run with ``--record`` (``make record``). The
+record check compares each later whole run's main figures with that file,
+within 2% (a slack within 2% of the period).

@@ -12,7 +12,7 @@ by 1.05).
 
 ![routed layout with clock wires](doc/images/clock.png)
 
-The picture is the routed design of commit 924214a (run 004) with the clock
+The picture is the routed design of commit b3e10f7 (run 008) with the clock
 wires above the leaf level, on M6 (blue) and M7 (red): the context banks
 (left pair of macro columns) and vector banks (middle pair) face their
 logic channels, the heap macros stand beside the vector banks, and the
@@ -21,36 +21,37 @@ design is in `doc/images/placed.png`.
 
 ## Targets and results
 
-Figures are from the final layout of commit e1a78bb (`make finish`,
-extracted parasitics, propagated clocks) unless the row names another run.
+Figures are from run 008, the whole sign-off run on the final layout of
+commit b3e10f7 (extracted parasitics, propagated clocks), unless the row
+names another source. `runs/signoff.csv` holds its main figures.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| sustained completions, spread queues | at least 1000 per kcycle | 1000 | bench `workload`, aba3c5c |
-| completions, one context bank | at least 500 per kcycle | 956 | bench `one_bank`, aba3c5c |
-| completion to fire request | at most 10 cycles | 8 | bench `latency`, aba3c5c |
-| setup at SS_eol, 1142.8 ps | slack at least 0 | +41.6 ps | final layout, e1a78bb |
-| hold at FF and at SS_eol | slack at least 0 | +11.5 ps, +24.9 ps | final layout, e1a78bb |
-| setup and hold, both modes, all corners | sign-off slack check | passed: setup +66.3 ps at SS_eol, hold +11.4 ps at FF | run 006, e1a78bb |
-| clock insertion at SS_eol | at most 350 ps | 285.4 ps | `make clock-report`, e1a78bb |
-| clock skew at SS_eol | at most 80 ps | 26.6 ps | `make clock-report`, e1a78bb |
-| clock slew, every tree pin, three corners | at most 60 ps | 52.3 ps worst (SS_eol) | `make clock-report`, e1a78bb |
-| clock nets above the leaf level | M6 and M7 only | none on M1 to M5 beyond pin access | `make clock-report`, e1a78bb |
-| cells | at most 100,000 (planned 50,000) | 76,866 synthesized, 102,208 final with tree, repair and hold buffers | run 001, e1a78bb |
-| SLVT share | at most 25% | 2.1% | `make slvt-share`, e1a78bb |
-| starting utilization, aspect | 52%, 1:1 to 1.2:1 | 52.0%, 1.10 | `make check-floorplan` |
-| keep-out, pin sides, macros, 16 chains | as planned | all held | `make check-floorplan` |
-| power grid: M1 and M2 rails, M8 and M9 straps | every strap across the core | held | `make check-grid`, e1a78bb |
-| static IR drop | under 2% per rail | 1.87% worst after the via arrays were narrowed (1.55% in run 006; estimate: typical-only SRAM power) | run 007, ad23916 |
-| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 007, ad23916 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met | run 007, cb5e1d1 |
-| power on the workload | not specified | 59.0 mW at TT, 41.7 mW of it in the SRAMs (estimate) | run 006, e1a78bb |
-| router markers | none | 0 | final layout, e1a78bb |
-| equivalence, synthesized and placed netlists | proved | proved | `make equiv` |
-| scan shift through all 16 chains | every bit back | passed on the routed netlist | `make scan-sim` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | run 006, e1a78bb |
-| line and branch coverage | 90% | 99.9%, 98.4% | run 006, e1a78bb |
-| whole sign-off run | SIGNOFF PASS | FAIL: 25 checks pass; drc, electrical, record fail; sdc open; drc passes on the next layout (run 007) | run 006, e1a78bb |
+| sustained completions, spread queues | at least 1000 per kcycle | 1000 | bench `workload`, run 008, b3e10f7 |
+| completions, one context bank | at least 500 per kcycle | 956 | bench `one_bank`, run 008, b3e10f7 |
+| completion to fire request | at most 10 cycles | 8 | bench `latency`, run 008, b3e10f7 |
+| setup, both modes, SS_eol / TT / FF | slack at least 0 | +59.0 / +249.7 / +325.3 ps (func) | run 008, b3e10f7 |
+| hold, both modes, FF / TT / SS_eol | slack at least 0 | +12.2 / +19.8 / +28.0 ps | run 008, b3e10f7 |
+| setup at SS_eol, the flow's own extraction | slack at least 0 | +43.3 ps | `make finish`, b3e10f7 |
+| clock insertion at SS_eol | at most 350 ps | 319.1 ps latest, 287.8 ps mean | `make clock-report`, run 008, b3e10f7 |
+| clock skew at SS_eol | at most 80 ps | 25.8 ps (24.4 ps in run 008) | `make clock-report`, b3e10f7 |
+| clock slew, every tree pin, three corners | at most 60 ps | 57.9 ps worst (pclk root, SS_eol) | `make clock-report`, b3e10f7 |
+| clock nets above the leaf level | M6 and M7 only | none on M1 to M5 beyond pin access | `make clock-report`, b3e10f7 |
+| cells | at most 100,000 (planned 50,000) | 75,969 synthesized (buffers and ties aside), 104,433 placed with tree, repair, hold buffers, taps and fill | run 008, b3e10f7 |
+| SLVT share | at most 25% | 2.6% | `make slvt-share`, b3e10f7 |
+| starting utilization, aspect | 52%, 1:1 to 1.2:1 | 52.0%, 1.10 | `make check-floorplan`, b3e10f7 |
+| keep-out, pin sides, macros, 16 chains | as planned | all held | `make check-floorplan`, b3e10f7 |
+| power grid: M1 and M2 rails, M8 and M9 straps | every strap across the core | held | `make check-grid`, run 008, b3e10f7 |
+| static IR drop | under 2% per rail | 1.87% VSS, 1.30% VDD (estimate: typical-only SRAM power) | run 008, b3e10f7 |
+| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 008, b3e10f7 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 78.0 ps at SS_eol | run 008, b3e10f7 |
+| power on the workload | not specified | 59.0 mW at TT, 41.7 mW of it in the SRAMs (estimate) | run 008, b3e10f7 |
+| equivalence, synthesized and placed netlists | proved | proved | `make equiv`, b3e10f7 |
+| equivalence, RTL to synthesized and synthesized to routed netlist (scan enable at 0) | proved | proved | run 008, b3e10f7 |
+| scan shift through all 16 chains | every bit back | passed on the routed netlist | `make scan-sim`, b3e10f7 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (four survivors listed below) | run 008, b3e10f7 |
+| line and branch coverage | 90% | 99.9%, 98.4% | run 008, b3e10f7 |
+| whole sign-off run | SIGNOFF PASS | 27 checks pass; record failed only on its own pending row, since removed; sdc open | run 008, b3e10f7 |
 
 The throughput and latency figures come from the testbench, which the
 sign-off command runs in Verilator and `make bench-sim` runs in the
@@ -68,18 +69,19 @@ corner, the constraints of both modes, synthesis, and the flow through
 placement, scan, clock tree, routing, GDS and the hand-off views.
 
 Open, so the design is not signed off (`signoff/pending` lists each item
-with its reason). Of run 006's failures, the DRC markers are gone on the
-layout of commit ad23916 (drc, ir, routing, grid and macros checks passed)
-and the scan enable's slew misses on that of commit cb5e1d1 (electrical
-check passed), both in run 007, but no whole run has been made on the
-latest layout yet.
+with its reason):
 
-- `record`: no run has been recorded in `runs/signoff.csv` yet.
 - `sdc`: the scan ports in mode `func` have no budget in the
   specification's limits.
-- The bench's runs take about 50 s together against the 40 s the sign-off
+- Four mutants survive (run 008): the first-group search of bank 2's owed
+  map, bit 1 of the fire unit's grant pointer, the heap's turn increment
+  and bit 4 of the heap queue's read pointer. The scores pass the bars,
+  but each is owed a better test.
+- The bench's runs take 46 s together against the 40 s the sign-off
   command advises, because the backpressure run's stall past 1,023 ticks
   alone is about 560,000 cycles.
+- The hand-off SPEF is the one extraction of the routed layout, used at
+  every corner.
 
 ## RTL freeze
 
