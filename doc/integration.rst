@@ -112,3 +112,34 @@ Every flop is a scan flop. Sixteen chains are stitched by location: chains
 have only an inverting output, so each chain inverts at some stages; a
 pattern must be loaded as the chain's stitched order gives it. In shift
 mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz.
+
+Delivered views
+---------------
+
+``make`` writes the views into ``build/views/``.
+
+============================ ====================================================
+View                         Content
+============================ ====================================================
+``aim.gds``                  final layout with fill, SRAMs as their abstracts
+``aim.lef``                  abstract: outline, pins up to M7, M9 supply pins,
+                             obstructions on every layer
+``aim_SS_eol.lib`` and so on timing models at ``SS_eol``, ``TT`` and ``FF``
+``aim.v``                    routed netlist, scan chains stitched
+``aim.spef``                 parasitics of the routed layout
+``func.sdc``, ``shift.sdc``  the block's constraints as kept with its sources
+``aim_MODE_CORNER.sdc``      the same constraints resolved for one mode and
+                             corner
+============================ ====================================================
+
+Each timing model is written in a session with only its own corner loaded,
+so its clock-to-output arcs are that corner's. The models are written from
+the constraints without the ports' driving cell, so a top level that gives
+its own drivers does not count the clock port's driver twice. The layout
+has one extraction, which every corner reads.
+
+The block's own SDCs take each port budget's reference from the mean clock
+arrival at its registers through a helper script of the sign-off command.
+The resolved SDCs name that reference as a register clock pin of the final
+layout and carry the corner's derates, so they need no helper. A top level
+that times the block flat should read the resolved files for its corners.

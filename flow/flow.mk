@@ -192,7 +192,7 @@ STA_EXE ?= sta
 .PHONY: views check-views slvt-share
 
 views: finish
-	$(MAKE) --no-print-directory $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS) $(VIEWS_COPIES)
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS) $(VIEWS_COPIES) $(VIEWS_RESOLVED)
 	$(MAKE) --no-print-directory check-views
 
 # corner
@@ -210,6 +210,22 @@ $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS) &: $(FLOW_RESULTS)/6_final.odb $(VIEWS_PARA
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS)
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_model,$(corner)))
+
+# Constraints resolved for each mode and corner. The committed SDC takes its port
+# budgets from the sign-off command's helper; these name the reference pin instead.
+VIEWS_MODES := func shift
+VIEWS_RESOLVED := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/aim_$(mode)_$(corner).sdc))
+
+define views_resolved
+$(VIEWS_DIR)/aim_$(1)_$(2).sdc: $(FLOW_RESULTS)/6_final.odb $(VIEWS_PARASITICS) constraints/$(1).sdc \
+    flow/scripts/views_sdc.tcl
+	mkdir -p $$(@D)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$(1)_$(2) \
+	  CORNERS=$(2) $(VIEWS_LIBS_$(2)) VIEWS_CORNER=$(2) VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(VIEWS_PARASITICS) VIEWS_SDC=$(abspath constraints/$(1).sdc) VIEWS_WRITTEN_SDC=$$@ > /dev/null \
+	  || { tail -20 $(FLOW_BUILD)/logs/views_sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_resolved,$(mode),$(corner)))))
 
 $(VIEWS_DIR)/aim.gds: $(FLOW_BUILD)/final.gds
 	mkdir -p $(@D)
