@@ -103,7 +103,8 @@ the scan shift on the placed netlist, the equivalence checks and the
 sign-off command's early check on the placed DEF.
 
 `make` builds the layout to GDS and the hand-off views in `build/views/`
-(GDS, abstract LEF, Liberty at SS_eol, TT and FF, netlist, SPEF, SDC).
+(GDS, abstract LEF, Liberty at SS_eol, TT and FF, netlist, SPEF, and the
+SDCs as kept and resolved for each mode and corner).
 `make signoff` rebuilds everything from a clean checkout and runs the
 project's own checks (floorplan, grid, clock report, SLVT share, scan
 shift, reset run, equivalence) and then the whole sign-off command.
