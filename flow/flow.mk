@@ -116,32 +116,35 @@ $(FLOW_REPORTS)/final_setup.rpt: $(FLOW_RESULTS)/6_final.odb flow/scripts/report
 	  STAGE=final STAGE_DB=6_final.odb STAGE_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
 	  TIMING_REPORTS=$(FLOW_REPORTS)
 
-# Clock tree of the final layout, one corner a session. Skew and insertion are judged at
-# the slow corner, the clock slew at every corner, and the wires above the leaf level once.
+# Clock tree of the final layout, one mode and corner a session. Skew and insertion are
+# judged at the slow corner, the clock slew at every corner in both modes, and the wires
+# above the leaf level once.
+CLOCK_MODES := func shift
 CLOCK_CORNERS := SS_eol TT FF
 CLOCK_SLEW_LIMIT ?= 60
 CLOCK_SKEW_LIMIT ?= 80
 CLOCK_LATENCY_LIMIT ?= 350
 CLOCK_DB ?= $(FLOW_RESULTS)/6_final.odb
 CLOCK_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
-CLOCK_LIMITS_SS_eol = CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) \
-  CLOCK_LAYER_REPORT=$(FLOW_REPORTS)/clock_layers.rpt
-CLOCK_LIMITS_TT = CLOCK_SKEW_LIMIT= CLOCK_LATENCY_LIMIT= CLOCK_LAYER_REPORT=
+CLOCK_LIMITS_SS_eol = CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT)
+CLOCK_LIMITS_TT = CLOCK_SKEW_LIMIT= CLOCK_LATENCY_LIMIT=
 CLOCK_LIMITS_FF = $(CLOCK_LIMITS_TT)
 CLOCK_LIBS_TT = TT_LIB_FILES="$(abspath $(TT_LIBS) $(SRAM_LIBS))"
+clock_layers = CLOCK_LAYER_REPORT=$(if $(filter func-SS_eol,$(1)-$(2)),$(FLOW_REPORTS)/clock_layers.rpt)
 
 clock-report:
 	mkdir -p $(FLOW_REPORTS)
 	rm -f $(FLOW_REPORTS)/clock_layers.rpt
 	@status=0; \
-	$(foreach corner,$(CLOCK_CORNERS),\
-	  rm -f $(FLOW_REPORTS)/clock_$(corner).rpt; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(corner) \
-	    CORNERS=$(corner) $(CLOCK_LIBS_$(corner)) CLOCK_CORNER=$(corner) \
+	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+	  rm -f $(FLOW_REPORTS)/clock_$(mode)_$(corner).rpt; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(mode)_$(corner) \
+	    CORNERS=$(corner) $(CLOCK_LIBS_$(corner)) CLOCK_CORNER=$(corner) CLOCK_MODE=$(mode) \
+	    CLOCK_SDC=$(abspath constraints/$(mode).sdc) \
 	    CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
-	    CLOCK_REPORT=$(FLOW_REPORTS)/clock_$(corner).rpt CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
-	    $(CLOCK_LIMITS_$(corner)) > /dev/null 2>&1 || status=1; \
-	  cat $(FLOW_REPORTS)/clock_$(corner).rpt || status=1;) \
+	    CLOCK_REPORT=$(FLOW_REPORTS)/clock_$(mode)_$(corner).rpt CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	    $(CLOCK_LIMITS_$(corner)) $(call clock_layers,$(mode),$(corner)) > /dev/null 2>&1 || status=1; \
+	  cat $(FLOW_REPORTS)/clock_$(mode)_$(corner).rpt || status=1;)) \
 	tail -1 $(FLOW_REPORTS)/clock_layers.rpt || status=1; \
 	exit $$status
 

@@ -5,7 +5,7 @@ read_db $::env(CLOCK_DB)
 set corner $::env(CLOCK_CORNER)
 set ::clock_tree_built 1
 set ::timing_corner $corner
-source $::env(SDC_FILE)
+source $::env(CLOCK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 
 set parasitics $::env(CLOCK_PARASITICS)
@@ -24,7 +24,7 @@ if { $parasitics eq "placement" } {
 set slew_limit $::env(CLOCK_SLEW_LIMIT)
 set failures {}
 set report [open $::env(CLOCK_REPORT) w]
-puts $report "clock tree at $corner, parasitics [file tail $parasitics]"
+puts $report "clock tree in mode $::env(CLOCK_MODE) at $corner, parasitics [file tail $parasitics]"
 
 proc worst { pin kind } {
   return [expr { max([get_property $pin ${kind}_rise], [get_property $pin ${kind}_fall]) }]
@@ -214,5 +214,5 @@ if { $layer_report ne "" } {
   close $layer_report
 }
 if { [llength $failures] > 0 } {
-  error "clock tree fails [llength $failures] checks at $corner"
+  error "clock tree fails [llength $failures] checks in mode $::env(CLOCK_MODE) at $corner"
 }
