@@ -165,8 +165,9 @@ are recorded in ``runs/``.
        map, served by one round-robin fetch per bank. The fetched deadline
        check fires a row whose deadline has passed, so only the busy bank's
        own checks wait.
-     - ``review`` run case (b), ``tests/unit/run_heap.sh``, model test
-       ``r15``
+     - ``review`` run case (b), ``backpressure`` run (owed checks of
+       one bank fire in round-robin order of row after a stall),
+       ``tests/unit/run_heap.sh``, model test ``r15``
    * - R16
      - Whole-row writes could separate the in-heap bit from the heap. A
        row restored after a reset kept an in-heap bit with no entry, and

@@ -28,6 +28,9 @@ module aim_tb;
   localparam int CMD_ROW = 2;
 
   localparam int STALL_LATENCY = 128;
+  // A waiting vector bank is granted a credit within four grants of the rotation and then
+  // has at most nine requests ahead of it, so 13 takes at one every fourth cycle, plus the pipeline.
+  localparam int SHARE_LATENCY = 13 * 4 + 12;
 
   localparam int CAUSE_COUNT = 0;
   localparam int CAUSE_TIME = 1;
@@ -181,8 +184,9 @@ module aim_tb;
   int          solicited_limit = 200;
   longint      solicited_latency_max = 0;
 
-  // fire latency of each vector bank
+  // fire latency of each vector bank, with or without the stalled cycles
   bit          bank_latency_on = 1'b0;
+  bit          bank_latency_raw = 1'b0;
   longint      bank_latency_max [4];
 
   // deadline window of time fires, for phases with known thresholds
@@ -473,9 +477,13 @@ module aim_tb;
       fail($sformatf("vector %0d fired with count 0", v));
     if (fired_total[v] + count > events_total[v])
       fail($sformatf("vector %0d fired count %0d with only %0d moderated events unreported", v, count, events_total[v] - fired_total[v]));
-    if (bank_latency_on && unreported[v].size() != 0
-        && cycle - unreported[v][0].cycle - (stall_cycles - unreported[v][0].stall) > bank_latency_max[v % 4])
-      bank_latency_max[v % 4] = cycle - unreported[v][0].cycle - (stall_cycles - unreported[v][0].stall);
+    if (bank_latency_on && unreported[v].size() != 0) begin
+      age = cycle - unreported[v][0].cycle;
+      if (!bank_latency_raw)
+        age -= stall_cycles - unreported[v][0].stall;
+      if (age > bank_latency_max[v % 4])
+        bank_latency_max[v % 4] = age;
+    end
     any_solicited = 0;
     for (int i = 0; i < count && i < unreported[v].size(); i++)
       any_solicited |= unreported[v][i].solicited;
@@ -605,6 +613,7 @@ module aim_tb;
     case (fire_ready_mode)
       0: fire_ready <= 1'b1;
       1: fire_ready <= ($urandom_range(999) >= fire_low_permille);
+      3: fire_ready <= (cycle % 4 == 0);
       default: fire_ready <= 1'b0;
     endcase
   end
@@ -1670,6 +1679,57 @@ module aim_tb;
         if (bank_latency_max[b] > STALL_LATENCY)
           fail($sformatf("vector bank %0d fire waited %0d cycles under random stalls, limit %0d", b, bank_latency_max[b], STALL_LATENCY));
     end
+
+    // banks 0 and 1 keep a slow generator busy, banks 2 and 3 still get their turn
+    begin
+      int hot [$];
+      int probes [$];
+      int hot_next;
+      int probe_next;
+      foreach (queues[i])
+        if (queues[i] % 4 < 2 && ctx_vector[queues[i]] % 4 < 2)
+          hot.push_back(queues[i]);
+        else if (queues[i] % 4 >= 2 && ctx_vector[queues[i]] % 4 >= 2)
+          probes.push_back(queues[i]);
+      exact_off();
+      bank_latency_max = '{default: 0};
+      bank_latency_on = 1;
+      bank_latency_raw = 1;
+      fire_ready_mode = 3;
+      hot_next = 0;
+      probe_next = 0;
+      workload_on = 1;
+      fork
+        begin
+          while (workload_on) begin
+            while (cpl_fifo.size() < 4) begin
+              if (hot_next % 16 == 15) begin
+                cpl_fifo.push_back(completion(probes[probe_next % probes.size()], 64, 0, 0));
+                probe_next++;
+              end
+              cpl_fifo.push_back(completion(hot[hot_next % hot.size()], 64, 0, 0));
+              hot_next++;
+            end
+            @(posedge clk);
+          end
+        end
+      join_none
+      wait_cycles(4000);
+      workload_on = 0;
+      wait_fifos_empty();
+      fire_ready_mode = 0;
+      drain(2000);
+      bank_latency_on = 0;
+      bank_latency_raw = 0;
+      check_conservation();
+      $display("fire latency with banks 0 and 1 saturated: %0d, %0d, %0d, %0d cycles in banks 0 to 3, %0d probes",
+               bank_latency_max[0], bank_latency_max[1], bank_latency_max[2], bank_latency_max[3], probe_next);
+      if (bank_latency_max[0] <= SHARE_LATENCY || bank_latency_max[1] <= SHARE_LATENCY)
+        fail("bench: banks 0 and 1 never waited for the fire queue");
+      for (int b = 2; b < 4; b++)
+        if (bank_latency_max[b] > SHARE_LATENCY)
+          fail($sformatf("vector bank %0d fire waited %0d cycles behind two saturated banks, limit %0d", b, bank_latency_max[b], SHARE_LATENCY));
+    end
     $display("FIGURE fire_latency_max_cycles %0d", worst);
     $display("latency measured over %0d completions", measured);
     if (worst > 10)
@@ -1878,6 +1938,7 @@ module aim_tb;
     int stall_queues [4] = '{48, 49, 50, 51};
     int timed_queues [3] = '{52, 53, 54};
     int solicited_queues [12];
+    int owed_rows [4] = '{200, 210, 5, 100};
     longint decided;
     bit dropped_ready;
     int band;
@@ -1923,6 +1984,10 @@ module aim_tb;
       enable_queue(timed_queues[i], 31 + i);
       send_doorbell(timed_queues[i], 0, 0);
     end
+    foreach (owed_rows[i]) begin
+      enable_queue(72 + i, 4 * owed_rows[i] + 2);
+      send_doorbell(72 + i, 0, 0);
+    end
     for (int i = 0; i < 12; i++) begin
       solicited_queues[i] = 60 + i;
       enable_queue(solicited_queues[i], 41 + i);
@@ -1957,6 +2022,12 @@ module aim_tb;
     exact_on();
 
     // a stall longer than the deadline range
+    // Four rows of vector bank 2 open batches a tick apart, so their entries pop in that
+    // order during the stall and their checks wait in the owed map.
+    foreach (owed_rows[i]) begin
+      send_completion(72 + i, 64, 0, 0);
+      wait_cycles(TICK);
+    end
     foreach (timed_queues[i])
       send_completion(timed_queues[i], 64, 0, 0);
     wait_fifos_empty();
@@ -1972,6 +2043,16 @@ module aim_tb;
     foreach (timed_queues[i])
       if (time_fires[31 + i] != 1)
         fail($sformatf("vector %0d did not fire on time after the stall", 31 + i));
+
+    // owed checks of one bank in round-robin order of row: 200, 210, then 5 and 100
+    foreach (owed_rows[i]) begin
+      if (time_fires[4 * owed_rows[i] + 2] != 1)
+        fail($sformatf("vector %0d did not fire on time after the stall", 4 * owed_rows[i] + 2));
+      if (i > 0 && last_fire_cycle[4 * owed_rows[i] + 2] < last_fire_cycle[4 * owed_rows[i - 1] + 2])
+        fail($sformatf("vector %0d (row %0d) fired at cycle %0d, ahead of vector %0d (row %0d) at cycle %0d, against the round-robin order of the owed checks",
+                       4 * owed_rows[i] + 2, owed_rows[i], last_fire_cycle[4 * owed_rows[i] + 2],
+                       4 * owed_rows[i - 1] + 2, owed_rows[i - 1], last_fire_cycle[4 * owed_rows[i - 1] + 2]));
+    end
     check_conservation();
     foreach (stall_queues[i])
       check_context(stall_queues[i]);
