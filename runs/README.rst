@@ -18,6 +18,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 006   e1a78bb    sign-off     +66.3       0.0        +11.4     0        3     14,161 um2 006-second-signoff.rst
 007   ad23916    final        +68.7       0.0        +13.2     0        0     not read   (below)
 008   b3e10f7    sign-off     +59.0       0.0        +12.2     0        0     14,167 um2 008-third-signoff.rst
+009   9c158b8    sign-off     +59.0       0.0        +12.2     0        0     14,167 um2 009-clean-signoff.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ===========
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -50,3 +51,6 @@ Run 008 is the first run recorded in ``signoff.csv``, which the sign-off
 command writes from a whole run with ``--record`` (``make record``). The
 record check compares each later whole run's main figures with that file,
 within 2% (a slack within 2% of the period).
+
+Run 009 is ``make signoff`` on a clean checkout, whose verdict is
+SIGNOFF OPEN with only the scan ports' budgets in mode ``func`` open.

@@ -23,7 +23,10 @@ design is in `doc/images/placed.png`.
 
 Figures are from run 008, the whole sign-off run on the final layout of
 commit b3e10f7 (extracted parasitics, propagated clocks), unless the row
-names another source. `runs/signoff.csv` holds its main figures.
+names another source. `runs/signoff.csv` holds its main figures. Run 009,
+`make signoff` on a clean checkout of commit 9c158b8, rebuilt the same
+final DEF and routed netlist byte for byte, and a GDS whose records differ
+only in their dates, so every layout figure repeated.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
@@ -35,7 +38,7 @@ names another source. `runs/signoff.csv` holds its main figures.
 | setup at SS_eol, the flow's own extraction | slack at least 0 | +43.3 ps | `make finish`, b3e10f7 |
 | clock insertion at SS_eol | at most 350 ps | 319.1 ps latest, 287.8 ps mean | `make clock-report`, run 008, b3e10f7 |
 | clock skew at SS_eol | at most 80 ps | 25.8 ps (24.4 ps in run 008) | `make clock-report`, b3e10f7 |
-| clock slew, every tree pin, three corners | at most 60 ps | 57.9 ps worst (pclk root, SS_eol) | `make clock-report`, b3e10f7 |
+| clock slew, every tree pin, both modes, three corners | at most 60 ps | 57.9 ps worst (pclk root, SS_eol) | `make clock-report`, run 009, 9c158b8 |
 | clock nets above the leaf level | M6 and M7 only | none on M1 to M5 beyond pin access | `make clock-report`, b3e10f7 |
 | cells | at most 100,000 (planned 50,000) | 75,969 synthesized (buffers and ties aside), 104,433 placed with tree, repair, hold buffers, taps and fill | run 008, b3e10f7 |
 | SLVT share | at most 25% | 2.6% | `make slvt-share`, b3e10f7 |
@@ -49,9 +52,9 @@ names another source. `runs/signoff.csv` holds its main figures.
 | equivalence, synthesized and placed netlists | proved | proved | `make equiv`, b3e10f7 |
 | equivalence, RTL to synthesized and synthesized to routed netlist (scan enable at 0) | proved | proved | run 008, b3e10f7 |
 | scan shift through all 16 chains | every bit back | passed on the routed netlist | `make scan-sim`, b3e10f7 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (four survivors listed below) | run 008, b3e10f7 |
+| mutants caught | 85% of 30, 70% of 20 in control | 100%, 90.0% (two survivors listed below) | run 009, 9c158b8 |
 | line and branch coverage | 90% | 99.9%, 98.4% | run 008, b3e10f7 |
-| whole sign-off run | SIGNOFF PASS | 27 checks pass; record failed only on its own pending row, since removed; sdc open | run 008, b3e10f7 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, record included; sdc open | `make signoff` on a clean checkout, run 009, 9c158b8 |
 
 The throughput and latency figures come from the testbench, which the
 sign-off command runs in Verilator and `make bench-sim` runs in the
@@ -73,11 +76,22 @@ with its reason):
 
 - `sdc`: the scan ports in mode `func` have no budget in the
   specification's limits.
-- Four mutants survive (run 008): the first-group search of bank 2's owed
-  map, bit 1 of the fire unit's grant pointer, the heap's turn increment
-  and bit 4 of the heap queue's read pointer. The scores pass the bars,
-  but each is owed a better test.
-- The bench's runs take 46 s together against the 40 s the sign-off
+- Two mutants of the control draw survive. The heap's turn increment
+  held at 0 gives one bank's insert requests fixed priority; a refused
+  insert waits in the owed-insert map and still fires on time, and the
+  specification leaves the order among banks free, so no test can name
+  the right order. Bit 4 of the heap queue's read pointer inverted at the
+  flop's output is, by reasoning, read correctly in every issue slot from
+  reset on, and the sign-off command's proof did not decide it. Run 008's
+  other two survivors (bank 2's owed-map search, the fire unit's grant
+  pointer) are caught by checks added to the `backpressure` and `latency`
+  runs.
+- From a random start (`+verilator+rand+reset+2`, seeds 5, 6 and 8) the
+  RTL's assertion in the context FIFO fires before reset has acted. The
+  assertion is gated by the internal reset, which is itself random until
+  the reset input has reached it. The sign-off command runs the RTL from
+  zeros and the netlists carry no assertions, so no check fails.
+- The bench's runs take about 50 s together against the 40 s the sign-off
   command advises, because the backpressure run's stall past 1,023 ticks
   alone is about 560,000 cycles.
 - The hand-off SPEF is the one extraction of the routed layout, used at
