@@ -41,3 +41,51 @@ command's proof did not decide it within its time.
 
 The open sdc items are the scan ports in mode ``func``, which the
 specification's limits budget in mode ``shift`` only.
+
+Report excerpt
+--------------
+
+The command's summary lines, in the order the checks ended (the lock
+check's line, not applicable in the clone, is left out)::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  design       14 of 14 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  grid         7 of 7 items passed, 93 s
+   PASS  equiv        6 of 6 items passed, 138 s
+   PASS  crossings    7 of 7 items passed, 166 s
+   PASS  lvs          7 of 7 items passed, 270 s
+   PASS  coverage     3 of 3 items passed, 693 s
+   PASS  power        4 of 4 items passed, 754 s
+   PASS  bench        13 of 13 items passed, 1133 s
+   PASS  electrical   13 of 13 items passed, 1176 s
+   PASS  parasitics   3 of 3 items passed, 1179 s
+   PASS  slack        36 of 36 items passed, 1184 s
+   PASS  corners      13 of 13 items passed, 1187 s
+   PASS  ir           2 of 2 items passed, 1188 s
+   PASS  macros       19 of 19 items passed, 1218 s
+   PASS  rtl          6 of 6 items passed, 1575 s
+   PASS  exceptions   3 of 3 items passed, 1867 s
+   PASS  constrained  19 of 19 items passed, 1867 s
+   PASS  clocks       16 of 16 items passed, 1868 s
+   OPEN  sdc          21 of 23 items passed, 1868 s
+   PASS  routing      6 of 6 items passed, 2104 s
+   PASS  gatesim      18 of 18 items passed, 2157 s
+   PASS  drc          3 of 3 items passed, 2644 s
+   PASS  mutants      2 of 2 items passed, 2794 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+
+The binding slack items of both modes::
+
+   setup/func/SS_eol    0.059009 ns
+   hold/func/SS_eol     0.027989 ns
+   hold/func/FF         0.01223 ns
+   setup/shift/SS_eol   0.62515 ns
+   hold/shift/FF        0.01223 ns
