@@ -79,16 +79,21 @@ set_output_delay {*}$apb_clock -max 5000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # scan ports
-# The specification budgets the scan ports in shift mode only. Here scan_en is 0, so
-# scan_in reaches only deselected scan inputs and scan_out only shows the last flop of
-# a chain; a zero delay on the chain's clock keeps them constrained (chains 0 to 14 on
-# clk, 15 on pclk).
+# In functional mode the chip's test logic idles on each chain's own clock: it drives
+# scan_in from a register on that clock and samples scan_out on it, so the ports keep
+# the budget of a link, 40% of the chain clock's period outside the block (chains 0 to
+# 14 on clk, 15 on pclk). With scan_en at 0, scan_in reaches only the deselected scan
+# input of each chain's first flop and scan_out shows each chain's last flop.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_clock 0 $core_chains
-set_output_delay {*}$core_clock 0 $core_chain_ends
-set_input_delay {*}$apb_clock 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$apb_clock 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core_clock -max 457 $core_chains
+set_input_delay {*}$core_clock -min 0 $core_chains
+set_output_delay {*}$core_clock -max 457 $core_chain_ends
+set_output_delay {*}$core_clock -min 0 $core_chain_ends
+set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 
 # asynchronous resets
 # The resets have no budget of their own. A zero delay gives each one its clock, and the

@@ -74,12 +74,19 @@ modes = ["func", "shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# scan chains, shift only
+# scan chains in shift, 40% of the 100 MHz period outside the block
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# scan chains in functional mode, where the chip's test logic idles on each chain's own clock
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 # every port, clocks included
 [[timing.port]]
@@ -111,3 +118,8 @@ min = 500
 [[goal]]
 figure = "bench_fire_latency_max_cycles"
 max = 10
+
+# outline at 52% starting utilization, aspect 1.10, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 47800
