@@ -62,6 +62,9 @@ export CLOCK_LAYERS_TCL
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
 
+# ECO on the routed database
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_SL
+
 # finishing
 # The kit's deck has no density rule, so no metal fill is drawn; the platform's filler
 # cells close every row.

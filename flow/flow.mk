@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   SDC_FILE=$(abspath $(FLOW_SDC)) PROJECT_SDC=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route finish clock-report check-floorplan check-grid
+.PHONY: floorplan place cts route eco finish clock-report check-floorplan check-grid
 
 # A stamp per stage drops the stage's database when one of its own scripts changes, and
 # the flow then rebuilds from that stage on.
@@ -80,8 +80,23 @@ route: cts $(FLOW_BUILD)/stamps/route
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(FLOW_REPORTS)/route_setup.rpt
 
+# ECO on the routed database
+# The stage reads the router's last database and its result takes the place of
+# 5_route.odb, from which the finishing steps start.
+eco: route
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl $(CLOCK_TRUNK_TCL) \
+    $(BUILD)/tech/clock_layers.tcl
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb ECO_REPORT=$(FLOW_REPORTS)/eco.rpt > /dev/null \
+	  || { tail -20 $(FLOW_BUILD)/logs/5_4_eco.log; exit 1; }
+	cat $(FLOW_REPORTS)/eco.rpt
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
 # sign-off reads the final DEF and GDS under the names of its configuration
-finish: route
+finish: eco
 	$(ORFS) finish
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/final_setup.rpt \
 	  $(FLOW_BUILD)/clock.png
@@ -105,10 +120,10 @@ $(FLOW_REPORTS)/cts_setup.rpt: $(FLOW_RESULTS)/4_cts.odb flow/scripts/report_tim
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_cts \
 	  STAGE=cts STAGE_DB=4_cts.odb STAGE_PARASITICS=placement TIMING_REPORTS=$(FLOW_REPORTS)
 
-$(FLOW_REPORTS)/route_setup.rpt: $(FLOW_RESULTS)/5_route.odb flow/scripts/report_timing.tcl $(FLOW_SDC)
+$(FLOW_REPORTS)/route_setup.rpt: $(FLOW_RESULTS)/5_3_fillcell.odb flow/scripts/report_timing.tcl $(FLOW_SDC)
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_route \
-	  STAGE=route STAGE_DB=5_route.odb STAGE_PARASITICS=extraction TIMING_REPORTS=$(FLOW_REPORTS)
+	  STAGE=route STAGE_DB=5_3_fillcell.odb STAGE_PARASITICS=extraction TIMING_REPORTS=$(FLOW_REPORTS)
 
 $(FLOW_REPORTS)/final_setup.rpt: $(FLOW_RESULTS)/6_final.odb flow/scripts/report_timing.tcl $(FLOW_SDC)
 	mkdir -p $(FLOW_REPORTS)
