@@ -14,6 +14,7 @@ all: views
 include tech/tech.mk
 include tools/tools.mk
 include flow/flow.mk
+include flow/pictures.mk
 
 # model, technology check and floorplan check, with their failing cases
 test-python:
