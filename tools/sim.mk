@@ -16,7 +16,7 @@ mkdir -p $(2)
 python3 tests/scan/cell_flavours.py $(1) --kit $(SIM_KIT_DIR) --models $(SIM_MODELS) --out $(2)/flavours.v
 endef
 
-.PHONY: scan-sim reset-sim reset-sim-rtl reset-sim-netlist
+.PHONY: scan-sim reset-sim reset-sim-rtl reset-sim-random reset-sim-netlist
 
 # shift through every chain of the routed netlist
 SCAN_NETLIST ?= $(abspath $(BUILD))/flow/results/6_final.v
@@ -41,6 +41,30 @@ reset-sim-rtl:
 	mkdir -p $(RESET_DIR)
 	SIM_EXE=$(SIM_EXE) tools/sim_run.sh $(RESET_DIR)/rtl.log "RESET PASS" $(RESET_RTL) $(SIM_MODELS) \
 	  tests/reset/reset_x_tb.sv --top reset_x_tb --threads $(SIM_THREADS) --seed 1
+
+# the same run on the RTL from random start states of the design (two states, drawn by
+# seed), with the assertions on: each seed must pass
+RESET_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+
+# the testbench's reset runs (each reset alone and both, at their minimum lengths and in
+# each cycle of a crossing) from random start states too
+RESET_BENCH_SEEDS ?= 5 6 8
+
+reset-sim-random:
+	@test -n "$(strip $(RESET_SEEDS))" || { echo "no seeds in RESET_SEEDS"; exit 1; }
+	mkdir -p $(RESET_DIR)
+	@status=0; for seed in $(RESET_SEEDS); do \
+	  SIM_EXE=$(SIM_EXE) tools/sim_run.sh $(RESET_DIR)/random_$$seed.log "RESET PASS" $(RESET_RTL) $(SIM_MODELS) \
+	    tests/reset/reset_x_tb.sv --top reset_x_tb --threads $(SIM_THREADS) --seed $$seed \
+	    --two-state=random:$$seed --two-state-module aim || status=1; \
+	done; \
+	for seed in $(RESET_BENCH_SEEDS); do for run in resets reset_min; do \
+	  $(SIM_EXE) sim $(SIM_FILES) --top aim_tb --seed $$seed --two-state=random:$$seed --two-state-module aim \
+	    +test=$$run +seed=1 +period_ns=1.1428 > $(RESET_DIR)/bench_$${run}_$$seed.log 2>&1; \
+	  rc=$$?; last=$$(tail -1 $(RESET_DIR)/bench_$${run}_$$seed.log); \
+	  if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "FAIL $$run from random start $$seed (exit $$rc): $$last"; status=1; \
+	  else echo "PASS $$run from random start $$seed"; fi; \
+	done; done; exit $$status
 
 reset-sim-netlist:
 	$(call sim_cell_views,$(RESET_NETLIST),$(RESET_DIR))
