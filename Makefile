@@ -49,8 +49,8 @@ record:
 early: place
 	signoff run signoff/aim.toml --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)/early
 
-CI_STEPS := test-python unit function-mutants bench-sim reset-sim-rtl synth place check-floorplan check-grid \
-  scan-sim equiv early
+CI_STEPS := test-python unit function-mutants bench-sim reset-sim-rtl reset-sim-random synth place check-floorplan \
+  check-grid scan-sim equiv early
 
 # CI stops at placement, so the scan shift runs on the placed netlist
 ci: SCAN_NETLIST = $(abspath $(BUILD))/flow/results/3_place.v

@@ -166,8 +166,17 @@ module aim_fire #(
   end
 
 `ifndef SYNTHESIS
+  // the checks act once the internal reset has been applied and released
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (count_next <= COUNT_BITS'(DEPTH))
         else $error("fire queue overflow");
       assert (used <= COUNT_BITS'(CAPACITY))

@@ -718,10 +718,19 @@ module aim_heap (
   );
 
 `ifndef SYNTHESIS
+  // the checks act once the internal reset has been applied and released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [9:0] CAPACITY = 10'd1023;
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       // decisions
       for (int j = 0; j < LEVELS; j++) begin
         if (token_op[j] != OP_NONE) begin

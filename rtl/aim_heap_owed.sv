@@ -135,6 +135,34 @@ module aim_heap_owed (
     end
   end
 
+`ifndef SYNTHESIS
+  // the checks act once the internal reset has been applied and released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      for (int b = 0; b < 4; b++) begin
+        assert (!(fetch_take[b] && !fetch_valid[b]))
+          else $error("owed map: take on bank %0d without a valid vector", b);
+        assert (!refuse_valid[b] || !owed_bits[refuse_row[b][7:3]][{refuse_row[b][2:0], 2'(b)}])
+          else $error("owed map: vector %0d owed twice", {refuse_row[b], 2'(b)});
+        assert (!candidate_valid[b] || owed_bits[candidate_row[b][7:3]][{candidate_row[b][2:0], 2'(b)}])
+          else $error("owed map: candidate of bank %0d not owed", b);
+      end
+      assert (!popped_valid || !owed_bits[popped_vector[9:5]][popped_vector[4:0]])
+        else $error("owed map: popped vector %0d already owed", popped_vector);
+      assert (!popped_valid || !(refuse_valid[popped_vector[1:0]] && refuse_row[popped_vector[1:0]] == popped_vector[9:2]))
+        else $error("owed map: vector %0d popped and refused together", popped_vector);
+    end
+  end
+`endif
+
   // round-robin search per bank, starting after the current candidate
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [4:0] current_group;
@@ -197,7 +225,7 @@ module aim_heap_owed (
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (reset_seen && !rst) begin
         assert (!take[b] || only_current == (found_row == candidate_row[b]))
           else $error("owed map: bank %0d search end", b);
       end
@@ -214,24 +242,5 @@ module aim_heap_owed (
       owed_any = owed_any | (|group_any[g]);
     end
   end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      for (int b = 0; b < 4; b++) begin
-        assert (!(fetch_take[b] && !fetch_valid[b]))
-          else $error("owed map: take on bank %0d without a valid vector", b);
-        assert (!refuse_valid[b] || !owed_bits[refuse_row[b][7:3]][{refuse_row[b][2:0], 2'(b)}])
-          else $error("owed map: vector %0d owed twice", {refuse_row[b], 2'(b)});
-        assert (!candidate_valid[b] || owed_bits[candidate_row[b][7:3]][{candidate_row[b][2:0], 2'(b)}])
-          else $error("owed map: candidate of bank %0d not owed", b);
-      end
-      assert (!popped_valid || !owed_bits[popped_vector[9:5]][popped_vector[4:0]])
-        else $error("owed map: popped vector %0d already owed", popped_vector);
-      assert (!popped_valid || !(refuse_valid[popped_vector[1:0]] && refuse_row[popped_vector[1:0]] == popped_vector[9:2]))
-        else $error("owed map: vector %0d popped and refused together", popped_vector);
-    end
-  end
-`endif
 
 endmodule

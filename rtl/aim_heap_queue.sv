@@ -51,8 +51,17 @@ module aim_heap_queue #(
   assign head_entry = entries[read_pointer];
 
 `ifndef SYNTHESIS
+  // the checks act once the internal reset has been applied and released
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(push && full))
         else $error("heap queue: push while full");
       assert (!(pop && empty))

@@ -155,8 +155,17 @@ module aim_qctx (
   end
 
 `ifndef SYNTHESIS
+  // the checks act once the internal reset has been applied and released
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (owed < 13'd7000)
         else $error("dropped count backlog too large");
       assert ($onehot0(ind_issue))

@@ -63,8 +63,17 @@ module aim_qctx_event_buffer (
   assign vev_error = out_event[0];
 
 `ifndef SYNTHESIS
+  // the checks act once the internal reset has been applied and released
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(push && spare_valid && !take))
         else $error("event buffer overflow");
     end

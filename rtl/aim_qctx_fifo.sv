@@ -235,8 +235,17 @@ module aim_qctx_fifo (
   assign head_disarm = head_young ? young_disarm : older_disarm[read_index];
 
 `ifndef SYNTHESIS
+  // the checks act once the internal reset has been applied and released
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(pop && used == 3'd0))
         else $error("bank fifo popped while empty");
       assert ({1'b0, older_used} + {1'b0, appends} <= 3'd3 + {2'b00, older_pop})

@@ -603,8 +603,17 @@ module aim_vstate_bank #(
   assign row_out = row_q;
 
 `ifndef SYNTHESIS
+  // the checks act once the internal reset has been applied and released
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(w_valid && any_issue))
         else $error("vector bank %0d read in its write slot", BANK);
       assert (!(any_issue && u1_valid))
