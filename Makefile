@@ -15,6 +15,7 @@ include tech/tech.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/pictures.mk
+include flow/handoff.mk
 
 # model, technology check and floorplan check, with their failing cases
 test-python:
@@ -36,10 +37,14 @@ function-mutants: tech
 
 # The whole sign-off from committed files, one step after the other. The first step
 # that fails stops it. The sign-off command passes on SIGNOFF PASS and OPEN.
+# SIGNOFF_FLAGS=--record also writes the run's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory -j1 finish views check-floorplan check-grid clock-report slvt-share \
-	  scan-sim reset-sim equiv SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
-	signoff run signoff/aim.toml -j 4 --out $(SIGNOFF_OUT)/aim
+	  scan-sim reset-sim reset-sim-random equiv check-handoff SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory manifest HANDOFF_RUN="make signoff, sign-off output in $(SIGNOFF_OUT)/aim"
+	signoff run signoff/aim.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aim
 
 # the same whole run, writing its main figures into runs/signoff.csv
 record:

@@ -37,6 +37,12 @@ wire on M1 to M7. The block's supply straps on M8 and M9 cross it, so the
 monitor must take its own supply from them or route its connections on M1
 to M7 only.
 
+The abstract describes the square the same way. Its obstructions on M1 to
+M7 and on the threshold-voltage layers cover the die less the keep-out,
+while M8 and M9 stay obstructed over the whole die. The abstract is opened
+only after the final DEF has been read and found to hold no cell, wire or
+via below M8 in the square.
+
 Power
 -----
 
@@ -79,30 +85,65 @@ Clock     Period     Note
 
 In scan shift both clocks run at 100 MHz. The block's only clock crossing
 is its APB bridge, which synchronizes a four-phase handshake in both
-directions. Both resets are asynchronous inputs, synchronized inside the
-block, and must stay low for at least four cycles of their own clock while
-that clock runs.
+directions.
+
+Each clock pin drives one BUFx2 placed at the pin, which in turn drives the
+root of the block's tree. The chip therefore sees a small, fixed pin load
+on ``clk`` and ``pclk``, and the block's insertion delay includes that
+buffer.
+
+Both resets are asynchronous inputs, synchronized inside the block and
+applied synchronously, so a reset's clock must run while the reset is low.
+
+=========== ==================== ==========================================
+Reset       Minimum low time     After release
+=========== ==================== ==========================================
+``rst_n``   4 cycles of ``clk``  core out of reset within 3 cycles, then
+                                 256 cycles of SRAM clearing with
+                                 ``cpl_ready`` and ``db_ready`` low
+``presetn`` 4 cycles of ``pclk`` APB side out of reset within 3 cycles
+=========== ==================== ==========================================
+
+Either reset may be applied alone, in mid-traffic. The interface document
+gives what each one clears and how a transfer in flight ends.
 
 Timing budgets
 --------------
 
 Port budgets count from the mean clock arrival at the block's registers.
 
-===================== ============== ==============
-Ports                 input delay    output delay
-===================== ============== ==============
-``cpl_*``             460 ps         460 ps
-``db_*``              570 ps         570 ps
-``fire_*``            515 ps         515 ps
-APB                   5 ns           5 ns
-``scan_*`` (shift)    4 ns           4 ns
-===================== ============== ==============
+========================= ======= ======= ============== ==============
+Ports                     Mode    Clock   Input delay    Output delay
+========================= ======= ======= ============== ==============
+``cpl_*``                 func    clk     460 ps         460 ps
+``db_*``                  func    clk     570 ps         570 ps
+``fire_*``                func    clk     515 ps         515 ps
+APB                       func    pclk    5 ns           5 ns
+``scan_*`` chains 0-14    func    clk     457 ps         457 ps
+``scan_*`` chain 15       func    pclk    4 ns           4 ns
+``scan_*``, every chain   shift   own     4 ns           4 ns
+========================= ======= ======= ============== ==============
+
+Each budget is the time the chip may spend outside the block, and every
+minimum delay is 0. In functional mode the chip's test logic idles on each
+chain's own clock, so the scan ports keep a link's budget, 40% of their
+clock's period. With ``scan_en`` low, ``scan_in`` reaches only the
+deselected scan input of a chain's first flop, and ``scan_out`` shows the
+chain's last flop.
 
 Setup is signed at ``SS_eol``: the slow corner (0.63 V, 100 C) with every
 cell delay of the kit scaled by 1.05 for end of life, and an early cell
 derate of 0.905 so that early paths see fresh silicon with 5% OCV. Hold
 is signed at ``FF`` and at ``SS_eol``. The SRAM macros have typical views
 only and carry a 10% derate, so figures that rest on them are estimates.
+
+A chip that times the block flat, with its own clock tree and one
+extraction of both levels, can read hold inside the block a few
+picoseconds worse than the block alone. The block is repaired to a hold
+margin of 10 ps and signed with the slack that the README gives, so the
+chip should keep at least 6 ps of hold margin of its own on paths into
+the block's port registers and report any path inside the block whose
+hold slack falls below 0 in flat timing.
 
 Scan
 ----
@@ -116,30 +157,57 @@ mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz.
 Delivered views
 ---------------
 
-``make`` writes the views into ``build/views/``.
+``make`` writes the views into ``build/views/``, and ``make signoff`` on a
+clean checkout builds them with the rest of the sign-off. ``MANIFEST`` in
+the same folder lists every view with its SHA-256, the commit and the run
+that built it.
 
-============================ ====================================================
-View                         Content
-============================ ====================================================
+============================ ================================================================
+View                         Content and use
+============================ ================================================================
 ``aim.gds``                  final layout with fill, SRAMs as their abstracts
-``aim.lef``                  abstract: outline, pins up to M7, M9 supply pins,
-                             obstructions on every layer
-``aim_SS_eol.lib`` and so on timing models at ``SS_eol``, ``TT`` and ``FF``
+``aim.lef``                  abstract: outline, pins up to M7, M9 supply pins, obstructions
+                             on every layer with the keep-out open below M8
+``aim_SS_eol.lib``           timing model at the aged slow corner, for setup
+``aim_FF.lib``               timing model at the fast corner, for hold
+``aim_TT.lib``               timing model at the typical corner, for power and checks
 ``aim.v``                    routed netlist, scan chains stitched
-``aim.spef``                 parasitics of the routed layout
+``aim.spef``                 parasitics of the routed layout, one extraction for every corner
 ``func.sdc``, ``shift.sdc``  the block's constraints as kept with its sources
-``aim_MODE_CORNER.sdc``      the same constraints resolved for one mode and
-                             corner
-============================ ====================================================
+``aim_MODE_CORNER.sdc``      the same constraints resolved for one mode and corner
+``tech/``                    the technology script and the aged Liberty it wrote, on which
+                             ``aim_SS_eol.lib`` and the setup figures rest
+============================ ================================================================
 
 Each timing model is written in a session with only its own corner loaded,
 so its clock-to-output arcs are that corner's. The models are written from
 the constraints without the ports' driving cell, so a top level that gives
-its own drivers does not count the clock port's driver twice. The layout
-has one extraction, which every corner reads.
+its own drivers does not count the clock port's driver twice.
+
+An input's setup and hold arcs are checks, which a top level takes as they
+stand, so they include the block's own on-chip-variation derates. A
+clock-to-output arc is a cell delay of the model, which the top level
+derates with its own ``set_timing_derate`` like any other cell, so it is
+written without the block's derates. A top level that derates cell delays
+by the block's factors (late 1.05, early 0.95, and 0.905 for cells at
+``SS_eol``) reproduces the block's own clock-to-output timing.
+
+``make check-handoff`` compares the views with the layout and with each
+other: the abstract's outline, pins, edges, layers and keep-out with the
+final DEF, each model's port arcs with the routed block's own timing at the
+same corner within 10 ps, and the GDS's top cell and size with the
+abstract.
 
 The block's own SDCs take each port budget's reference from the mean clock
 arrival at its registers through a helper script of the sign-off command.
 The resolved SDCs name that reference as a register clock pin of the final
 layout and carry the corner's derates, so they need no helper. A top level
 that times the block flat should read the resolved files for its corners.
+
+Estimates
+---------
+
+The SRAM macros have typical views only. Their timing carries a 10% derate
+at every corner and their power is the typical figure, so the block's
+timing on SRAM paths, its power and its static drop are estimates. The
+routed layout has one extraction, which every corner's timing reads.

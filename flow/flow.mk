@@ -210,7 +210,8 @@ STA_EXE ?= sta
 .PHONY: views check-views slvt-share
 
 views: finish
-	$(MAKE) --no-print-directory $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS) $(VIEWS_COPIES) $(VIEWS_RESOLVED)
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS) $(VIEWS_COPIES) $(VIEWS_RESOLVED) \
+	  $(VIEWS_DIR)/tech/manifest.json
 	$(MAKE) --no-print-directory check-views
 
 # corner
@@ -218,16 +219,20 @@ define views_model
 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
   CORNERS=$(1) $(VIEWS_LIBS_$(1)) VIEWS_CORNER=$(1) VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
   VIEWS_SPEF=$(VIEWS_PARASITICS) VIEWS_SDC=$(abspath constraints/func.sdc) VIEWS_LIB=$(VIEWS_DIR)/aim_$(1).lib \
-  $(if $(filter SS_eol,$(1)),VIEWS_LEF=$(VIEWS_DIR)/aim.lef) > /dev/null \
+  $(if $(filter SS_eol,$(1)),VIEWS_LEF=$(FLOW_BUILD)/objects/aim_abstract.lef) > /dev/null \
   || { tail -20 $(FLOW_BUILD)/logs/views_$(1).log; exit 1; }
 
 endef
 
 $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS) &: $(FLOW_RESULTS)/6_final.odb $(VIEWS_PARASITICS) constraints/func.sdc \
-    flow/scripts/views.tcl
+    flow/scripts/views.tcl scripts/abstract_keepout.py $(FLOW_BUILD)/final.def
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS)
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_model,$(corner)))
+	python3 scripts/abstract_keepout.py --lef $(FLOW_BUILD)/objects/aim_abstract.lef --def $(FLOW_BUILD)/final.def \
+	  --numbers $(FLOW_BUILD)/floorplan.tcl --out $(VIEWS_DIR)/aim.lef \
+	  --cell-lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF)/$(macro).lef)
 
 # Constraints resolved for each mode and corner. The committed SDC takes its port
 # budgets from the sign-off command's helper; these name the reference pin instead.
@@ -260,6 +265,13 @@ $(VIEWS_DIR)/aim.spef: $(VIEWS_PARASITICS)
 $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
+
+# the technology script and the aged Liberty it wrote, which the SS_eol views rest on
+$(VIEWS_DIR)/tech/manifest.json: $(BUILD)/tech/manifest.json tech/make_eol_kit.py
+	rm -rf $(VIEWS_DIR)/tech
+	mkdir -p $(VIEWS_DIR)/tech
+	cp -r tech/make_eol_kit.py $(BUILD)/tech/lib $(BUILD)/tech/libs.mk $(BUILD)/tech/clock_layers.tcl $(VIEWS_DIR)/tech/
+	cp $(BUILD)/tech/manifest.json $@
 
 # every model reads back with the netlist's ports, and the abstract has the die's size
 check-views:
