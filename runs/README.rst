@@ -5,9 +5,9 @@ Each row is a run that decided something. Timing is at ``SS_eol`` for setup
 and ``FF`` for hold, in mode ``func``, with 5% OCV and the uncertainty.
 Overflow and DRC count are blank until the design is routed.
 
-===== ========== ============ =========== ========== ========= ======== ===== ========== ===========
+===== ========== ============ =========== ========== ========= ======== ===== ========== ======================================
 Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Cell area  Record
-===== ========== ============ =========== ========== ========= ======== ===== ========== ===========
+===== ========== ============ =========== ========== ========= ======== ===== ========== ======================================
 001   cf2d9f1    synthesis    -124        -48.6      not run                  23,026 um2 001-first-synthesis.rst
 001   6edf87d    synthesis    0.0         0.0        not run                  22,918 um2 001-first-synthesis.rst
 002   cf2d9f1    placement    -138.1      -69.7      -4.1                     26,421 um2 002-first-placement.rst
@@ -19,7 +19,8 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 007   ad23916    final        +68.7       0.0        +13.2     0        0     not read   (below)
 008   b3e10f7    sign-off     +59.0       0.0        +12.2     0        0     14,167 um2 008-third-signoff.rst
 009   9c158b8    sign-off     +59.0       0.0        +12.2     0        0     14,167 um2 009-clean-signoff.rst
-===== ========== ============ =========== ========== ========= ======== ===== ========== ===========
+010   42876dc    sign-off     +83.4       0.0        +11.7     0        0     14,234 um2 010-scan-budgets-and-port-buffers.rst
+===== ========== ============ =========== ========== ========= ======== ===== ========== ======================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
 estimated parasitics and ideal clocks, before clock tree synthesis and
@@ -54,3 +55,8 @@ within 2% (a slack within 2% of the period).
 
 Run 009 is ``make signoff`` on a clean checkout, whose verdict is
 SIGNOFF OPEN with only the scan ports' budgets in mode ``func`` open.
+
+Run 010 is ``make signoff`` on a clean checkout after the scan ports got
+their budgets in mode ``func`` and the clock ports their buffers. Every
+check passed but record, whose setup slack had moved from the recorded
++59.0 ps to +83.4 ps.
