@@ -7,7 +7,7 @@ export BUILD THREADS LANES
 PYTEST := python3 -m pytest -q -p no:cacheprovider
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all test-python unit function function-mutants early ci print-ci-steps signoff record clean
+.PHONY: all test-python unit formal function function-mutants early ci print-ci-steps signoff record clean
 
 all: views
 
@@ -27,6 +27,12 @@ unit:
 	tests/unit/run_qctx.sh
 	tests/unit/run_vstate.sh
 	tests/unit/run_regs.sh
+
+# The heap with bit 4 of the insert queue's read pointer inverted at the register's output,
+# proved equal from reset, and the same register holding its own value, refuted. It takes
+# about 20 minutes, so CI and make signoff leave it out.
+formal:
+	tests/formal/run_heap_pointer.sh $(BUILD)/formal
 
 # the sign-off command on the sources: lock, design.json and the testbench
 function: tech

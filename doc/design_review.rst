@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases
 through it: traffic patterns against the bank schedule, budgets across
 boundaries and corners, and the design's own hazards. Each finding below
 gives the failing case, its severity, the fix adopted in the design
-specification and the test or run that covers it. Findings R14 to R17 are
+specification and the test or run that covers it. Findings R14 to R18 are
 later cases handled in the same way.
 
 Bench runs are named by their testbench run (``workload``, ``one_bank``,
@@ -186,3 +186,27 @@ are recorded in ``runs/``.
        paths keep 1.05 on the aged tables. Hold is repaired and signed at
        ``SS_eol`` as well as ``FF``.
      - timing runs: setup and hold at ``SS_eol`` and ``FF``
+   * - R18
+     - A mutant that holds the insert queue's request turn at bank 0
+       survived every testbench run. Bank 1 then loses every tie with
+       bank 0 and bank 3 every tie with bank 2. In the ``review`` run's
+       burst of first events on 1,019 vectors, bank 0's time fires left
+       300 cycles earlier and bank 1's 310 cycles later on average,
+       single fires moved by up to 1,976 cycles either way, and ``OWED``
+       read 496 instead of 585. The first and the last fire of the burst
+       kept their cycles, and in all nine runs every vector reported the
+       same fires in the same order.
+     - minor
+     - None in the RTL. The design specification states that the turn
+       bounds no bank's wait. Banks 0 and 1 request only in even cycles
+       and banks 2 and 3 only in odd ones, so the turn only picks
+       between the two banks of a phase, and with all four banks
+       requesting in every read slot one bank of a pair wins every tie
+       even with the turn rotating. A refused request sets the vector's
+       bit in the owed-insert map, and the check it starts fires the row
+       once the row's own deadline has passed, so the order moves fires
+       only within the time a burst takes to drain at the heap's rate.
+       The interface specification leaves the order of different
+       vectors' fires free, and the ``OWED`` count depends on timing.
+     - ``review`` run (every vector of the burst fires within its threshold
+       plus 4 ticks)

@@ -296,7 +296,13 @@ Insert requests come from the four vector banks and are never refused.
 One request a cycle enters a 32-entry insert queue. The others in the same
 cycle, and any request that finds the queue full, set the vector's bit in
 the owed-insert map, a 1,024-bit flop array with one clock gate per group
-of bits. Each refused request adds to the ``OWED`` counter.
+of bits. Each refused request adds to the ``OWED`` counter. The request
+that enters is picked by a turn that moves on with every entry. Banks 0
+and 1 request only in even cycles and banks 2 and 3 only in odd ones, so
+the turn picks between the two banks of a phase. It spreads entries among
+the banks but bounds no bank's wait. Because a refused request is served
+through the map, the order moves fires only within the time a burst takes
+to drain.
 
 For each bank the map offers the next owed vector of that bank in
 round-robin order over its 256 bits. The offer is valid only while the
