@@ -20,6 +20,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 008   b3e10f7    sign-off     +59.0       0.0        +12.2     0        0     14,167 um2 008-third-signoff.rst
 009   9c158b8    sign-off     +59.0       0.0        +12.2     0        0     14,167 um2 009-clean-signoff.rst
 010   42876dc    sign-off     +83.4       0.0        +11.7     0        0     14,234 um2 010-scan-budgets-and-port-buffers.rst
+011   85fedd1    sign-off     +83.4       0.0        +11.7     0        0     14,234 um2 011-release-signoff.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ======================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -60,3 +61,7 @@ Run 010 is ``make signoff`` on a clean checkout after the scan ports got
 their budgets in mode ``func`` and the clock ports their buffers. Every
 check passed but record, whose setup slack had moved from the recorded
 +59.0 ps to +83.4 ps.
+
+Run 011 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+the release commit 85fedd1. It ended SIGNOFF PASS and wrote
+``signoff.csv`` afresh; its layout equals run 010's byte for byte.
