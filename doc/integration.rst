@@ -140,10 +140,9 @@ only and carry a 10% derate, so figures that rest on them are estimates.
 A chip that times the block flat, with its own clock tree and one
 extraction of both levels, can read hold inside the block a few
 picoseconds worse than the block alone. The block is repaired to a hold
-margin of 10 ps and signed with the slack that the README gives, so the
-chip should keep at least 6 ps of hold margin of its own on paths into
-the block's port registers and report any path inside the block whose
-hold slack falls below 0 in flat timing.
+margin of 10 ps and signs off with +11.7 ps at ``FF`` (release 1.0), so
+flat timing should keep at least 6 ps of hold margin on the block's
+internal paths and on the paths into its port registers.
 
 Scan
 ----

@@ -21,6 +21,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 009   9c158b8    sign-off     +59.0       0.0        +12.2     0        0     14,167 um2 009-clean-signoff.rst
 010   42876dc    sign-off     +83.4       0.0        +11.7     0        0     14,234 um2 010-scan-budgets-and-port-buffers.rst
 011   85fedd1    sign-off     +83.4       0.0        +11.7     0        0     14,234 um2 011-release-signoff.rst
+012   85fedd1    release      +83.4       0.0        +11.7     0        0     14,234 um2 012-release-bars.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ======================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -65,3 +66,6 @@ check passed but record, whose setup slack had moved from the recorded
 Run 011 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
 the release commit 85fedd1. It ended SIGNOFF PASS and wrote
 ``signoff.csv`` afresh; its layout equals run 010's byte for byte.
+
+Run 012 is the sign-off command with ``--release`` on run 011's build. It
+ended SIGNOFF PASS, the record check among its 28 passes.

@@ -1,5 +1,15 @@
 # galibier-aim: adaptive interrupt moderation unit
 
+**Release 1.0 is commit 85fedd1, and it is signed off.** `make signoff`
+on a clean checkout of that commit (run 011) rebuilt every result from
+committed files and ended SIGNOFF PASS, with the project's own checks
+passing, and the release bars (`signoff run --release`) passed on the same
+build (run 012). Later commits add the run records, the proof that settles one
+surviving mutant (`make formal`), this README and the release notes; none
+changes the design, its constraints or its flow. The release contents,
+what was run and what was not, and the listed misses are in
+[doc/release.rst](doc/release.rst).
+
 `aim` decides when an 800 Gb/s RDMA NIC raises an interrupt. Completion
 events are counted against their queue (2,048 queue contexts) and the
 queue's interrupt vector (1,024 vector rows). A vector fires when its
@@ -10,98 +20,121 @@ level on ASAP7 with twelve SRAM macros, closed at 875 MHz on a long-life
 slow corner (`SS_eol`, SS at 0.63 V and 100 C with every cell delay scaled
 by 1.05).
 
+![floorplan by unit](doc/images/floorplan.png)
+
+The floorplan of run 011's layout, drawn from the final DEF by
+`scripts/floorplan_picture.py` (`make floorplan-picture`): standard cells
+coloured by top-level unit, the twelve SRAM macros named, the monitor
+keep-out at the northeast corner and the pins on the west, south and east
+edges. The context banks (left pair of macro columns) and vector banks
+(middle pair) face their logic channels, and the heap macros stand beside
+the vector banks.
+
 ![routed layout with clock wires](doc/images/clock.png)
 
-The picture is the routed design of commit b3e10f7 (run 008) with the clock
-wires above the leaf level, on M6 (blue) and M7 (red): the context banks
-(left pair of macro columns) and vector banks (middle pair) face their
-logic channels, the heap macros stand beside the vector banks, and the
-monitor keep-out is the empty square at the northeast corner. The placed
-design is in `doc/images/placed.png`.
+The routed design of run 011's layout with the clock wires above the leaf level, on
+M6 (blue) and M7 (red). The placed design is in `doc/images/placed.png`.
+
+## Exit criteria
+
+| Criterion | Figure | Run, commit |
+|---|---|---|
+| sign-off at the aged corner that the technology script writes | SIGNOFF PASS, 27 checks passed and the rest not applicable, setup +83.4 ps at `SS_eol`, hold +11.7 ps at `FF` | run 011, 85fedd1 |
+| clock net report: every clock net above the leaf level with its wire per layer | 120 nets, none with wire on M1 to M5 beyond vias and pin access | `make clock-report`, run 011, 85fedd1 |
+| sustained workload, spread queues | 1000 completions per kcycle (one a cycle) | bench `workload`, run 011, 85fedd1 |
+| worst uncontended latency, completion to fire request | 8 cycles (at most 10) | bench `latency`, run 011, 85fedd1 |
+| hand-off from one clean run | GDS, LEF, Liberty at `SS_eol`, `TT` and `FF`, netlist, SPEF, SDCs, technology script and its output, with `MANIFEST`; `make check-handoff` passed | run 011, 85fedd1 |
 
 ## Targets and results
 
-Figures are from run 008, the whole sign-off run on the final layout of
-commit b3e10f7 (extracted parasitics, propagated clocks), unless the row
-names another source. `runs/signoff.csv` holds its main figures. Run 009,
-`make signoff` on a clean checkout of commit 9c158b8, rebuilt the same
-final DEF and routed netlist byte for byte, and a GDS whose records differ
-only in their dates, so every layout figure repeated.
+Figures are from run 011, `make signoff` on a clean checkout of commit
+85fedd1 (extracted parasitics, propagated clocks), unless the row names
+another source. `runs/signoff.csv` holds its main figures.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| sustained completions, spread queues | at least 1000 per kcycle | 1000 | bench `workload`, run 008, b3e10f7 |
-| completions, one context bank | at least 500 per kcycle | 956 | bench `one_bank`, run 008, b3e10f7 |
-| completion to fire request | at most 10 cycles | 8 | bench `latency`, run 008, b3e10f7 |
-| setup, both modes, SS_eol / TT / FF | slack at least 0 | +59.0 / +249.7 / +325.3 ps (func) | run 008, b3e10f7 |
-| hold, both modes, FF / TT / SS_eol | slack at least 0 | +12.2 / +19.8 / +28.0 ps | run 008, b3e10f7 |
-| setup at SS_eol, the flow's own extraction | slack at least 0 | +43.3 ps | `make finish`, b3e10f7 |
-| clock insertion at SS_eol | at most 350 ps | 319.1 ps latest, 287.8 ps mean | `make clock-report`, run 008, b3e10f7 |
-| clock skew at SS_eol | at most 80 ps | 25.8 ps (24.4 ps in run 008) | `make clock-report`, b3e10f7 |
-| clock slew, every tree pin, both modes, three corners | at most 60 ps | 57.9 ps worst (pclk root, SS_eol) | `make clock-report`, run 009, 9c158b8 |
-| clock nets above the leaf level | M6 and M7 only | none on M1 to M5 beyond pin access | `make clock-report`, b3e10f7 |
-| cells | at most 100,000 (planned 50,000) | 75,969 synthesized (buffers and ties aside), 104,433 placed with tree, repair, hold buffers, taps and fill | run 008, b3e10f7 |
-| SLVT share | at most 25% | 2.6% | `make slvt-share`, b3e10f7 |
-| starting utilization, aspect | 52%, 1:1 to 1.2:1 | 52.0%, 1.10 | `make check-floorplan`, b3e10f7 |
-| keep-out, pin sides, macros, 16 chains | as planned | all held | `make check-floorplan`, b3e10f7 |
-| power grid: M1 and M2 rails, M8 and M9 straps | every strap across the core | held | `make check-grid`, run 008, b3e10f7 |
-| static IR drop | under 2% per rail | 1.87% VSS, 1.30% VDD (estimate: typical-only SRAM power) | run 008, b3e10f7 |
-| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 008, b3e10f7 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 78.0 ps at SS_eol | run 008, b3e10f7 |
-| power on the workload | not specified | 59.0 mW at TT, 41.7 mW of it in the SRAMs (estimate) | run 008, b3e10f7 |
-| equivalence, synthesized and placed netlists | proved | proved | `make equiv`, b3e10f7 |
-| equivalence, RTL to synthesized and synthesized to routed netlist (scan enable at 0) | proved | proved | run 008, b3e10f7 |
-| scan shift through all 16 chains | every bit back | passed on the routed netlist | `make scan-sim`, b3e10f7 |
-| mutants caught | 85% of 30, 70% of 20 in control | 100%, 90.0% (two survivors listed below) | run 009, 9c158b8 |
-| line and branch coverage | 90% | 99.9%, 98.4% | run 008, b3e10f7 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, record included; sdc open | `make signoff` on a clean checkout, run 009, 9c158b8 |
+| sustained completions, spread queues | at least 1000 per kcycle | 1000 | bench `workload` |
+| completions, one context bank | at least 500 per kcycle | 956 | bench `one_bank` |
+| completion to fire request | at most 10 cycles | 8 | bench `latency` |
+| setup, both modes, SS_eol / TT / FF | slack at least 0 | +83.4 / +264.9 / +327.2 ps (func) | run 011 |
+| hold, both modes, FF / TT / SS_eol | slack at least 0 | +11.7 / +20.3 / +29.1 ps | run 011 |
+| scan ports in func, 457 ps on clk, 4 ns on pclk | slack at least 0 | met (worst output setup in func +195.5 ps, a fire output; scan output hold +46.5 ps at FF) | run 011 |
+| setup at SS_eol, the flow's own extraction | slack at least 0 | +71.8 ps | `make finish` |
+| clock insertion at SS_eol | at most 350 ps | 321.8 ps latest | `make clock-report` |
+| clock skew at SS_eol | at most 80 ps | 27.2 ps | `make clock-report` |
+| clock slew, every tree pin, both modes, three corners | at most 60 ps | 54.3 ps worst (an SRAM leaf buffer, SS_eol); pclk root 40.8 ps (57.9 ps before the port buffers) | `make clock-report` |
+| clock nets above the leaf level | M6 and M7 only | none on M1 to M5 beyond pin access | `make clock-report` |
+| die area | at most 47,800 um2 | 47,769 um2 (229.18 x 208.44 um) | run 011 |
+| cells | at most 100,000 (planned 50,000) | 75,969 synthesized (buffers and ties aside), 105,812 placed with tree, repair, hold buffers and port buffers | run 011 |
+| SLVT share | at most 25% | 2.7% | `make slvt-share` |
+| starting utilization, aspect | 52%, 1:1 to 1.2:1 | 52.0%, 1.10 | `make check-floorplan` |
+| keep-out, pin sides, macros, 16 chains | as planned | all held | `make check-floorplan` |
+| power grid: M1 and M2 rails, M8 and M9 straps | every strap across the core | held | `make check-grid` |
+| static IR drop | under 2% per rail | 1.87% VSS, 1.30% VDD (estimate: typical-only SRAM power) | run 011 |
+| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 011 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 73.9 ps at SS_eol | run 011 |
+| power on the workload | not specified | 58.9 mW at TT, 41.7 mW of it in the SRAMs (estimate) | run 011 |
+| equivalence, RTL to synthesized and synthesized to routed netlist (scan enable at 0) | proved | proved | run 011, `make equiv` |
+| scan shift through all 16 chains | every bit back | passed on the routed netlist | `make scan-sim` |
+| reset from random starts, assertions on | every start passes | 16 of 16 reset-bench starts, 6 of 6 testbench reset runs | `make reset-sim-random` |
+| hand-off views against the layout | abstract, models within 10 ps, GDS | passed | `make check-handoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | 100%, 90.0% | run 011 |
+| line and branch coverage | 90% | 99.9%, 98.4% | run 011 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean checkout, run 011 |
+| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 passed, record within 2% | run 012, 85fedd1 |
 
-The throughput and latency figures come from the testbench, which the
-sign-off command runs in Verilator and `make bench-sim` runs in the
-four-state simulator. Timing and drop figures rest on the SRAMs'
-typical-only views, with a 10% timing derate, so they are estimates.
+Rows without a run were made by the project's own scripts in the same
+`make signoff`. The throughput and latency figures come from the
+testbench, which the sign-off command runs in Verilator and
+`make bench-sim` runs in the four-state simulator. Timing and drop figures
+rest on the SRAMs' typical-only views, with a 10% timing derate, so they
+are estimates.
 
 ## Closed and open
 
 Closed: the specification (`doc/spec.rst`), the interface
-(`doc/interface.rst`), the review table (`doc/design_review.rst`, R1 to
-R17), the integration notes (`doc/integration.rst`), the reference model
-(`model/`), the whole RTL at full size with its twelve macros, the
-testbench (nine runs), the unit benches, the technology script for the aged
-corner, the constraints of both modes, synthesis, and the flow through
-placement, scan, clock tree, routing, GDS and the hand-off views.
+(`doc/interface.rst`), the review table (`doc/design_review.rst`), the
+integration notes (`doc/integration.rst`), the reference model (`model/`),
+the whole RTL at full size with its twelve macros, the testbench (nine
+runs), the unit benches, the reset bench from random starts, the
+technology script for the aged corner, the constraints of both modes with
+the scan ports budgeted in each, synthesis, the flow through placement,
+scan, clock tree, routing, the ECO stage on the routed database and GDS,
+the hand-off views with their checks and manifest, and the release
+(`doc/release.rst`).
 
-Open, so the design is not signed off (`signoff/pending` lists each item
-with its reason):
+Open, none of which fails a check:
 
-- `sdc`: the scan ports in mode `func` have no budget in the
-  specification's limits.
-- Two mutants of the control draw survive. The heap's turn increment
-  held at 0 gives one bank's insert requests fixed priority; a refused
-  insert waits in the owed-insert map and still fires on time, and the
-  specification leaves the order among banks free, so no test can name
-  the right order. Bit 4 of the heap queue's read pointer inverted at the
-  flop's output is, by reasoning, read correctly in every issue slot from
-  reset on, and the sign-off command's proof did not decide it. Run 008's
-  other two survivors (bank 2's owed-map search, the fire unit's grant
-  pointer) are caught by checks added to the `backpressure` and `latency`
-  runs.
-- From a random start (`+verilator+rand+reset+2`, seeds 5, 6 and 8) the
-  RTL's assertion in the context FIFO fires before reset has acted. The
-  assertion is gated by the internal reset, which is itself random until
-  the reset input has reached it. The sign-off command runs the RTL from
-  zeros and the netlists carry no assertions, so no check fails.
-- The bench's runs take about 50 s together against the 40 s the sign-off
-  command advises, because the backpressure run's stall past 1,023 ticks
-  alone is about 560,000 cycles.
+- Two mutants of the control draw survive the sign-off command's mutant
+  check, which passes at 90.0% against its bar of 70%. Bit 4 of the heap
+  queue's read pointer inverted at the register's output is proved equal
+  to the design from reset by `make formal` (sby with z3, k-induction at
+  depth 2, about 20 minutes), which also refutes the same register
+  holding its own value. The insert request turn held at bank 0 only moves
+  which bank's fires leave first within a burst and changes the `OWED`
+  count, which the interface leaves free, so no test can catch it (review
+  finding R18).
+- The testbench's nine runs take 46 s together against the 40 s that the
+  sign-off command advises, because the backpressure run's stall past
+  1,023 ticks alone is about 560,000 cycles.
+- The VSS drop of 1.87% leaves 0.13 points of the 2% limit, on
+  typical-only SRAM power. The two 64x28 SRAMs where it peaks already
+  carry the most cuts that the M7 width rule allows, so no ECO was made
+  (run 010).
 - The hand-off SPEF is the one extraction of the routed layout, used at
-  every corner.
+  every corner, and the SRAMs have typical views only.
+- The DRC deck runs on the windows that the sign-off command draws (97 of
+  483 in run 011).
+
+`doc/release.rst` lists these with the weaker points found by probes.
 
 ## RTL freeze
 
 The RTL is frozen at commit a24fafb (`LANES` = 1) on the die outline of
-229.23 x 208.44 um. A later RTL change needs a reason from a report, a
-review or a failing test, recorded in `runs/`.
+229.18 x 208.44 um. A later RTL change needs a reason from a report, a
+review or a failing test, recorded in `runs/`. Since the freeze only the
+simulation assertions changed (run 010), and the synthesized netlist is
+the same byte for byte.
 
 ## Building and testing
 
@@ -111,23 +144,29 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model and script tests, the unit benches, the sign-off
 command's `lock`, `design`, `bench` and `mutants` checks, the testbench and
-the reset run in the four-state simulator, synthesis, the flow through
-detailed placement with its placement gate, the floorplan and grid checks,
-the scan shift on the placed netlist, the equivalence checks and the
-sign-off command's early check on the placed DEF.
+the reset runs in the four-state simulator (from unknowns and from random
+starts), synthesis, the flow through detailed placement with its placement
+gate, the floorplan and grid checks, the scan shift on the placed netlist,
+the equivalence checks and the sign-off command's early check on the
+placed DEF.
 
 `make` builds the layout to GDS and the hand-off views in `build/views/`
-(GDS, abstract LEF, Liberty at SS_eol, TT and FF, netlist, SPEF, and the
-SDCs as kept and resolved for each mode and corner).
-`make signoff` rebuilds everything from a clean checkout and runs the
+(GDS, abstract LEF, Liberty at SS_eol, TT and FF, netlist, SPEF, the SDCs
+as kept and resolved for each mode and corner, and the technology script
+with its output). `make check-handoff` compares the views with the layout
+and with each other, and `make manifest` writes `build/views/MANIFEST`.
+`make signoff` rebuilds everything from a clean checkout, runs the
 project's own checks (floorplan, grid, clock report, SLVT share, scan
-shift, reset run, equivalence) and then the whole sign-off command.
+shift, reset runs, equivalence, hand-off views and manifest) and then the
+whole sign-off command; `SIGNOFF_FLAGS=--record` also writes
+`runs/signoff.csv`.
 
 Required tools: the `signoff` command (the project's sign-off), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and OpenSTA,
-Verilator, Python 3 with pytest, and the team's synthesis, layout,
-simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
-which also says which tool runs each step.
+Verilator, KLayout's Python module, Python 3 with pytest, and the team's
+synthesis, layout, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst), which also says which tool runs each
+step.
 
 ## Layout of the repository
 
@@ -135,13 +174,13 @@ which also says which tool runs each step.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and the macros' behavioural models |
-| `tests/` | unit benches, script tests and their cases |
+| `tests/` | unit benches, reset and scan benches, script tests and their cases |
 | `model/` | reference model and its tests |
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, review table, integration notes, release |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `tech/` | technology script for the `SS_eol` corner and its check |
-| `flow/` | flow configuration, floorplan script and flow hooks |
-| `scripts/` | floorplan and scan check of the placed design |
+| `flow/` | flow configuration, floorplan script, flow hooks and the ECO stage |
+| `scripts/` | floorplan, grid and clock checks, hand-off checks, manifest and pictures |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | table and records of the runs that decided something |
 | `tools/` | everything that names the team's tools |
