@@ -70,8 +70,11 @@ block therefore feeds each net on every strap of that net under a bump's
 16 um pad, at three points along each strap. These points are the power
 sources of the sign-off configuration, written by ``make ir-drop``. If the
 chip's bumps fall elsewhere, the block's drop must be analysed again with
-their positions. The drop inside the block adds to the chip's own, so the
-chip's budget must leave the block its share of the 2% per rail.
+their positions. With these sources the block's own static drop is 1.87%
+on VSS and 1.30% on VDD at the workload's power (release 1.0, an estimate
+on the SRAMs' typical power), both at the heap's two 64x28 SRAMs. The
+drop inside the block adds to the chip's own, so the chip's budget must
+leave the block its share of the 2% per rail.
 
 Clocks and resets
 -----------------

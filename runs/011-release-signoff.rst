@@ -63,23 +63,28 @@ reconvergence credit on the shared tree. In shift mode the worst setup is
 Figures
 -------
 
-====================================== ==================================
-Figure                                 Run 011
-====================================== ==================================
-setup, func, SS_eol / TT / FF          +83.4 / +264.9 / +327.2 ps
-hold, func, FF / TT / SS_eol           +11.7 / +20.3 / +29.1 ps
-clock arrival, skew (SS_eol)           281.9 ps mean, 23.4 ps
-clock slew at register pins (TT)       35.0 ps
-port skew (clk, SS_eol)                7.0 ps
-static drop, VSS / VDD                 1.87% (13.1 mV) / 1.30% (9.1 mV)
-power on the workload (TT)             58.9 mW, of it 41.7 mW in the SRAMs
-line and branch coverage               99.9%, 98.5%
-mutants caught                         100% of 30, 90.0% of 20
-bench runs, total                      46 s
-placed cells, utilization              105,812, 57.5%
-die area                               47,769 um2
-router markers, judged DRC markers     0, 0
-====================================== ==================================
+Run 009 is the last clean-checkout run before the scan budgets and the
+port buffers; run 008, on the same layout, gave its clock and port figures.
+
+================================== ========================== =============================
+Figure                             Run 009 (9c158b8)          Run 011 (85fedd1)
+================================== ========================== =============================
+setup, func, SS_eol / TT / FF      +59.0 / +249.7 / +325.3 ps +83.4 / +264.9 / +327.2 ps
+hold, func, FF / TT / SS_eol       +12.2 / +19.8 / +28.0 ps   +11.7 / +20.3 / +29.1 ps
+clock arrival, skew (SS_eol)       287.8 ps mean, 24.4 ps     281.9 ps mean, 23.4 ps
+clock slew at register pins (TT)   30.8 ps                    35.0 ps
+worst clock slew, own report       57.9 ps (pclk root)        54.3 ps (an SRAM leaf buffer)
+port skew (clk, SS_eol)            11.9 ps                    7.0 ps
+static drop, VSS / VDD             1.87% / 1.30%              1.87% / 1.30%
+power on the workload (TT)         59.0 mW, 41.7 in the SRAMs 58.9 mW, 41.7 in the SRAMs
+line and branch coverage           99.9%, 98.4%               99.9%, 98.5%
+mutants caught                     100% of 30, 90.0% of 20    100% of 30, 90.0% of 20
+bench runs, total                  49 s                       46 s
+placed cells, utilization          104,433, 57.3%             105,812, 57.5%
+die area                           47,769 um2                 47,769 um2
+router markers, judged DRC markers 0, 0                       0, 0
+verdict                            SIGNOFF OPEN (sdc)         SIGNOFF PASS
+================================== ========================== =============================
 
 Timing, drop and power rest on the SRAMs' typical-only views and their
 specified powers, so they are estimates. The DRC deck ran on 97 of the
