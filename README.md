@@ -79,7 +79,7 @@ another source. `runs/signoff.csv` holds its main figures.
 | reset from random starts, assertions on | every start passes | 16 of 16 reset-bench starts, 6 of 6 testbench reset runs | `make reset-sim-random` |
 | hand-off views against the layout | abstract, models within 10 ps, GDS | passed | `make check-handoff` |
 | mutants caught | 85% of 30, 70% of 20 in control | 100%, 90.0% | run 011 |
-| line and branch coverage | 90% | 99.9%, 98.4% | run 011 |
+| line and branch coverage | 90% | 99.9%, 98.5% | run 011 |
 | whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean checkout, run 011 |
 | release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 passed, record within 2% | run 012, 85fedd1 |
 
