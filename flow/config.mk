@@ -42,6 +42,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_DENSITY = 0.55
 
+# Spare groups for metal-only ECOs, inserted after global placement (specification, Spare
+# cells): a staggered grid of this pitch in um, then more groups until every row point
+# has both ends of a group within the reach in um (Manhattan, centre to centre).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_GROUP = $(PROJECT_DIR)/flow/spare_group.txt
+export SPARE_PITCH = 36
+export SPARE_REACH = 23
+
 # clock tree
 # One SLVT size builds the whole tree. Its nets get no non-default rule, because timing
 # repair after the tree stops on ruled nets. CTS_TREE_ARGS carries the router's own

@@ -16,14 +16,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   SDC_FILE=$(abspath $(FLOW_SDC)) PROJECT_SDC=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route eco finish clock-report check-floorplan check-grid
+.PHONY: floorplan place cts route eco finish clock-report check-floorplan check-grid check-spares spare-list
 
 # A stamp per stage drops the stage's database when one of its own scripts changes, and
 # the flow then rebuilds from that stage on.
 FLOORPLAN_INPUTS := flow/config.mk flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
   flow/scripts/layer_rc.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl \
   flow/scripts/pdn_pitch.tcl flow/scripts/pdn_straps.tcl $(FLOW_BUILD)/floorplan.mk
-PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
+PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/spares.tcl flow/spare_group.txt
 CTS_INPUTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl $(BUILD)/tech/clock_layers.tcl $(CLOCK_TRUNK_TCL)
 
