@@ -46,9 +46,22 @@ proc free_leaf_nets { root_net } {
 
 # SRAM clock pins onto the register tree
 # An SRAM clock pin loads a leaf as much as a dozen registers, so each SRAM gets a leaf
-# buffer of its own. It hangs on the net that feeds the leaf buffer standing nearest,
-# which clocks the SRAM with the registers around it.
+# buffer of its own. It hangs on the net that feeds the nearest leaf buffer whose feed
+# carries no other SRAM, which clocks the SRAM with the registers around it. The tree
+# builder sized each feed for its own leaves: the four heap SRAMs, stacked along one
+# column, had all gone onto one feed 70 um long, whose far end then missed the clock
+# slew limit at SS_eol.
+proc leaf_feed { inst } {
+  foreach input [$inst getITerms] {
+    if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+      return [$input getNet]
+    }
+  }
+  return ""
+}
+
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set sram_feeds {}
 foreach pin $::sram_clock_pins {
   lassign $pin inst_name term_name root_name
   set iterm [[$block findInst $inst_name] findITerm $term_name]
@@ -58,6 +71,10 @@ foreach pin $::sram_clock_pins {
   foreach net [free_leaf_nets [$block findNet $root_name]] {
     foreach driver [$net getITerms] {
       if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set candidate_feed [leaf_feed [$driver getInst]]
+      if { $candidate_feed eq "" || [lsearch -exact $sram_feeds [$candidate_feed getName]] >= 0 } {
         continue
       }
       lassign [pin_location $driver] dx dy
@@ -71,12 +88,8 @@ foreach pin $::sram_clock_pins {
   if { $nearest eq "" } {
     utl::error FLW 402 "no leaf of $root_name for $inst_name/$term_name"
   }
-  set feed ""
-  foreach input [$nearest getITerms] {
-    if { [$input isInputSignal] } {
-      set feed [$input getNet]
-    }
-  }
+  set feed [leaf_feed $nearest]
+  lappend sram_feeds [$feed getName]
 
   set name [regsub -all {[^A-Za-z0-9_]+} "clkbuf_sram_$inst_name" _]
   set buffer [odb::dbInst_create $block $buffer_master $name]
