@@ -47,7 +47,7 @@ function-mutants: tech
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) --no-print-directory -j1 finish views check-floorplan check-grid clock-report slvt-share \
+	$(MAKE) --no-print-directory -j1 finish views check-floorplan check-grid check-spares clock-report slvt-share \
 	  scan-sim reset-sim reset-sim-random equiv check-handoff SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory manifest HANDOFF_RUN="make signoff, sign-off output in $(SIGNOFF_OUT)/aim"
 	signoff run signoff/aim.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aim
@@ -61,10 +61,11 @@ early: place
 	signoff run signoff/aim.toml --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)/early
 
 CI_STEPS := test-python unit function-mutants bench-sim reset-sim-rtl reset-sim-random synth place check-floorplan \
-  check-grid scan-sim equiv early
+  check-grid check-spares scan-sim equiv early
 
 # CI stops at placement, so the scan shift runs on the placed netlist
 ci: SCAN_NETLIST = $(abspath $(BUILD))/flow/results/3_place.v
+ci: SPARES_DEF = $(abspath $(BUILD))/flow/placed.def
 
 ci: $(CI_STEPS)
 

@@ -190,6 +190,27 @@ check-floorplan: $(FLOW_BUILD)/placed.def
 	  --lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF)/$(macro).lef)
 
+# Spare groups (specification, Spare cells): every group of the committed list is whole,
+# fixed, tied and open in the DEF, and every logic cell has a whole group within the bound
+# in um (Manhattan, centre to centre). CI checks the placed DEF, make signoff the final one.
+SPARE_BOUND := 25
+SPARE_LIST := doc/spare_groups.csv
+SPARES_DEF ?= $(FLOW_BUILD)/final.def
+SPARE_LEFS = $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF)/$(macro).lef)
+
+# no prerequisite: make reads it before a target's own SPARES_DEF, and the check fails on
+# a missing DEF
+check-spares:
+	python3 scripts/check_spares.py --def $(SPARES_DEF) --group flow/spare_group.txt --lef $(SPARE_LEFS) \
+	  --bound $(SPARE_BOUND) --list $(SPARE_LIST)
+
+# rewrites the committed list from the final DEF; SPARE_RUN names the run
+SPARE_RUN ?= the present build
+spare-list: $(FLOW_BUILD)/final.def
+	python3 scripts/check_spares.py --def $(FLOW_BUILD)/final.def --group flow/spare_group.txt --lef $(SPARE_LEFS) \
+	  --bound $(SPARE_BOUND) --write-list $(SPARE_LIST) --run "$(SPARE_RUN)"
+
 # every strap of the grid runs across the core and both supplies are connected
 check-grid: $(FLOW_RESULTS)/3_place.odb flow/scripts/check_grid.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_grid_run.tcl RUN_LOG_NAME_STEM=check_grid
