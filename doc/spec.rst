@@ -569,6 +569,71 @@ only. Static IR drop must stay under 2% per rail. The analysis takes
 1.2 mW for each 256x128 macro, 0.5 mW for each smaller macro and the
 logic power from the activity of the sustained workload.
 
+Spare cells
+-----------
+
+The base layers carry spare groups, so that a logic fix found after the
+chip's tape-out can be made in metal alone. The RTL has none: the flow adds
+them after global placement (``flow/scripts/spares.tcl``), and they change
+no function.
+
+Each group is sized for a typical late fix on a control path at 875 MHz:
+an extra qualifying term on an enable or a valid, a one-cycle delay, a
+bypass mux, a polarity fix, and a repair buffer for the longer wire that a
+metal change brings.
+
+========= ============== ===== ==========================================================
+Kind      Cell           Count Use in a fix
+========= ============== ===== ==========================================================
+``tielo`` ``TIELOx1``    1     drives every input of the group; a constant 0
+``inv``   ``INVx1``      2     polarity, the complement of a mux select, a flop's QN back
+                               to true
+``nand2`` ``NAND2x1``    2     a qualifying term in either polarity, or one of two terms
+``nor2``  ``NOR2x1``     2     the same with active-low terms
+``and2``  ``AND2x2``     1     a qualifying term in one cell where polarity must stay
+``or2``   ``OR2x2``      1     an extra set or hold term
+``xor2``  ``XOR2x1``     1     a compare bit or a conditional inversion
+``aoi22`` ``AOI22x1``    1     a two-term select or compare in one stage
+``oai22`` ``OAI22x1``    1     its dual
+``ao22``  ``AO22x1``     1     the bypass mux: the kit has no two-input mux, so the select
+                               and its complement from an ``inv`` drive the two terms
+``buf``   ``BUFx4``      2     repair buffers for a long ECO wire
+``sdff``  ``SDFHx1``     1     a scan-type flop for a delay stage (test input held low)
+``dff``   ``DFFHQNx1``   1     a plain flop for a one-cycle delay
+``tiehi`` ``TIEHIx1``    1     a constant 1, which a metal-only change can't otherwise add
+========= ============== ===== ==========================================================
+
+Every cell is LVT, the flavour of the block's flops and the faster of its
+two logic flavours, so a spare keeps up with the paths it joins; no spare
+is SLVT, and the SLVT share stays near 3%, far under 25%. Like every flop
+of the block, whose resets are synchronous, the spare flops have no reset
+pin: a fix that needs one gates the D input with a ``nor2`` or ``and2``. A group is 18
+cells, 7.992 x 0.27 um (2.16 um2), abutted in one row in the table's order.
+
+The groups stand on a staggered grid with a pitch of 36 um: lines 18 um
+apart, each shifted by 18 um from the last, whose Manhattan covering radius
+is half the pitch with half the points of a square grid. Each group goes to
+the nearest free span of a row within 9 um of its point; points on a macro
+or in the keep-out are skipped, and more groups go where the rows are still
+farthest from a group, until every row point has both ends of a group
+within 23 um. The bound that the spare check holds the layout to is 25 um:
+every logic cell has a whole group, all 18 cells, within 25 um (Manhattan,
+cell centre to the centre of the group's farthest cell), so a fix needs at
+most about 25 um of new wire each way. With the present floorplan this
+gives 92 groups, 1,656 cells and 198.5 um2, 1.4% of the standard-cell area.
+
+Inputs, the flops' clocks included, go to the group's tie-low net, and
+outputs stay open, so the spares draw leakage only and the flops are not on
+the clock tree (skew and insertion are unchanged). The spare flops are not
+on the scan chains, which are stitched before the groups are inserted.
+Cells and tie nets are fixed and dont_touch: the detailed placer legalizes
+around them, and timing repair and the tree builder leave them. The names
+are ``spare_<column>_<line>_<kind>_<n>`` for a grid group and
+``spare_x<n>_<kind>_<n>`` for the groups added for reach, with the tie net
+``<group>_lo``. The list of groups with their places is in
+``doc/spare_groups.csv``, and the integration notes say how a metal-only
+ECO uses a spare.
+
 Sizes and margins
 -----------------
 
