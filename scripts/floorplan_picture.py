@@ -28,9 +28,12 @@ CLASSES = [
     ("clock tree", "#3c3c3c", re.compile(r"clkbuf_\w+")),
     ("repair and port buffers", "#a8a8a8",
      re.compile(r"(rebuffer|hold|load_slew|input|output)\d+")),
+    ("spare groups", "#ffd600", re.compile(r"spare_\w+")),
     ("tap and edge cells", "#cdcdcd", re.compile(r"(TAP|PHY_EDGE)_\w+")),
     ("fill and decap cells", "#ececec", re.compile(r"FILLER_\w+")),
 ]
+SPARES = "spare groups"
+SPARE_MARGIN = 0.5
 ANONYMOUS = re.compile(r"_\d+_|remap\d+")
 
 PIN_GROUPS = [
@@ -469,8 +472,13 @@ def draw(design, cells, groups, keepout, path):
 
     # Layers are drawn in the order they are made, so a pixel that a repair buffer shares
     # with a unit's cell shows the unit.
-    classes = [canvas.layer(colour) for _, colour, _ in reversed(CLASSES)][::-1]
+    # Spare groups come last and a little taller than a row, or the logic around them
+    # would hide them.
+    classes = [canvas.layer(colour) if label != SPARES else None
+               for label, colour, _ in reversed(CLASSES)][::-1]
     unit_layers = [canvas.layer(colour) for _, colour, _ in UNITS]
+    spare_index = [label for label, _, _ in CLASSES].index(SPARES)
+    classes[spare_index] = canvas.layer(CLASSES[spare_index][1])
     macro_layer = canvas.layer(MACRO_FILL, "#000000", 0, 2)
     keepout_layer = canvas.layer(KEEPOUT_COLOUR, KEEPOUT_COLOUR, 5, 2)
     die_layer = canvas.layer("#ffffff", "#000000", 1, 2)
@@ -483,7 +491,10 @@ def draw(design, cells, groups, keepout, path):
         if cell["macro"]:
             continue
         layer = classes[cell["kind"]] if cell["kind"] is not None else unit_layers[cell["unit"]]
-        canvas.box(layer, footprint(cell, units))
+        box = footprint(cell, units)
+        if cell["kind"] == spare_index:
+            box = box.enlarged(0, um(SPARE_MARGIN))
+        canvas.box(layer, box)
     canvas.box(die_layer, die)
     canvas.box(keepout_layer, keepout)
     for cell in sorted((c for c in cells if c["macro"]), key=lambda c: c["name"]):

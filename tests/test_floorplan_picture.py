@@ -74,6 +74,19 @@ def test_good_design_draws_every_unit(tmp_path):
     assert floorplan_picture.KEEPOUT_COLOUR in colours
 
 
+def test_spare_cells_are_drawn_as_spares(tmp_path):
+    result, png = draw(tmp_path, edited(
+        (r"^COMPONENTS 41 ;", "COMPONENTS 43 ;"),
+        (r"^END COMPONENTS",
+         "    - spare_00_00_tielo_0 TIELOx1_ASAP7_75t_L + FIXED ( 45000 2160 ) N ;\n"
+         "    - spare_00_00_inv_0 INVx1_ASAP7_75t_L + FIXED ( 45162 2160 ) N ;\nEND COMPONENTS")))
+    assert result.returncode == 0, result.stderr
+    assert re.search(r"^spare groups\s+2\s+2\s", result.stdout, re.M), result.stdout
+    assert re.search(r"^cells, fill and taps aside\s+28\s", result.stdout, re.M), result.stdout
+    _, _, colours = palette(png)
+    assert "#ffd600" in colours
+
+
 @pytest.mark.parametrize("changes, message", [
     ([(r"^COMPONENTS.*?^END COMPONENTS\n", "")], "the DEF has no COMPONENTS section"),
     ([(r"u_fire\.grant", "_000099_")], "unit fire: no cell is named u_fire.*"),
