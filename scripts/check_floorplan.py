@@ -395,12 +395,18 @@ class Netlist:
 
 def check_scan(report, design, masters):
     netlist = Netlist(design, masters)
-    flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+    # The spare groups' flops stay off the chains (specification, Spare cells); the spare
+    # check holds their ties.
+    spares = {name for name, c in design["components"].items()
+              if name.startswith("spare_") and re.match(r"(SDFH|DFF)", c["master"])}
+    flops = {name for name, c in design["components"].items()
+             if c["master"].startswith("SDFH") and name not in spares}
     plain = [name for name, c in design["components"].items()
-             if re.match(r"(DFF|DHL|DLL|SDFL)", c["master"])]
+             if re.match(r"(DFF|DHL|DLL|SDFL)", c["master"]) and name not in spares]
     report.item("scan flops", flops and not plain,
                 f"{len(flops)} scan flops, {len(plain)} flops without scan"
-                + (f", such as {plain[0]}" if plain else ""))
+                + (f", such as {plain[0]}" if plain else "")
+                + (f"; {len(spares)} spare flops left off the chains" if spares else ""))
 
     enable = [name for name in flops
               if netlist.net_of.get((name, "SE")) is None

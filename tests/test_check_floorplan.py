@@ -49,3 +49,38 @@ def test_broken_floorplan_fails(case, miss):
     assert code != 0, out
     assert miss in out
     assert "1 misses" in out
+
+
+def with_flops(tmp_path, prefix):
+    text = (CASES / "floorplan_good.def").read_text()
+    count = int(text.split("COMPONENTS ", 1)[1].split(" ", 1)[0])
+    text = text.replace(f"COMPONENTS {count} ;", f"COMPONENTS {count + 3} ;")
+    text = text.replace("END COMPONENTS", (
+        f"    - {prefix}_tielo_0 TIELOx1_ASAP7_75t_L + FIXED ( 150000 40000 ) N ;\n"
+        f"    - {prefix}_sdff_0 SDFHx1_ASAP7_75t_L + FIXED ( 150162 40000 ) N ;\n"
+        f"    - {prefix}_dff_0 DFFHQNx1_ASAP7_75t_L + FIXED ( 151512 40000 ) N ;\n"
+        "END COMPONENTS"))
+    nets = int(text.split("\nNETS ", 1)[1].split(" ", 1)[0])
+    text = text.replace(f"\nNETS {nets} ;", f"\nNETS {nets + 1} ;")
+    text = text.replace("END NETS", (
+        f"    - {prefix}_lo ( {prefix}_tielo_0 L ) ( {prefix}_sdff_0 CLK ) ( {prefix}_sdff_0 D )"
+        f" ( {prefix}_sdff_0 SE ) ( {prefix}_sdff_0 SI ) ( {prefix}_dff_0 CLK ) ( {prefix}_dff_0 D )"
+        " + USE SIGNAL ;\nEND NETS"))
+    path = tmp_path / "case.def"
+    path.write_text(text)
+    return path
+
+
+def test_spare_flops_stay_off_the_chains(tmp_path):
+    code, out = check(with_flops(tmp_path, "spare_00_00"))
+    assert code == 0, out
+    assert "2 spare flops left off the chains" in out
+    assert "0 misses" in out
+
+
+def test_other_flops_off_the_chains_fail(tmp_path):
+    code, out = check(with_flops(tmp_path, "u_core.extra"))
+    assert code != 0, out
+    assert "MISS  scan flops" in out
+    assert "such as u_core.extra_dff_0" in out
+    assert "scan flops on no chain, such as u_core.extra_sdff_0" in out
