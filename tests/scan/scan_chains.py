@@ -160,10 +160,11 @@ def trace(netlist):
             raise ChainError(f"chain {chain} holds no flop")
         chains.append({"chain": chain, "clock": clocks.pop(), "members": members,
                        "out_parity": members_out, "inversions": inversions})
-    loose = sorted(flops - set(placed))
+    # the spare groups' scan flops stay off the chains (specification, Spare cells)
+    loose = sorted(name for name in flops - set(placed) if not name.startswith("spare_"))
     if loose:
         raise ChainError(f"{len(loose)} scan flops on no chain, such as {loose[0]}")
-    return chains
+    return chains, len(flops - set(placed))
 
 
 def main():
@@ -174,7 +175,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        chains = trace(Netlist(args.netlist))
+        chains, spares = trace(Netlist(args.netlist))
     except (ChainError, OSError) as error:
         print(f"scan_chains: {error}", file=sys.stderr)
         return 1
@@ -192,7 +193,8 @@ def main():
     for chain in chains:
         print(f"chain {chain['chain']:2d} {chain['clock']:4s} {len(chain['members']):5d} flops,"
               f" {chain['inversions']} inversions")
-    print(f"{sum(len(chain['members']) for chain in chains)} scan flops on {len(chains)} chains")
+    print(f"{sum(len(chain['members']) for chain in chains)} scan flops on {len(chains)} chains,"
+          f" {spares} spare scan flops left off them")
     return 0
 
 
