@@ -22,6 +22,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 010   42876dc    sign-off     +83.4       0.0        +11.7     0        0     14,234 um2 010-scan-budgets-and-port-buffers.rst
 011   85fedd1    sign-off     +83.4       0.0        +11.7     0        0     14,234 um2 011-release-signoff.rst
 012   85fedd1    release      +83.4       0.0        +11.7     0        0     14,234 um2 012-release-bars.rst
+013   39bb5f6    sign-off     +86.9       0.0        +11.8     0        0     14,392 um2 013-spare-cells-signoff.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ======================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -69,3 +70,8 @@ the release commit 85fedd1. It ended SIGNOFF PASS and wrote
 
 Run 012 is the sign-off command with ``--release`` on run 011's build. It
 ended SIGNOFF PASS, the record check among its 28 passes.
+
+Run 013 is ``make signoff`` on a clean checkout of commit 39bb5f6, the
+first with the spare groups for metal-only ECOs. It ended SIGNOFF PASS
+with the record check passing against run 011, so ``signoff.csv`` was
+kept as run 011 wrote it.
