@@ -71,7 +71,7 @@ block therefore feeds each net on every strap of that net under a bump's
 sources of the sign-off configuration, written by ``make ir-drop``. If the
 chip's bumps fall elsewhere, the block's drop must be analysed again with
 their positions. With these sources the block's own static drop is 1.87%
-on VSS and 1.30% on VDD at the workload's power (release 1.0, an estimate
+on VSS and 1.30% on VDD at the workload's power (release 1.1, run 013, an estimate
 on the SRAMs' typical power), both at the heap's two 64x28 SRAMs. The
 drop inside the block adds to the chip's own, so the chip's budget must
 leave the block its share of the 2% per rail.
@@ -143,18 +143,20 @@ only and carry a 10% derate, so figures that rest on them are estimates.
 A chip that times the block flat, with its own clock tree and one
 extraction of both levels, can read hold inside the block a few
 picoseconds worse than the block alone. The block is repaired to a hold
-margin of 10 ps and signs off with +11.7 ps at ``FF`` (release 1.0), so
+margin of 10 ps and signs off with +11.8 ps at ``FF`` (release 1.1, run 013), so
 flat timing should keep at least 6 ps of hold margin on the block's
 internal paths and on the paths into its port registers.
 
 Scan
 ----
 
-Every flop is a scan flop. Sixteen chains are stitched by location: chains
+Every flop of the design is a scan flop. Sixteen chains are stitched by location: chains
 0 to 14 on ``clk`` and chain 15 on ``pclk``, none mixing clocks. The flops
 have only an inverting output, so each chain inverts at some stages; a
 pattern must be loaded as the chain's stitched order gives it. In shift
 mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz.
+The spare groups' 184 flops (92 scan, 92 plain) are on no chain and have
+their clocks tied low (see Spare cells).
 
 Spare cells
 -----------
@@ -177,8 +179,9 @@ farther than 25 um from a whole group.
 In the delivered layout every input of a group's cells, the flops' clock,
 data, scan-enable and scan-in pins included, is on the group's tie-low net
 ``<group>_lo``, and every output is open (the tie-high output too). The
-spare flops are not on the clock tree and not on the scan chains; for test
-they are flops that hold 0 and drive nothing. Cells and tie nets are fixed
+spare flops are not on the clock tree and not on the scan chains; they
+never clock, so they hold their power-up state, and for test they are
+uncontrolled flops that drive nothing. Cells and tie nets are fixed
 and dont_touch in the database.
 
 A metal-only ECO uses a spare this way:
