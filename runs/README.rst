@@ -23,6 +23,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 011   85fedd1    sign-off     +83.4       0.0        +11.7     0        0     14,234 um2 011-release-signoff.rst
 012   85fedd1    release      +83.4       0.0        +11.7     0        0     14,234 um2 012-release-bars.rst
 013   39bb5f6    sign-off     +86.9       0.0        +11.8     0        0     14,392 um2 013-spare-cells-signoff.rst
+014   39bb5f6    release      +86.9       0.0        +11.8     0        0     14,392 um2 014-release-1.1-bars.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ======================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -75,3 +76,6 @@ Run 013 is ``make signoff`` on a clean checkout of commit 39bb5f6, the
 first with the spare groups for metal-only ECOs. It ended SIGNOFF PASS
 with the record check passing against run 011, so ``signoff.csv`` was
 kept as run 011 wrote it.
+
+Run 014 is the sign-off command with ``--release`` on run 013's build. It
+ended SIGNOFF PASS, the record check among its 28 passes.
