@@ -12,6 +12,12 @@ Reads the group (flow/spare_group.txt), the cells' LEF and the DEF, and fails wh
   bound from a whole group, measured from the cell's centre to the farthest cell centre of
   the nearest group, in Manhattan distance.
 
+With --used (doc/spare_use.csv, the spares that a metal-only ECO wired in), a spare may
+leave its spare state only if the list names it with its group, cell and place and each
+moved pin on exactly the listed net, and every listed spare must be wired. A group with a
+used cell is no longer whole, and used cells count for no distance. The bound then holds
+for the groups as placed, and --used-bound for the groups left whole.
+
 It prints every group with its place and cells, the largest distance to the nearest spare
 of each kind and to a whole group, and with --write-list writes the list (the committed
 doc/spare_groups.csv is written so, from the final DEF of a signed-off run).
@@ -139,6 +145,48 @@ def read_list(path):
     return groups
 
 
+USED_HEADER = "instance,cell,group,x_um,y_um,use,pins"
+
+
+def read_used(path):
+    if not os.path.isfile(path):
+        fail(f"no used list {path}")
+    used = {}
+    header = False
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            if not header:
+                if line != USED_HEADER:
+                    fail(f"{path}:{number}: expected the header '{USED_HEADER}', read '{line}'")
+                header = True
+                continue
+            fields = line.split(",")
+            if len(fields) != 7:
+                fail(f"{path}:{number}: expected '{USED_HEADER}', read '{line}'")
+            name, master, group, x, y, use, pin_text = (field.strip() for field in fields)
+            try:
+                x, y = round(float(x), 3), round(float(y), 3)
+            except ValueError:
+                fail(f"{path}:{number}: no place in '{line}'")
+            pins = {}
+            for pair in pin_text.split():
+                match = re.fullmatch(r"([^=]+)=([^=]+)", pair)
+                if not match or match.group(1) in pins:
+                    fail(f"{path}:{number}: bad or repeated pin '{pair}'")
+                pins[match.group(1)] = match.group(2)
+            if not pins:
+                fail(f"{path}:{number}: {name} lists no pin")
+            if name in used:
+                fail(f"{path}:{number}: {name} is listed twice")
+            used[name] = {"master": master, "group": group, "x": x, "y": y, "use": use, "pins": pins}
+    if not header:
+        fail(f"{path}: no header line")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--def", dest="def_path", required=True)
@@ -148,9 +196,15 @@ def main():
     parser.add_argument("--list", help="the committed list of groups to compare with")
     parser.add_argument("--write-list", help="write the list of groups found")
     parser.add_argument("--run", default="", help="the run named in the written list")
+    parser.add_argument("--used", help="the list of spares that the metal-only ECO wired in")
+    parser.add_argument("--used-bound", type=float,
+                        help="um, Manhattan, to a group left whole after the ECO; needed with --used")
     args = parser.parse_args()
     if not args.list and not args.write_list:
         fail("give --list to compare with, or --write-list")
+    used = read_used(args.used) if args.used else None
+    if used is not None and args.used_bound is None:
+        fail("--used needs --used-bound")
 
     group_cells = read_group(args.group)
     macros = read_lef(args.lef)
@@ -163,7 +217,8 @@ def main():
     suffixes = {suffix: (kind, master) for suffix, kind, master in group_cells}
     names = sorted(name[: -len("_tielo_0")] for name in components
                    if name.startswith("spare_") and name.endswith("_tielo_0"))
-    members = set()
+    members = {}
+    in_use = {}
     errors = []
     groups = []
     for group in names:
@@ -174,7 +229,7 @@ def main():
             if component is None:
                 errors.append(f"group {group} has no cell {suffix}")
                 continue
-            members.add(name)
+            members[name] = group
             if component["master"] != master:
                 errors.append(f"{name} is {component['master']}, not {master}")
             if component["status"] != "FIXED":
@@ -196,14 +251,44 @@ def main():
             errors.append(f"{group}: the tie-low output is on no net")
         expected = {(f"{group}_tielo_0", "L")}
         for name, suffix, kind, component in cells:
-            for pin, direction in macros[component["master"]]["pins"].items():
+            pins = macros[component["master"]]["pins"]
+            off = {}
+            for pin, direction in pins.items():
                 net = pin_net.get((name, pin))
                 if direction == "INPUT":
                     expected.add((name, pin))
                     if net != tie:
-                        errors.append(f"{name}/{pin} is on {net}, not on the group's tie-low net")
+                        off[pin] = net
                 elif kind != "tielo" and net is not None:
-                    errors.append(f"{name}/{pin} drives {net}; a spare's output stays open")
+                    off[pin] = net
+            wired = any(net is not None for net in off.values())
+
+            if used is not None and name in used:
+                in_use[name] = group
+                listed = used[name]["pins"]
+                if not wired:
+                    errors.append(f"{name} is listed but not wired")
+                    continue
+                for pin in sorted(set(listed) - set(pins)):
+                    errors.append(f"{name} has no pin {pin}, which the used list names")
+                for pin in pins:
+                    net = pin_net.get((name, pin))
+                    if pin in listed:
+                        if net != listed[pin]:
+                            errors.append(f"{name}/{pin} is on {net}, the used list says {listed[pin]}")
+                    elif pin in off:
+                        errors.append(f"{name}/{pin} is on {net}, but the used list does not name it "
+                                      "and an unused pin stays tied or open")
+            elif used is not None and wired:
+                in_use[name] = group
+                errors.append(f"{name} is wired but not listed ("
+                              + " ".join(f"{pin}={net}" for pin, net in off.items()) + ")")
+            else:
+                for pin, net in off.items():
+                    if pins[pin] == "INPUT":
+                        errors.append(f"{name}/{pin} is on {net}, not on the group's tie-low net")
+                    else:
+                        errors.append(f"{name}/{pin} drives {net}; a spare's output stays open")
         if tie is not None:
             extra = sorted(set(nets[tie]) - expected)
             if extra:
@@ -214,6 +299,23 @@ def main():
     strays = sorted(name for name in components if name.startswith("spare_") and name not in members)
     for name in strays:
         errors.append(f"{name} belongs to no whole group")
+
+    # the used list against the DEF
+    for name, entry in sorted((used or {}).items()):
+        component = components.get(name)
+        if component is None:
+            errors.append(f"{name} of the used list is not in the DEF")
+            continue
+        if name not in members:
+            errors.append(f"{name} of the used list is not a spare")
+            continue
+        if members[name] != entry["group"]:
+            errors.append(f"{name} is a spare of {members[name]}, the used list says {entry['group']}")
+        if component["master"] != entry["master"]:
+            errors.append(f"{name} is {component['master']}, the used list says {entry['master']}")
+        place = (round(component["x"], 3), round(component["y"], 3))
+        if place != (entry["x"], entry["y"]):
+            errors.append(f"{name} stands at {place}, the used list says {(entry['x'], entry['y'])}")
 
     if args.list:
         listed = read_list(args.list)
@@ -233,6 +335,12 @@ def main():
               f"width {group['width']:.3f}: " + " ".join(suffix for _, suffix, _, _ in group["cells"]))
     if not groups:
         errors.append("no spare group in the DEF")
+    whole_groups = [group for group in groups if group["name"] not in in_use.values()]
+    if used is not None:
+        print(f"{len(in_use)} spare cells in use, {len(whole_groups)} of {len(groups)} groups whole:")
+        for name, group in sorted(in_use.items()):
+            use = used[name]["use"] if name in used else "not listed"
+            print(f"  {name:24s} {group:12s} {use}")
 
     # distances from every logic cell
     logic = [(name, component) for name, component in components.items()
@@ -270,22 +378,44 @@ def main():
     if groups:
         for kind in kinds:
             points = [(c["x"] + macros[c["master"]]["width"] / 2, c["y"] + macros[c["master"]]["height"] / 2)
-                      for group in groups for _, _, k, c in group["cells"] if k == kind]
+                      for group in groups for name, _, k, c in group["cells"] if k == kind and name not in in_use]
+            if not points:
+                worst[kind] = (np.inf, "every one in use")
+                continue
             distance = nearest(np.array([p[0] for p in points]), np.array([p[1] for p in points]))
             worst[kind] = (distance.max(), logic[int(distance.argmax())][0])
-        left = np.array([g["cells"][0][3]["x"] + macros[g["cells"][0][3]["master"]]["width"] / 2 for g in groups])
-        right = np.array([g["cells"][-1][3]["x"] + macros[g["cells"][-1][3]["master"]]["width"] / 2
-                          for g in groups])
-        middle_y = np.array([g["y"] + macros[g["cells"][0][3]["master"]]["height"] / 2 for g in groups])
-        distance = nearest(None, middle_y, span=(left, right))
-        whole = (distance.max(), logic[int(distance.argmax())][0])
-        print(f"largest distance from any of {len(logic)} logic cells (um, Manhattan, centre to centre):")
+        print(f"largest distance from any of {len(logic)} logic cells (um, Manhattan, centre to centre)"
+              + (", used cells left out:" if used is not None else ":"))
         for kind in kinds:
             print(f"  nearest {kind:6s} {worst[kind][0]:6.2f}  ({worst[kind][1]})")
-        print(f"  whole group    {whole[0]:6.2f}  ({whole[1]}), bound {args.bound:.2f}")
+
+        def whole_distance(chosen):
+            left = np.array([g["cells"][0][3]["x"] + macros[g["cells"][0][3]["master"]]["width"] / 2
+                             for g in chosen])
+            right = np.array([g["cells"][-1][3]["x"] + macros[g["cells"][-1][3]["master"]]["width"] / 2
+                              for g in chosen])
+            middle_y = np.array([g["y"] + macros[g["cells"][0][3]["master"]]["height"] / 2 for g in chosen])
+            distance = nearest(None, middle_y, span=(left, right))
+            return distance.max(), logic[int(distance.argmax())][0]
+
+        # The bound holds for the groups as placed. Once an ECO has used cells, the groups
+        # left whole are held to the looser bound that the ECO's list is checked against.
+        whole = whole_distance(groups)
+        label = "whole group as placed" if used is not None else "whole group   "
+        print(f"  {label} {whole[0]:6.2f}  ({whole[1]}), bound {args.bound:.2f}")
         if whole[0] > args.bound:
             errors.append(f"{whole[1]} lies {whole[0]:.2f} um from the nearest whole group, over the "
                           f"bound of {args.bound:.2f} um")
+        if used is not None:
+            if whole_groups:
+                left_whole = whole_distance(whole_groups)
+                print(f"  whole group left     {left_whole[0]:6.2f}  ({left_whole[1]}), bound {args.used_bound:.2f}")
+                if left_whole[0] > args.used_bound:
+                    errors.append(f"{left_whole[1]} lies {left_whole[0]:.2f} um from the nearest group left "
+                                  f"whole, over the bound of {args.used_bound:.2f} um after the ECO")
+            else:
+                print(f"  whole group left       none, bound {args.used_bound:.2f}")
+                errors.append("no spare group is left whole")
 
     if args.write_list:
         with open(args.write_list, "w") as target:

@@ -126,3 +126,159 @@ def test_missing_nets_section_fails(tmp_path):
     code, out = check(tmp_path, text)
     assert code == 1, out
     assert "the DEF has no NETS section" in out
+
+
+USED = (CASES / "spares_used.def").read_text()
+USED_LIST = (CASES / "spares_used.csv").read_text()
+INV_ROW = "spare_01_00_inv_0,INVx1_ASAP7_75t_L,spare_01_00,40.176,1.350,n2 inverted to _002_,A=n2 Y=u_core.eco[0]"
+DFF_ROW = "spare_01_00_dff_0,DFFHQNx1_ASAP7_75t_L,spare_01_00,40.500,1.350,eco[0] one cycle later,D=u_core.eco[0] CLK=clk"
+
+
+def check_used(tmp_path, text, used_list, bound="25", used_bound="80"):
+    path = tmp_path / "used.csv"
+    path.write_text(used_list)
+    return check(tmp_path, text, "--used", str(path), "--used-bound", used_bound, bound=bound)
+
+
+def test_used_case_rows_are_the_tests_rows():
+    assert INV_ROW in USED_LIST.splitlines() and DFF_ROW in USED_LIST.splitlines()
+
+
+def test_used_spares_pass_and_leave_their_group(tmp_path):
+    code, out = check_used(tmp_path, USED, USED_LIST)
+    assert code == 0, out
+    assert "check_spares: PASS" in out
+    assert "2 spare cells in use, 1 of 2 groups whole:" in out
+    assert "  spare_01_00_inv_0        spare_01_00  n2 inverted to _002_" in out
+    assert "  spare_01_00_dff_0        spare_01_00  eco[0] one cycle later" in out
+    assert "nearest dff     62.18  (_002_)" in out
+    assert "whole group as placed  23.92  (_002_), bound 25.00" in out
+    assert "whole group left      63.13  (_002_), bound 80.00" in out
+
+
+def test_used_group_no_longer_meets_the_bound(tmp_path):
+    code, out = check_used(tmp_path, GOOD, "instance,cell,group,x_um,y_um,use,pins\n", used_bound="25")
+    assert code == 0, out
+    code, out = check_used(tmp_path, USED, USED_LIST, used_bound="25")
+    assert code == 1, out
+    assert "_002_ lies 63.13 um from the nearest group left whole, over the bound of 25.00 um after the ECO" in out
+    assert "check_spares: FAIL: 1 faults" in out
+
+
+def test_used_groups_as_placed_keep_the_first_bound(tmp_path):
+    code, out = check_used(tmp_path, USED, USED_LIST, bound="20")
+    assert code == 1, out
+    assert "_002_ lies 23.92 um from the nearest whole group, over the bound of 20.00 um" in out
+    assert "check_spares: FAIL: 1 faults" in out
+
+
+def test_used_list_needs_its_bound(tmp_path):
+    path = tmp_path / "used.csv"
+    path.write_text(USED_LIST)
+    code, out = check(tmp_path, USED, "--used", str(path))
+    assert code == 1, out
+    assert "--used needs --used-bound" in out
+
+
+def test_empty_used_list_passes_as_before(tmp_path):
+    code, out = check_used(tmp_path, GOOD, "# nothing used\ninstance,cell,group,x_um,y_um,use,pins\n", bound="25")
+    assert code == 0, out
+    assert "0 spare cells in use, 2 of 2 groups whole:" in out
+    assert "nearest dff     22.98  (_002_)" in out
+    assert "whole group as placed  23.92  (_002_), bound 25.00" in out
+    assert "whole group left      23.92  (_002_), bound 80.00" in out
+
+
+def test_used_case_without_the_list_fails(tmp_path):
+    code, out = check(tmp_path, USED, bound="80")
+    assert code == 1, out
+    assert "spare_01_00_inv_0/A is on n2, not on the group's tie-low net" in out
+    assert "spare_01_00_inv_0/Y drives u_core.eco[0]; a spare's output stays open" in out
+
+
+def test_wired_but_not_listed_fails(tmp_path):
+    code, out = check_used(tmp_path, USED, USED_LIST.replace(DFF_ROW + "\n", ""))
+    assert code == 1, out
+    assert "spare_01_00_dff_0 is wired but not listed (CLK=clk D=u_core.eco[0])" in out
+    assert "check_spares: FAIL: 1 faults" in out
+
+
+def test_listed_but_not_wired_fails(tmp_path):
+    row = "spare_01_00_inv_1,INVx1_ASAP7_75t_L,spare_01_00,40.338,1.350,spare,A=n1\n"
+    code, out = check_used(tmp_path, USED, USED_LIST + row)
+    assert code == 1, out
+    assert "spare_01_00_inv_1 is listed but not wired" in out
+    assert "check_spares: FAIL: 1 faults" in out
+
+
+def test_listed_pin_on_another_net_fails(tmp_path):
+    code, out = check_used(tmp_path, USED, USED_LIST.replace("A=n2 ", "A=n1 "))
+    assert code == 1, out
+    assert "spare_01_00_inv_0/A is on n2, the used list says n1" in out
+    assert "check_spares: FAIL: 1 faults" in out
+
+
+def test_unlisted_input_off_its_tie_net_fails(tmp_path):
+    code, out = check_used(tmp_path, USED, USED_LIST.replace(" CLK=clk", ""))
+    assert code == 1, out
+    assert "spare_01_00_dff_0/CLK is on clk, but the used list does not name it" in out
+    assert "check_spares: FAIL: 1 faults" in out
+
+
+def test_unlisted_output_on_a_net_fails(tmp_path):
+    text = USED.replace("( spare_01_00_dff_0 CLK ) + USE CLOCK ;",
+                        "( spare_01_00_dff_0 CLK ) + USE CLOCK ;\n    - n3 ( spare_01_00_dff_0 QN ) ( _001_ B ) + USE SIGNAL ;")
+    text = text.replace("( _001_ A ) ( _001_ B ) + USE SIGNAL", "( _001_ A ) + USE SIGNAL")
+    code, out = check_used(tmp_path, text, USED_LIST)
+    assert code == 1, out
+    assert "spare_01_00_dff_0/QN is on n3, but the used list does not name it" in out
+    assert "check_spares: FAIL: 1 faults" in out
+
+
+def test_listed_logic_cell_fails(tmp_path):
+    row = "_002_,INVx1_ASAP7_75t_L,spare_01_00,45.036,20.250,not a spare,A=u_core.eco[0]\n"
+    code, out = check_used(tmp_path, USED, USED_LIST + row)
+    assert code == 1, out
+    assert "_002_ of the used list is not a spare" in out
+    assert "check_spares: FAIL: 1 faults" in out
+
+
+def test_listed_in_another_group_fails(tmp_path):
+    code, out = check_used(tmp_path, USED, USED_LIST.replace(INV_ROW, INV_ROW.replace(",spare_01_00,", ",spare_00_00,")))
+    assert code == 1, out
+    assert "spare_01_00_inv_0 is a spare of spare_01_00, the used list says spare_00_00" in out
+    assert "check_spares: FAIL: 1 faults" in out
+
+
+def test_listed_cell_or_place_wrong_fails(tmp_path):
+    code, out = check_used(tmp_path, USED, USED_LIST.replace(INV_ROW, INV_ROW.replace("INVx1_", "INVx2_")))
+    assert code == 1, out
+    assert "spare_01_00_inv_0 is INVx1_ASAP7_75t_L, the used list says INVx2_ASAP7_75t_L" in out
+    code, out = check_used(tmp_path, USED, USED_LIST.replace(INV_ROW, INV_ROW.replace(",40.176,", ",40.338,")))
+    assert code == 1, out
+    assert "spare_01_00_inv_0 stands at (40.176, 1.35), the used list says (40.338, 1.35)" in out
+
+
+def test_listed_pin_the_cell_lacks_fails(tmp_path):
+    code, out = check_used(tmp_path, USED, USED_LIST.replace(" CLK=clk", " CLK=clk RESET=n1"))
+    assert code == 1, out
+    assert "spare_01_00_dff_0 has no pin RESET, which the used list names" in out
+
+
+def test_used_tie_net_with_logic_fails(tmp_path):
+    text = USED.replace("( spare_01_00_inv_1 A ) + USE SIGNAL", "( spare_01_00_inv_1 A ) ( u_core.n_reg\\[0\\] D ) + USE SIGNAL")
+    code, out = check_used(tmp_path, text, USED_LIST)
+    assert code == 1, out
+    assert "the tie-low net spare_01_00_lo also connects [('u_core.n_reg[0]', 'D')]" in out
+
+
+def test_bad_used_list_fails(tmp_path):
+    code, out = check_used(tmp_path, USED, USED_LIST.replace("instance,cell,group,x_um,y_um,use,pins\n", ""))
+    assert code == 1, out
+    assert "expected the header 'instance,cell,group,x_um,y_um,use,pins'" in out
+    code, out = check_used(tmp_path, USED, USED_LIST.replace(" CLK=clk", " CLK"))
+    assert code == 1, out
+    assert "bad or repeated pin 'CLK'" in out
+    code, out = check(tmp_path, USED, "--used", str(tmp_path / "missing.csv"))
+    assert code == 1, out
+    assert "no used list" in out
