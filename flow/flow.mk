@@ -115,6 +115,8 @@ $(FLOW_BUILD)/clock.png: $(FLOW_BUILD)/final.def flow/scripts/picture_clock.tcl
 	test -s $@
 
 # timing of each stage: estimates after the tree, extraction after routing
+# the last detailed route's markers: the flow's, or a metal-only ECO's
+ROUTE_DRC_REPORT ?= 5_route_drc.rpt
 $(FLOW_REPORTS)/cts_setup.rpt: $(FLOW_RESULTS)/4_cts.odb flow/scripts/report_timing.tcl $(FLOW_SDC)
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_cts \
@@ -123,13 +125,14 @@ $(FLOW_REPORTS)/cts_setup.rpt: $(FLOW_RESULTS)/4_cts.odb flow/scripts/report_tim
 $(FLOW_REPORTS)/route_setup.rpt: $(FLOW_RESULTS)/5_3_fillcell.odb flow/scripts/report_timing.tcl $(FLOW_SDC)
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_route \
-	  STAGE=route STAGE_DB=5_3_fillcell.odb STAGE_PARASITICS=extraction TIMING_REPORTS=$(FLOW_REPORTS)
+	  STAGE=route STAGE_DB=5_3_fillcell.odb STAGE_PARASITICS=extraction TIMING_REPORTS=$(FLOW_REPORTS) \
+	  ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT)
 
 $(FLOW_REPORTS)/final_setup.rpt: $(FLOW_RESULTS)/6_final.odb flow/scripts/report_timing.tcl $(FLOW_SDC)
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_final \
 	  STAGE=final STAGE_DB=6_final.odb STAGE_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
-	  TIMING_REPORTS=$(FLOW_REPORTS)
+	  TIMING_REPORTS=$(FLOW_REPORTS) ROUTE_DRC_REPORT=$(ROUTE_DRC_REPORT)
 
 # Clock tree of the final layout, one mode and corner a session. Skew and insertion are
 # judged at the slow corner, the clock slew at every corner in both modes, and the wires
@@ -184,8 +187,12 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/scripts/picture.tcl
 	  PLACED_DEF=$< PICTURE=$@
 	test -s $@
 
-check-floorplan: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def \
+# The placed DEF carries the keep-out's routing blockages, which the final DEF lacks. A
+# metal-only ECO keeps the start's placement, so its check reads the start's placed DEF.
+FLOORPLAN_CHECK_DEF ?= $(FLOW_BUILD)/placed.def
+
+check-floorplan: $(FLOORPLAN_CHECK_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) \
 	  --numbers $(FLOW_BUILD)/floorplan.tcl --config flow/config.mk \
 	  --lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF)/$(macro).lef)
@@ -193,9 +200,13 @@ check-floorplan: $(FLOW_BUILD)/placed.def
 # Spare groups (specification, Spare cells): every group of the committed list is whole,
 # fixed, tied and open in the DEF, and every logic cell has a whole group within the bound
 # in um (Manhattan, centre to centre). CI checks the placed DEF, make signoff the final one.
+# After a metal-only ECO, SPARE_USE names the list of spares it wired in, and only those
+# may leave their spare state. The groups left whole are then held to SPARE_USED_BOUND.
 SPARE_BOUND := 25
+SPARE_USED_BOUND := 50
 SPARE_LIST := doc/spare_groups.csv
 SPARES_DEF ?= $(FLOW_BUILD)/final.def
+SPARE_USE ?=
 SPARE_LEFS = $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF)/$(macro).lef)
 
@@ -203,7 +214,7 @@ SPARE_LEFS = $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 # a missing DEF
 check-spares:
 	python3 scripts/check_spares.py --def $(SPARES_DEF) --group flow/spare_group.txt --lef $(SPARE_LEFS) \
-	  --bound $(SPARE_BOUND) --list $(SPARE_LIST)
+	  --bound $(SPARE_BOUND) --list $(SPARE_LIST)$(if $(SPARE_USE), --used $(SPARE_USE) --used-bound $(SPARE_USED_BOUND))
 
 # rewrites the committed list from the final DEF; SPARE_RUN names the run
 SPARE_RUN ?= the present build
@@ -212,8 +223,10 @@ spare-list: $(FLOW_BUILD)/final.def
 	  --bound $(SPARE_BOUND) --write-list $(SPARE_LIST) --run "$(SPARE_RUN)"
 
 # every strap of the grid runs across the core and both supplies are connected
-check-grid: $(FLOW_RESULTS)/3_place.odb flow/scripts/check_grid.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_grid_run.tcl RUN_LOG_NAME_STEM=check_grid
+GRID_DB ?= 3_place.odb
+
+check-grid: $(FLOW_RESULTS)/$(GRID_DB) flow/scripts/check_grid.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_grid_run.tcl RUN_LOG_NAME_STEM=check_grid GRID_DB=$(GRID_DB)
 
 # hand-off views of the final layout
 # Each corner's model is written in a session of its own, because with several corners
@@ -230,7 +243,10 @@ STA_EXE ?= sta
 
 .PHONY: views check-views slvt-share
 
-views: finish
+# the layout the views come from: the release's metal-only ECO, or the flow's own (finish)
+LAYOUT ?= patch
+
+views: $(LAYOUT)
 	$(MAKE) --no-print-directory $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS) $(VIEWS_COPIES) $(VIEWS_RESOLVED) \
 	  $(VIEWS_DIR)/tech/manifest.json
 	$(MAKE) --no-print-directory check-views

@@ -74,7 +74,7 @@ puts $summary [format "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells [dict 
 # router markers and antenna violations once the design is routed
 if { $parasitics ne "placement" } {
   set markers 0
-  set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set drc [open $::env(REPORTS_DIR)/$::env(ROUTE_DRC_REPORT)]
   foreach line [split [read $drc] "\n"] {
     if { [string match "violation type:*" $line] } {
       incr markers
