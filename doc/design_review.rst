@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases
 through it: traffic patterns against the bank schedule, budgets across
 boundaries and corners, and the design's own hazards. Each finding below
 gives the failing case, its severity, the fix adopted in the design
-specification and the test or run that covers it. Findings R14 to R18 are
+specification and the test or run that covers it. Findings R14 to R19 are
 later cases handled in the same way.
 
 Bench runs are named by their testbench run (``workload``, ``one_bank``,
@@ -210,3 +210,33 @@ are recorded in ``runs/``.
        vectors' fires free, and the ``OWED`` count depends on timing.
      - ``review`` run (every vector of the burst fires within its threshold
        plus 4 ticks)
+   * - R19
+     - A driver that tears a queue down disables it first and drains it
+       after. Error completions of the queue that arrived in between were
+       dropped and counted, so their errors were never reported. Reporting
+       them raises five cases. The error can reach its bank
+       while the event channel is stalled. ``DROPPED`` must still count the
+       queue's plain completions, merged groups with their whole count, and
+       no error. The error can sit in the bank queue between plain
+       completions of other queues, one of them in the same row. A field
+       write can enable or disable the queue while its completions are in
+       the pipeline, and they then take the row from the write through row
+       forwarding. With the unit enable off, the error must still be
+       discarded and counted.
+     - serious
+     - While the unit is enabled, an error completion sends its error event
+       to vector 0 whatever the queue's enable bit. On a disabled queue it
+       leaves the context unchanged and is not counted as dropped. The bank
+       decides from the forwarded context, so each completion sees the
+       enable bit before or after a field write, and it issues only while
+       its event channel has room.
+     - ``error`` run: errors of a disabled queue while ``fire_ready`` is
+       held low until ``cpl_ready`` falls, errors of a disabled queue one
+       a cycle between completions of three other queues of its context
+       bank (one in its row), a seeded random mix with field writes that
+       turn two queues off and on (settled from their pending bytes), and
+       errors while the unit enable is off, each step checked against the
+       error fires, ``DROPPED``, the window counts and the untouched
+       contexts. ``indirect`` run (``DROPPED``),
+       ``tests/unit/run_qctx.sh`` (errors read from the field write ahead
+       of them, stalled channel, unit disabled), model test ``r19``

@@ -85,7 +85,8 @@ in this layout.
 =============== ======= ============================================================
 Field           Bits    Meaning
 =============== ======= ============================================================
-enable          0       completions on a disabled queue are dropped
+enable          0       a disabled queue drops its completions, except error
+                        completions, and ignores doorbells
 arm             1       the queue's completions count towards moderation
 notify          2       a completion arrived while the queue was disarmed
 vector          12:3    interrupt vector of the queue
@@ -133,11 +134,6 @@ Function
 Completions
 ~~~~~~~~~~~
 
-A completion on a disabled queue is dropped: it changes no state and adds
-one to the dropped-completions counter. While the unit enable (``CTRL``)
-is off, completions and doorbells are accepted and discarded in the same
-way, and completions are counted as dropped.
-
 A completion on an enabled queue adds one to the queue's pending count
 (modulo 65,536) and its byte count to the pending bytes (saturating). It
 then sends one event to a vector:
@@ -153,6 +149,18 @@ on a disarmed queue is a plain event and fires nothing.
 
 Every event adds one to its vector's window events and its bytes to the
 window bytes (plain and moderated alike, both saturating).
+
+An error completion on a disabled queue sends its error event to vector 0
+exactly as on an enabled queue, so that error completions that arrive
+while a queue is being torn down are still reported. It changes no state
+of its queue (pending count, pending bytes, arm and notify bits) and is
+not counted as dropped. Any other completion on a disabled queue is
+dropped: it changes no state and adds one to the dropped-completions
+counter (``DROPPED``).
+
+While the unit enable (``CTRL``) is off, every completion and doorbell is
+accepted and discarded, error completions included, and every completion
+is counted as dropped.
 
 Moderated events
 ~~~~~~~~~~~~~~~~
@@ -257,6 +265,9 @@ event, deadline check and window close on one row   each is applied whole, in an
                                                     no update is lost or applied twice
 field write against an event or doorbell            applied whole, in an order that is free; the fields
                                                     not written keep the event's update
+field write of the enable bit against completions   each completion is applied with the enable bit
+of the queue                                        either before or after the write; an error
+                                                    completion is reported on vector 0 either way
 whole-row write                                     refused with an error unless the unit enable is off
 =================================================== =====================================================
 
@@ -280,8 +291,10 @@ Address     Name              Access Reset      Fields
                                                 below 16 is stored as 16
 0x00C       ``STATUS``        RO     0          bit 0 initialization done, bit 1 sweep running,
                                                 bit 2 owed inserts waiting
-0x010       ``DROPPED``       RW1C   0          bits 15:0 dropped completions, saturating; any
-                                                write clears, whatever its strobes
+0x010       ``DROPPED``       RW1C   0          bits 15:0 completions dropped on a disabled
+                                                queue (error completions excepted) or while the
+                                                unit enable is off, saturating; any write
+                                                clears, whatever its strobes
 0x014       ``OVERRUNS``      RW1C   0          bits 15:0 window closes during a sweep,
                                                 saturating; any write clears
 0x018       ``OWED``          RW1C   0          bits 15:0 insert requests refused by the insert

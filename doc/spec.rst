@@ -146,8 +146,20 @@ cycle.
 ``aim_qctx`` applies completions and doorbells as the interface
 specification describes. The pending count is kept modulo 65,536 and the
 arm doorbell subtracts modulo 65,536, so the wake-up after a wrapped count
-is computed exactly. A completion on a disabled queue is dropped after the
-context read and counted.
+is computed exactly.
+
+The bank decides between update, event and drop in the first update
+cycle, from the enable bit of the context as read, after row forwarding.
+A field write that the bank carried out just ahead of a completion is
+therefore seen by it, and each completion is applied with the enable bit
+either before or after the write. A completion with the error flag sends
+its error event whatever the enable bit. On a disabled queue the update
+stage then writes the context back unchanged, and the completion is not
+counted as dropped. Any other completion on a disabled queue is dropped
+and counted, a merged group with its whole count. While the unit enable is
+off, ``aim_ingress`` discards completions and doorbells at the head of its
+skid buffers and counts the completions, so they never reach a context
+bank.
 
 Each context bank has one registered event channel to the vector side.
 
@@ -160,8 +172,11 @@ error completion      0              1              bytes        0 (error)
 arm with notify       queue vector   0              0            1
 ===================== ============== ============== ============ ============
 
-A context operation that must send an event cannot complete while its
-channel is stalled, so no event is lost.
+A context bank issues an operation from its queue only while its event
+channel has room for one more event, whether or not the operation turns
+out to send one. An operation that must send an event therefore never
+waits once it has read its row, and no event is lost while the channel is
+stalled.
 
 Vector side
 -----------

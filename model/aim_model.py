@@ -215,25 +215,28 @@ class AimModel:
     def completion_group(self, queue, completions):
         if not completions:
             return
-        if not self.enable:
-            self.dropped = saturate(self.dropped + len(completions), 16)
-            return
-        context = self.contexts[queue]
-        if not context.enable:
-            self.dropped = saturate(self.dropped + len(completions), 16)
-            return
         if len(completions) > 1 and any(error for _, error, _ in completions):
             raise ModelError("error completions never merge")
-
         count = len(completions)
+        error = completions[0][1]
+        context = self.contexts[queue]
+        if not self.enable or not (context.enable or error):
+            self.dropped = saturate(self.dropped + count, 16)
+            return
+
         byte_sum = sum(byte_count for byte_count, _, _ in completions)
         solicited = any(flag for _, _, flag in completions)
+        if error:
+            # an error on a disabled queue still reports, but leaves the context as it is
+            if context.enable:
+                context.pending = (context.pending + 1) % (1 << 16)
+                context.pending_bytes = saturate(context.pending_bytes + byte_sum, 32)
+            self.vector_event(0, Event(1, byte_sum, 0, solicited, True))
+            return
+
         context.pending = (context.pending + count) % (1 << 16)
         context.pending_bytes = saturate(context.pending_bytes + byte_sum, 32)
-
-        if completions[0][1]:
-            self.vector_event(0, Event(1, byte_sum, 0, solicited, True))
-        elif context.arm:
+        if context.arm:
             self.vector_event(context.vector, Event(count, byte_sum, count, solicited))
         else:
             context.notify = 1

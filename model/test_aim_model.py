@@ -618,6 +618,59 @@ def test_r16_row_write_keeps_heap_fields():
     assert model.fires == [Fire(33, 1, CAUSE_TIME)]
 
 
+def test_r19_error_on_disabled_queue_reaches_vector_zero():
+    model = enabled_unit()
+    open_queue(model, 12, 6)
+    open_queue(model, 16, 7)
+    write_thresholds(model, 6, 10, 100)
+    model.completion(12, 5)
+    model.doorbell(12, OP_DISARM)
+    model.completion(12, 7)
+    assert command(model, TARGET_CONTEXT, 12, COMMAND_FIELD_WRITE, (6 << 3, 0, 0, 0)) == 0
+    kept = read_context(model, 12)
+    assert (kept.enable, kept.arm, kept.notify, kept.pending, kept.pending_bytes) == (0, 0, 1, 2, 12)
+    row = read_row(model, 6)
+
+    # the error event is that of an enabled queue, and the context stays as it was
+    model.completion(16, 1)
+    model.completion(12, 300, error=True, solicited=True)
+    model.completion(16, 1)
+    assert model.take_fires() == [Fire(7, 1, CAUSE_COUNT), Fire(0, 1, CAUSE_ERROR), Fire(7, 1, CAUSE_COUNT)]
+    assert read_context(model, 12).pack() == kept.pack()
+    assert model.read_register(REG_DROPPED) == (0, False)
+    error_row = read_row(model, 0)
+    assert (error_row.window_events, error_row.window_bytes, error_row.pending, error_row.in_heap) == (1, 300, 0, 0)
+    assert 0 not in model.checks
+
+    # plain completions of the disabled queue are still dropped, merged or not
+    model.completion(12, 9)
+    model.completion_group(12, [(1, False, False)] * 3)
+    model.completion(12, 4, error=True)
+    assert model.take_fires() == [Fire(0, 1, CAUSE_ERROR)]
+    assert model.read_register(REG_DROPPED) == (4, False)
+    assert read_context(model, 12).pack() == kept.pack()
+    assert read_row(model, 6).pack() == row.pack()
+    assert read_row(model, 0).window_events == 2
+    with pytest.raises(ModelError):
+        model.completion_group(12, [(1, True, False)] * 2)
+
+    # with the unit enable off every completion is dropped, errors included
+    model.write_register(REG_CTRL, 0)
+    model.completion(12, 1, error=True)
+    model.completion(16, 1, error=True)
+    assert model.fires == []
+    assert model.read_register(REG_DROPPED) == (6, False)
+    assert read_row(model, 0).window_events == 2
+    model.write_register(REG_CTRL, 1)
+
+    # enabled again, the queue counts from the state it kept
+    assert command(model, TARGET_CONTEXT, 12, COMMAND_FIELD_WRITE, (1 | 6 << 3, 0, 0, 0)) == 0
+    model.completion(12, 8, error=True)
+    assert model.take_fires() == [Fire(0, 1, CAUSE_ERROR)]
+    context = read_context(model, 12)
+    assert (context.pending, context.pending_bytes, context.notify, context.arm) == (3, 20, 1, 0)
+
+
 # minor findings with a functional part
 
 def test_r10_deadline_still_passed_after_long_stall():

@@ -208,7 +208,9 @@ module aim_qctx_bank
   logic [7:0] push_mod_events;
   logic       moderated;
 
-  assign is_completion = s1_valid & (s1_kind == KIND_COMPLETION) & s1_enable;
+  // an error completion on a disabled queue still sends its error event to vector 0, and
+  // the update stage leaves the disabled queue's context as it is
+  assign is_completion = s1_valid & (s1_kind == KIND_COMPLETION) & (s1_enable | s1_error);
   assign is_arm = s1_valid & (s1_kind == KIND_DOORBELL) & ~s1_disarm & s1_enable & s1_notify
                 & (s1_pending != s1_data[15:0]);
   assign push = is_completion | is_arm;
@@ -239,8 +241,8 @@ module aim_qctx_bank
     .vev_error       (vev_error)
   );
 
-  // completions on a disabled queue
-  assign dropped = (s1_valid & (s1_kind == KIND_COMPLETION) & ~s1_enable) ? s1_count : 8'd0;
+  // completions on a disabled queue, except error completions
+  assign dropped = (s1_valid & (s1_kind == KIND_COMPLETION) & ~s1_enable & ~s1_error) ? s1_count : 8'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

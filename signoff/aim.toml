@@ -94,6 +94,12 @@ from = ["u_regs.resp_rdata", "u_regs.resp_error"]
 to = ["u_apb.read_data", "u_apb.read_error"]
 reason = "the response is held while the acknowledge is high; the APB side samples it after its synchronized acknowledge rises"
 
+# Error completions on a disabled queue dropped and counted as before release 1.2: the
+# testbench's error and indirect runs must see the lost error fires and the wrong DROPPED count.
+[[fault]]
+patch = "tests/faults/disabled_error_event.patch"
+fails = "bench"
+
 # The chip's grid feeds the block through its M9 straps at the supply bumps, on a 50 um
 # grid per rail; each net is fed on every strap under a bump's 16 um pad, at three points.
 # Written by flow/scripts/ir_drop.tcl (make ir-drop) for the present strap pitch.

@@ -142,6 +142,12 @@ module aim_tb;
   int unsigned ctx_pending [QUEUES];
   longint      ctx_bytes [QUEUES];
 
+  // queues whose enable bit is rewritten under traffic, settled afterwards from their context
+  localparam longint RACE_ERROR_BYTES = 8192;
+  bit          ctx_racing [QUEUES];
+  int          race_plain [QUEUES];
+  int          race_errors [QUEUES];
+
   // vector rows as the bench expects them
   event_t      unreported [VECTORS][$];
   longint      events_total [VECTORS];
@@ -258,6 +264,9 @@ module aim_tb;
       ctx_vector[q] = 0;
       ctx_pending[q] = 0;
       ctx_bytes[q] = 0;
+      ctx_racing[q] = 0;
+      race_plain[q] = 0;
+      race_errors[q] = 0;
     end
     for (int v = 0; v < VECTORS; v++) begin
       unreported[v].delete();
@@ -348,12 +357,22 @@ module aim_tb;
     if (trace)
       $display("%0d completion queue %0d bytes %0d error %0d solicited %0d", cycle, q, bytes, data[48], data[49]);
     last_cpl_cycle = cycle;
-    if (!ctrl_enable || !ctx_enable[q]) begin
+    if (!ctrl_enable || (!ctx_racing[q] && !ctx_enable[q] && !data[48])) begin
       dropped = sat(dropped + 1, 65535);
       return;
     end
-    ctx_pending[q] = (ctx_pending[q] + 1) & 16'hFFFF;
-    ctx_bytes[q] = sat(ctx_bytes[q] + bytes, 32'hFFFFFFFF);
+    if (ctx_racing[q]) begin
+      if (bytes != (data[48] ? RACE_ERROR_BYTES : 1))
+        fail($sformatf("bench: completion of %0d bytes on racing queue %0d", bytes, q));
+      if (!data[48]) begin
+        race_plain[q]++;
+        return;
+      end
+      race_errors[q]++;
+    end else if (ctx_enable[q]) begin
+      ctx_pending[q] = (ctx_pending[q] + 1) & 16'hFFFF;
+      ctx_bytes[q] = sat(ctx_bytes[q] + bytes, 32'hFFFFFFFF);
+    end
     if (data[48]) begin
       window_event(0, bytes);
       moderated_event(0, 1'b0);
@@ -854,13 +873,13 @@ module aim_tb;
     value[127:96] = word;
   endtask
 
-  task automatic enable_queue_body(input int q, input int v);
+  task automatic queue_fields_body(input int q, input int v, input bit enable);
     bit error;
-    apb_write(A_DATA0, (32'(v) << 3) | 32'd1);
+    apb_write(A_DATA0, (32'(v) << 3) | 32'(enable));
     ind_command_body(1'b0, q, CMD_FIELD, error);
     if (error)
       fail($sformatf("field write of context %0d refused", q));
-    ctx_enable[q] = 1;
+    ctx_enable[q] = enable;
     ctx_vector[q] = v;
   endtask
 
@@ -1022,7 +1041,7 @@ module aim_tb;
   localparam int OP_IND = 0;
   localparam int OP_READ_CONTEXT = 1;
   localparam int OP_READ_ROW = 2;
-  localparam int OP_ENABLE_QUEUE = 3;
+  localparam int OP_QUEUE_FIELDS = 3;
   localparam int OP_SELECT_PROFILE = 4;
   localparam int OP_CHECK_CONTEXT = 5;
   localparam int OP_CHECK_ROW = 6;
@@ -1071,7 +1090,7 @@ module aim_tb;
           read_row_body(op_a, row_value);
           op_result = row_value;
         end
-        OP_ENABLE_QUEUE: enable_queue_body(op_a, op_b);
+        OP_QUEUE_FIELDS: queue_fields_body(op_a, op_b, op_c[0]);
         OP_SELECT_PROFILE: select_profile_body(op_a, op_b);
         OP_CHECK_CONTEXT: check_context_body(op_a);
         OP_CHECK_ROW: check_row_body(op_a, op_b[0], op_c[0]);
@@ -1101,7 +1120,11 @@ module aim_tb;
   endtask
 
   task automatic enable_queue(input int q, input int v);
-    engine_call(OP_ENABLE_QUEUE, q, v, 0);
+    engine_call(OP_QUEUE_FIELDS, q, v, 1);
+  endtask
+
+  task automatic disable_queue(input int q, input int v);
+    engine_call(OP_QUEUE_FIELDS, q, v, 0);
   endtask
 
   task automatic select_profile(input int v, input int profile);
@@ -2197,7 +2220,7 @@ module aim_tb;
     apb_write(A_WINDOW, 5);
     expect_register(A_WINDOW, 16, "WINDOW written below 16");
 
-    // dropped completions
+    // dropped completions; the error on queue 7 goes to vector 0 instead
     send_completion(0, 10, 0, 0);
     send_completion(1, 10, 1, 0);
     send_completion(2, 10, 0, 1);
@@ -2208,7 +2231,7 @@ module aim_tb;
     send_completion(7, 10, 1, 0);
     wait_fifos_empty();
     wait_cycles(10);
-    expect_register(A_DROPPED, 5, "DROPPED");
+    expect_register(A_DROPPED, 4, "DROPPED");
     apb_transfer(1'b1, A_DROPPED, 32'd0, 4'b0000, data, error);
     expect_register(A_DROPPED, 0, "DROPPED after a write without strobes");
     send_completion(7, 10, 0, 0);
@@ -2436,11 +2459,47 @@ module aim_tb;
     return {6'd0, time_threshold, 8'd0, count};
   endfunction
 
+  // A queue whose enable bit was rewritten under traffic took each completion either enabled or
+  // disabled. Plain completions carry 1 byte and errors RACE_ERROR_BYTES, so the pending bytes tell
+  // how many of each the queue took, and the rest of its plain completions must have been dropped.
+  task automatic settle_racing(input int q, output int plain_taken, output int errors_taken);
+    logic [63:0] value;
+    longint bytes_added;
+    int pending_added;
+    int v;
+    read_context(q, value);
+    bytes_added = longint'(value[63:32]) - ctx_bytes[q];
+    pending_added = int'((value[31:16] - 16'(ctx_pending[q])) & 16'hFFFF);
+    errors_taken = int'(bytes_added / RACE_ERROR_BYTES);
+    plain_taken = int'(bytes_added % RACE_ERROR_BYTES);
+    if (bytes_added < 0 || errors_taken > race_errors[q] || plain_taken > race_plain[q]
+        || pending_added != errors_taken + plain_taken)
+      fail($sformatf("queue %0d took %0d bytes and %0d completions, of %0d plain and %0d error completions sent",
+                     q, bytes_added, pending_added, race_plain[q], race_errors[q]));
+    v = int'(ctx_vector[q]);
+    dropped = sat(dropped + race_plain[q] - plain_taken, 65535);
+    window_events[v] = sat(window_events[v] + plain_taken, 65535);
+    window_bytes[v] = sat(window_bytes[v] + plain_taken, 24'hFFFFFF);
+    ctx_pending[q] = int'(value[31:16]);
+    ctx_bytes[q] = longint'(value[63:32]);
+    if (plain_taken != 0)
+      ctx_notify[q] = 1;
+    ctx_racing[q] = 0;
+    check_context(q);
+  endtask
+
   // error vector, solicited completions, drops
   task automatic test_error();
     logic [127:0] written;
     bit error;
     int burst_queues [4] = '{3, 6, 20, 14};
+    int armed_queues [5] = '{32, 36, 40, 49, 61};
+    bit stalled;
+    bit race_on;
+    int plain_taken [2];
+    int errors_taken [2];
+    int racing_plain;
+    int racing_errors;
 
     power_on();
     apb_write(A_WINDOW, 65535);
@@ -2565,6 +2624,137 @@ module aim_tb;
     drain(4000);
     check_expectations_met();
 
+    // queues 36, 61 and 70 are disabled with a state of their own
+    enable_queue(32, 91);
+    enable_queue(36, 90);
+    enable_queue(40, 92);
+    enable_queue(49, 95);
+    enable_queue(53, 96);
+    enable_queue(57, 97);
+    enable_queue(61, 99);
+    enable_queue(66, 98);
+    enable_queue(70, 100);
+    foreach (armed_queues[i])
+      send_doorbell(armed_queues[i], 0, 0);
+    wait_fifos_empty();
+    send_completion(36, 40, 0, 0);
+    send_completion(61, 50, 0, 0);
+    send_completion(70, 70, 0, 0);
+    wait_fifos_empty();
+    send_doorbell(36, 1, 0);
+    wait_fifos_empty();
+    send_completion(36, 60, 0, 0);
+    wait_fifos_empty();
+    wait_cycles(20);
+    disable_queue(36, 90);
+    disable_queue(61, 99);
+    disable_queue(70, 100);
+
+    // errors of disabled queue 36 between completions of other queues in context bank 0, one a
+    // cycle; queue 32 shares the row of queue 36
+    for (int i = 0; i < 24; i++) begin
+      send_completion(32, 10 + i, 0, 0);
+      send_completion(36, 100 + i, 1, i % 3 == 0);
+      send_completion(40, 20 + i, 0, 0);
+      if (i % 4 == 1) begin
+        send_completion(36, 5, 0, 0);
+        send_completion(36, 5, 0, 0);
+      end
+      send_completion(20, 7, i % 2 == 1, 0);
+    end
+    wait_fifos_empty();
+    drain(2000);
+    check_expectations_met();
+    expect_register(A_DROPPED, 32'(dropped), "DROPPED after errors of disabled queues");
+    check_context(32);
+    check_context(36);
+    check_context(40);
+
+    // errors of disabled queue 70 while the event channel of context bank 2 is stalled
+    fire_ready_mode = 2;
+    wait_cycles(4);
+    for (int i = 0; i < 14; i++)
+      send_completion(66, 30 + i, 1, 0);
+    for (int i = 0; i < 30; i++)
+      case (i % 5)
+        0, 3: send_completion(70, 200 + i, 1, 0);
+        1: send_completion(66, 40, 0, 0);
+        2: send_completion(70, 9, 0, 0);
+        default: send_completion(66, 300 + i, 1, 0);
+      endcase
+    stalled = 0;
+    repeat (600) begin
+      @(posedge clk);
+      if (cpl_valid && !cpl_ready)
+        stalled = 1;
+    end
+    if (!stalled)
+      fail("bench: cpl_ready never fell while fire_ready was low");
+    fire_ready_mode = 0;
+    wait_fifos_empty();
+    drain(4000);
+    check_expectations_met();
+    expect_register(A_DROPPED, 32'(dropped), "DROPPED after errors during a stall");
+    check_context(66);
+    check_context(70);
+    check_row(98, 1, 1);
+
+    // field writes turn queues 53 and 57 off and on under a random mix in context bank 1;
+    // queue 53 shares the row of queue 49, and queue 57 that of disabled queue 61
+    ctx_racing[53] = 1;
+    ctx_racing[57] = 1;
+    race_on = 1;
+    fork
+      begin
+        int race_queues [4] = '{49, 53, 57, 61};
+        int last;
+        int q;
+        bit race_error;
+        last = -1;
+        while (race_on) begin
+          if (cpl_fifo.size() < 2) begin
+            do
+              q = race_queues[$urandom_range(3)];
+            while (q == 49 && last == 49);
+            last = q;
+            race_error = $urandom_range(99) < 35;
+            if (ctx_racing[q])
+              send_completion(q, race_error ? RACE_ERROR_BYTES : 1, race_error, 0);
+            else
+              send_completion(q, $urandom_range(4096, 1), race_error, $urandom_range(99) < 5);
+          end
+          wait_cycles($urandom_range(4, 1));
+        end
+      end
+      begin
+        for (int toggle = 0; toggle < 24; toggle++)
+          if ((toggle / 2) % 2 == 0)
+            disable_queue((toggle % 2 == 0) ? 53 : 57, (toggle % 2 == 0) ? 96 : 97);
+          else
+            enable_queue((toggle % 2 == 0) ? 53 : 57, (toggle % 2 == 0) ? 96 : 97);
+        race_on = 0;
+      end
+    join
+    wait_fifos_empty();
+    wait_cycles(50);
+    racing_plain = race_plain[53] + race_plain[57];
+    racing_errors = race_errors[53] + race_errors[57];
+    settle_racing(53, plain_taken[0], errors_taken[0]);
+    settle_racing(57, plain_taken[1], errors_taken[1]);
+    $display("racing queues took %0d of %0d plain and %0d of %0d error completions",
+             plain_taken[0] + plain_taken[1], racing_plain, errors_taken[0] + errors_taken[1], racing_errors);
+    if (plain_taken[0] + plain_taken[1] == 0 || plain_taken[0] + plain_taken[1] == racing_plain
+        || errors_taken[0] + errors_taken[1] == 0 || errors_taken[0] + errors_taken[1] == racing_errors)
+      fail("bench: the field writes did not race the completions");
+    drain(2000);
+    check_expectations_met();
+    expect_register(A_DROPPED, 32'(dropped), "DROPPED after the field write race");
+    check_context(49);
+    check_context(61);
+    check_row(95, 1, 1);
+    check_row(96, 1, 1);
+    check_row(97, 1, 1);
+
     // disabled queue and disabled unit
     for (int i = 0; i < 30; i++)
       send_completion(20, 16, i % 2 == 1, 0);
@@ -2574,6 +2764,8 @@ module aim_tb;
     wait_cycles(10);
     for (int i = 0; i < 10; i++)
       send_completion(3, 16, i == 3, i == 5);
+    send_completion(36, 16, 1, 0);
+    send_completion(70, 16, 1, 0);
     send_doorbell(6, 0, 0);
     wait_fifos_empty();
     wait_cycles(10);
@@ -2588,6 +2780,8 @@ module aim_tb;
     check_context(10);
     check_context(14);
     check_context(20);
+    check_context(36);
+    check_context(70);
     check_row(0, 1, 1);
     check_row(9, 1, 0);
     check_row(17, 1, 1);

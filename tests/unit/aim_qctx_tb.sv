@@ -126,6 +126,10 @@ module aim_qctx_tb;
   event_t      expected [4][$];
   longint      dropped_expected = 0;
   bit          touched [2048];
+  int          disabled_errors = 0;
+
+  // a queue whose enable bit is rewritten under its error completions; its context is settled afterwards
+  int          toggle_queue = -1;
 
   function automatic logic [31:0] add_saturating(input logic [31:0] a, input logic [31:0] b);
     logic [32:0] sum;
@@ -139,13 +143,21 @@ module aim_qctx_tb;
     event_t      e;
     queue = int'(data[10:0]);
     touched[queue] = 1'b1;
-    if (!cfg_enable || !model_context[queue][0]) begin
+    if (!cfg_enable || (!model_context[queue][0] && !data[48] && queue != toggle_queue)) begin
       dropped_expected++;
       return;
     end
+    if (queue == toggle_queue && !data[48]) begin
+      fail($sformatf("bench: plain completion on toggled queue %0d", queue));
+    end
     state = model_context[queue];
-    state[31:16] = state[31:16] + 16'd1;
-    state[63:32] = add_saturating(state[63:32], data[47:16]);
+    if (!state[0] && queue != toggle_queue) begin
+      disabled_errors++;
+    end
+    if (state[0] && queue != toggle_queue) begin
+      state[31:16] = state[31:16] + 16'd1;
+      state[63:32] = add_saturating(state[63:32], data[47:16]);
+    end
     e.queue = queue;
     e.bytes = data[47:16];
     e.solicited = 1'b0;
@@ -410,6 +422,13 @@ module aim_qctx_tb;
   // coverage of the hazards
   int forwarded [4];
   int spare_used [4];
+  int error_behind_write [2];
+  bit field_write_in_s3 [4];
+
+  initial begin
+    error_behind_write[0] = 0;
+    error_behind_write[1] = 0;
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_cover
     initial begin
@@ -420,6 +439,14 @@ module aim_qctx_tb;
       if (u_qctx.g_bank[b].u_bank.s1_valid && u_qctx.g_bank[b].u_bank.s1_forward) begin
         forwarded[b]++;
       end
+      // an error completion that takes its context from the field write ahead of it
+      if (u_qctx.g_bank[b].u_bank.s1_valid && u_qctx.g_bank[b].u_bank.s1_forward
+          && u_qctx.g_bank[b].u_bank.s1_same_half && field_write_in_s3[b]
+          && u_qctx.g_bank[b].u_bank.s1_kind == 2'd0 && u_qctx.g_bank[b].u_bank.s1_error) begin
+        error_behind_write[u_qctx.g_bank[b].u_bank.s1_enable]++;
+      end
+      field_write_in_s3[b] <= u_qctx.g_bank[b].u_bank.s2_valid && u_qctx.g_bank[b].u_bank.s2_kind == 2'd2
+                              && u_qctx.g_bank[b].u_bank.s2_cmd == 2'd1;
       if (!u_qctx.g_bank[b].u_bank.u_events.room) begin
         spare_used[b]++;
       end
@@ -564,6 +591,9 @@ module aim_qctx_tb;
     longint      start_cycle;
     longint      start_accepted;
     longint      start_db;
+    int          errors_before;
+    int          errors_taken;
+    int          plain_before;
     longint      start_stall;
     int          vector_of [2048];
 
@@ -654,10 +684,14 @@ module aim_qctx_tb;
     $display("random: forwarded reads per bank %0d %0d %0d %0d, cycles with the event spare in use %0d %0d %0d %0d",
              forwarded[0], forwarded[1], forwarded[2], forwarded[3],
              spare_used[0], spare_used[1], spare_used[2], spare_used[3]);
+    $display("random: %0d error completions on disabled queues", disabled_errors);
     for (int b = 0; b < 4; b++) begin
       if (forwarded[b] == 0 || spare_used[b] == 0 || merged_events == 0) begin
         fail($sformatf("random traffic missed a hazard in bank %0d", b));
       end
+    end
+    if (disabled_errors == 0) begin
+      fail("random traffic sent no error completion to a disabled queue");
     end
 
     // arm on an armed queue sends nothing, arm after completions while disarmed sends one
@@ -746,17 +780,31 @@ module aim_qctx_tb;
       fail($sformatf("largest merged event %0d, expected 255", max_merge));
     end
 
-    // disabled queue drops, held back behind two events so that they merge
+    // disabled queue drops, held back behind two events so that they merge; its error
+    // completions wait behind them for the stalled event channel, report, and leave the context alone
     q = 41;
+    set_queue(q, 1'b1, 904);
+    db_stream.push_back(doorbell(q, 0, 0));
+    drain("disabled queue setup");
+    cpl_stream.push_back(completion(q, 32'd6));
+    drain("disabled queue setup");
+    db_stream.push_back(doorbell(q, 1, 0));
+    drain("disabled queue setup");
+    cpl_stream.push_back(completion(q, 32'd7));
+    drain("disabled queue setup");
     set_queue(q, 1'b0, 904);
     set_queue(45, 1'b1, 905);
     ready_hold_low[1] = 1'b1;
     cpl_stream.push_back(completion(45, 32'd5));
     cpl_stream.push_back(completion(45, 32'd5));
     wait_cycles(20);
+    errors_before = disabled_errors;
+    plain_before = observed_plain[904];
     for (int i = 0; i < 600; i++) begin
       cpl_stream.push_back(completion(q, 32'd5));
     end
+    cpl_stream.push_back(completion(q, 32'd70, 1'b1, 1'b1));
+    cpl_stream.push_back(completion(q, 32'd80, 1'b1));
     db_stream.push_back(doorbell(q, 0, 0));
     start_accepted = dropped_seen;
     wait_cycles(700);
@@ -771,7 +819,7 @@ module aim_qctx_tb;
       fail("dropped completions counted too slowly");
     end
     drain("disabled queue");
-    if (dropped_seen - start_accepted != 600 || observed_plain[904] != 0) begin
+    if (dropped_seen - start_accepted != 600 || observed_plain[904] != plain_before || disabled_errors - errors_before != 2) begin
       fail("disabled queue drops");
     end
     check_contexts("disabled queue");
@@ -783,7 +831,7 @@ module aim_qctx_tb;
     start_accepted = dropped_seen;
     start_db = events_seen;
     for (int i = 0; i < 40; i++) begin
-      cpl_stream.push_back(completion(pool[i % pool.size()], 32'd9));
+      cpl_stream.push_back(completion(pool[i % pool.size()], 32'd9, i % 3 == 0));
       db_stream.push_back(doorbell(pool[(i * 7) % pool.size()], 0, 0));
     end
     drain("unit disabled");
@@ -853,6 +901,38 @@ module aim_qctx_tb;
     end
     race_queue = -1;
     check_contexts("race");
+
+    // enable bit toggled by field writes under error completions of the queue, with plain
+    // completions of the other queue of its row; every error reports once and none is dropped
+    q = 50;
+    set_queue(q, 1'b1, 906);
+    set_queue(q ^ 4, 1'b1, 907);
+    drain("toggle setup");
+    toggle_queue = q;
+    cpl_rate = 40;
+    ready_rate = 90;
+    for (int i = 0; i < 900; i++) begin
+      cpl_stream.push_back((i % 3 == 2) ? completion(q ^ 4, 32'd11) : completion(q, 32'd3, 1'b1));
+    end
+    for (int i = 0; i < 40; i++) begin
+      wait_cycles($urandom_range(40, 4));
+      indirect(2'd1, q, {51'd0, 10'd906, 2'b00, 1'(i % 2)}, value, 1'b0);
+    end
+    drain("toggle");
+    toggle_queue = -1;
+    indirect(2'd0, q, 64'd0, value, 1'b0);
+    errors_taken = int'(16'(value[31:16] - model_context[q][31:16]));
+    $display("toggle: queue %0d took %0d of 600 error completions while enabled; errors read behind the field write of their row: %0d disabled, %0d enabled",
+             q, errors_taken, error_behind_write[0], error_behind_write[1]);
+    if (value[63:32] != model_context[q][63:32] + 32'(3 * errors_taken) || errors_taken == 0 || errors_taken >= 600) begin
+      fail("toggle: pending count and bytes of the toggled queue");
+    end
+    if (error_behind_write[0] == 0 || error_behind_write[1] == 0) begin
+      fail("toggle: no error completion read the row of a field write ahead of it");
+    end
+    model_context[q][31:16] = value[31:16];
+    model_context[q][63:32] = value[63:32];
+    check_contexts("toggle");
 
     // whole-row write
     @(negedge clk);
