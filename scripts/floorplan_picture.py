@@ -34,6 +34,9 @@ CLASSES = [
 ]
 SPARES = "spare groups"
 SPARE_MARGIN = 0.5
+# a used spare is under a micron wide, so it is marked by a square this many um across
+USED_COLOUR = "#d500f9"
+USED_SIZE = 4.0
 ANONYMOUS = re.compile(r"_\d+_|remap\d+")
 
 PIN_GROUPS = [
@@ -462,7 +465,7 @@ def write_png(path, pixels):
         png.write(chunk(b"IEND", b""))
 
 
-def draw(design, cells, groups, keepout, path):
+def draw(design, cells, groups, keepout, path, used=()):
     units = design["units"]
     die = db.Box(*design["die"])
     canvas = Canvas(units)
@@ -495,6 +498,12 @@ def draw(design, cells, groups, keepout, path):
         if cell["kind"] == spare_index:
             box = box.enlarged(0, um(SPARE_MARGIN))
         canvas.box(layer, box)
+    used_layer = canvas.layer(USED_COLOUR, "#000000", 0, 1) if used else None
+    for cell in cells:
+        if cell["name"] in used:
+            centre = footprint(cell, units).center()
+            half = um(USED_SIZE / 2)
+            canvas.box(used_layer, db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
     canvas.box(die_layer, die)
     canvas.box(keepout_layer, keepout)
     for cell in sorted((c for c in cells if c["macro"]), key=lambda c: c["name"]):
@@ -555,6 +564,8 @@ def draw(design, cells, groups, keepout, path):
         entry(unit_layers[index], label)
     for index, (label, _, _) in enumerate(CLASSES):
         entry(classes[index], label)
+    if used:
+        entry(used_layer, "spares used by the ECO")
     y -= step / 2
     entry(macro_layer, "SRAM macro")
     entry(keepout_layer, "monitor keep-out")
@@ -587,6 +598,24 @@ def label_macro(canvas, text_layer, halo_layer, label, box):
         canvas.box(halo_layer, written.enlarged(round(0.6 * units)))
 
 
+def read_used(path, cells):
+    names = {cell["name"] for cell in cells if cell["kind"] is not None
+             and CLASSES[cell["kind"]][0] == SPARES}
+    used = set()
+    with open(path) as listing:
+        for line in listing:
+            line = line.strip()
+            if not line or line.startswith("#") or line.startswith("instance,"):
+                continue
+            name = line.split(",", 1)[0]
+            if name not in names:
+                raise PictureError(f"used spare {name} is no spare cell of the DEF")
+            used.add(name)
+    if not used:
+        raise PictureError(f"{path} lists no spare")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="floorplan picture of the final layout, "
                                      "cells coloured by unit")
@@ -594,6 +623,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--table", help="also write the table of cells per unit here")
+    parser.add_argument("--used", help="list of the spares that a metal-only ECO used, to be marked")
     args = parser.parse_args()
 
     start = time.time()
@@ -607,7 +637,8 @@ def main():
         groups = pin_groups(design)
         keepout = keepout_of(design)
         table = tabulate(cells)
-        size = draw(design, cells, groups, keepout, args.png)
+        used = read_used(args.used, cells) if args.used else set()
+        size = draw(design, cells, groups, keepout, args.png, used)
     except PictureError as error:
         print(f"floorplan_picture: {error}", file=sys.stderr)
         return 1

@@ -27,7 +27,7 @@ def lefs(leave_out=None):
     return [str(path) for path in paths]
 
 
-def draw(tmp_path, text=None, leave_out=None):
+def draw(tmp_path, text=None, leave_out=None, used=None):
     design = GOOD
     if text is not None:
         design = tmp_path / "case.def"
@@ -35,7 +35,8 @@ def draw(tmp_path, text=None, leave_out=None):
     png = tmp_path / "floorplan.png"
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "floorplan_picture.py"), "--def", str(design),
-         "--lef", *lefs(leave_out), "--png", str(png)],
+         "--lef", *lefs(leave_out), "--png", str(png)]
+        + (["--used", str(used)] if used else []),
         capture_output=True, text=True)
     return result, png
 
@@ -113,4 +114,34 @@ def test_missing_lef_fails(tmp_path):
     result, png = draw(tmp_path, leave_out="fakeram7_64x28")
     assert result.returncode != 0
     assert "master fakeram7_64x28 is in no LEF given" in result.stderr, result.stderr
+    assert not png.exists()
+
+
+SPARE_PAIR = (
+    (r"^COMPONENTS 41 ;", "COMPONENTS 43 ;"),
+    (r"^END COMPONENTS",
+     "    - spare_00_00_tielo_0 TIELOx1_ASAP7_75t_L + FIXED ( 45000 2160 ) N ;\n"
+     "    - spare_00_00_inv_0 INVx1_ASAP7_75t_L + FIXED ( 45162 2160 ) N ;\nEND COMPONENTS"))
+
+
+def test_used_spares_are_marked(tmp_path):
+    used = tmp_path / "use.csv"
+    used.write_text("# a used list\ninstance,cell,group,x_um,y_um,use,pins\n"
+                    "spare_00_00_inv_0,INVx1_ASAP7_75t_L,spare_00_00,45.162,2.160,a fix,A=n1 Y=n2\n")
+    result, png = draw(tmp_path, edited(*SPARE_PAIR), used=used)
+    assert result.returncode == 0, result.stderr
+    _, _, colours = palette(png)
+    assert floorplan_picture.USED_COLOUR in colours
+    result, png = draw(tmp_path, edited(*SPARE_PAIR))
+    assert result.returncode == 0, result.stderr
+    assert floorplan_picture.USED_COLOUR not in palette(png)[2]
+
+
+def test_used_spare_missing_fails(tmp_path):
+    used = tmp_path / "use.csv"
+    used.write_text("instance,cell,group,x_um,y_um,use,pins\n"
+                    "spare_00_00_nand2_0,NAND2x1_ASAP7_75t_L,spare_00_00,45.3,2.160,a fix,A=n1 Y=n2\n")
+    result, png = draw(tmp_path, edited(*SPARE_PAIR), used=used)
+    assert result.returncode != 0
+    assert "used spare spare_00_00_nand2_0 is no spare cell of the DEF" in result.stderr, result.stderr
     assert not png.exists()
