@@ -24,6 +24,15 @@ HEAP_SPACING = 2.16
 BANK_MASTER = "fakeram_256x128"
 HEAP_MASTERS = ["fakeram_256x64", "fakeram7_128x64", "fakeram7_64x28"]
 
+# A frozen floorplan keeps every shape of the outline, rows, columns and regions, and
+# the netlist may fill its core up to one point above the planned utilization.
+FROZEN_MARGIN = 0.01
+FROZEN_KEYS = ["aspect", "die_width", "die_height", "core_x0", "core_y0", "core_width", "core_height",
+               "bank_height", "mid_gap", "south_band", "heap_spacing", "keepout_x0", "keepout_y0",
+               "keepout_x1", "keepout_y1", "row_lower", "row_upper", "column_qctx_left",
+               "column_qctx_right", "column_vstate_left", "column_vstate_right", "column_heap",
+               "region_west", "region_qctx", "region_vstate", "region_east"]
+
 # floorplan region by a word in the top-level instance name
 REGIONS = {
     "west": ["ingress"],
@@ -76,12 +85,27 @@ def region_of(name):
     return "south"
 
 
+def read_frozen(path):
+    numbers = {}
+    with open(path) as source:
+        for line in source:
+            match = re.match(r"set ::floorplan\((\w+)\) (\S+)", line)
+            if match:
+                numbers[match.group(1)] = float(match.group(2))
+    missing = [key for key in FROZEN_KEYS if key not in numbers]
+    if missing:
+        sys.exit(f"floorplan: {path} lacks {', '.join(missing)}")
+    return {key: numbers[key] for key in FROZEN_KEYS}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--make", required=True, help="make include with DIE_AREA and CORE_AREA")
     parser.add_argument("--tcl", required=True, help="numbers for the layout hooks")
+    parser.add_argument("--frozen", help="numbers of the frozen floorplan, whose outline, rows, columns "
+                        "and regions are kept")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -111,55 +135,97 @@ def main():
     if masters[BANK_MASTER] != 8:
         sys.exit(f"floorplan: expected 8 {BANK_MASTER}, found {masters[BANK_MASTER]}")
 
-    # core from utilization, height at least two bank rows with the gap and the south band
-    core_area = (scan_area + macro_area) / UTILIZATION
-    bank_width, bank_height = sizes[BANK_MASTER]
-    height_min = 2 * bank_height + MID_GAP + SOUTH_BAND
-    height = max(math.sqrt(core_area / ASPECT_TARGET), height_min)
-    width = core_area / height
-    if width / height < ASPECT_MIN:
-        width = height * ASPECT_MIN
-    if width / height > ASPECT_MAX:
-        sys.exit(f"floorplan: aspect {width / height:.3f} above {ASPECT_MAX}")
-    width = snap(width, SITE_X)
-    height = snap(height, ROW_Y)
-    aspect = width / height
-    utilization = (scan_area + macro_area) / (width * height)
+    if args.frozen:
+        frozen = read_frozen(args.frozen)
+        width, height = frozen["core_width"], frozen["core_height"]
+        utilization = (scan_area + macro_area) / (width * height)
+        if utilization > UTILIZATION + FROZEN_MARGIN:
+            sys.exit(f"floorplan: the netlist fills {100 * utilization:.1f}% of the frozen core, "
+                     f"over {100 * (UTILIZATION + FROZEN_MARGIN):.1f}%")
+        x0, y0 = frozen["core_x0"], frozen["core_y0"]
+        die_width, die_height = frozen["die_width"], frozen["die_height"]
+        keepout = tuple(frozen[f"keepout_{k}"] for k in ("x0", "y0", "x1", "y1"))
+        widths = {r: frozen[f"region_{r}"] for r in REGIONS}
+        aspect = frozen["aspect"]
+        numbers = {"cell_area": scan_area, "cell_area_before_scan": cell_area, "macro_area": macro_area,
+                   "utilization": utilization}
+        numbers.update(frozen)
+    else:
+        # core from utilization, height at least two bank rows with the gap and the south band
+        core_area = (scan_area + macro_area) / UTILIZATION
+        bank_width, bank_height = sizes[BANK_MASTER]
+        height_min = 2 * bank_height + MID_GAP + SOUTH_BAND
+        height = max(math.sqrt(core_area / ASPECT_TARGET), height_min)
+        width = core_area / height
+        if width / height < ASPECT_MIN:
+            width = height * ASPECT_MIN
+        if width / height > ASPECT_MAX:
+            sys.exit(f"floorplan: aspect {width / height:.3f} above {ASPECT_MAX}")
+        width = snap(width, SITE_X)
+        height = snap(height, ROW_Y)
+        aspect = width / height
+        utilization = (scan_area + macro_area) / (width * height)
 
-    # region widths follow the named cell area of each region
-    heap_width = max(sizes[m][0] for m in HEAP_MASTERS if m in sizes)
-    free_width = width - 4 * bank_width - heap_width
-    shares = {r: region_area[r] for r in REGIONS}
-    total = sum(shares.values())
-    if total == 0:
-        shares = {r: 1.0 for r in REGIONS}
-        total = len(REGIONS)
-    spare = free_width - len(REGIONS) * REGION_MIN
-    if spare < 0:
-        sys.exit(f"floorplan: {free_width:.1f} um left beside the macros, below {len(REGIONS)} regions")
-    widths = {r: snap(REGION_MIN + spare * shares[r] / total, SITE_X) for r in REGIONS}
-    widths["east"] = round(free_width - widths["west"] - widths["qctx"] - widths["vstate"], 4)
+        # region widths follow the named cell area of each region
+        heap_width = max(sizes[m][0] for m in HEAP_MASTERS if m in sizes)
+        free_width = width - 4 * bank_width - heap_width
+        shares = {r: region_area[r] for r in REGIONS}
+        total = sum(shares.values())
+        if total == 0:
+            shares = {r: 1.0 for r in REGIONS}
+            total = len(REGIONS)
+        spare = free_width - len(REGIONS) * REGION_MIN
+        if spare < 0:
+            sys.exit(f"floorplan: {free_width:.1f} um left beside the macros, below {len(REGIONS)} regions")
+        widths = {r: snap(REGION_MIN + spare * shares[r] / total, SITE_X) for r in REGIONS}
+        widths["east"] = round(free_width - widths["west"] - widths["qctx"] - widths["vstate"], 4)
 
-    x0 = CORE_MARGIN
-    y0 = CORE_MARGIN
-    upper = round(y0 + height - bank_height, 4)
-    lower = math.floor((upper - MID_GAP - bank_height - y0) / ROW_Y) * ROW_Y + y0
-    south = round(lower - y0, 4)
-    columns = {}
-    x = x0 + widths["west"]
-    columns["qctx_left"] = x
-    x += bank_width + widths["qctx"]
-    columns["qctx_right"] = snap(x, SITE_X)
-    x = columns["qctx_right"] + bank_width
-    columns["vstate_left"] = x
-    x += bank_width + widths["vstate"]
-    columns["vstate_right"] = snap(x, SITE_X)
-    columns["heap"] = columns["vstate_right"] + bank_width
-    rows = {"lower": round(lower, 4), "upper": upper}
+        x0 = CORE_MARGIN
+        y0 = CORE_MARGIN
+        upper = round(y0 + height - bank_height, 4)
+        lower = math.floor((upper - MID_GAP - bank_height - y0) / ROW_Y) * ROW_Y + y0
+        south = round(lower - y0, 4)
+        columns = {}
+        x = x0 + widths["west"]
+        columns["qctx_left"] = x
+        x += bank_width + widths["qctx"]
+        columns["qctx_right"] = snap(x, SITE_X)
+        x = columns["qctx_right"] + bank_width
+        columns["vstate_left"] = x
+        x += bank_width + widths["vstate"]
+        columns["vstate_right"] = snap(x, SITE_X)
+        columns["heap"] = columns["vstate_right"] + bank_width
+        rows = {"lower": round(lower, 4), "upper": upper}
 
-    die_width = width + 2 * CORE_MARGIN
-    die_height = height + 2 * CORE_MARGIN
-    keepout = (die_width - KEEPOUT, die_height - KEEPOUT, die_width, die_height)
+        die_width = width + 2 * CORE_MARGIN
+        die_height = height + 2 * CORE_MARGIN
+        keepout = (die_width - KEEPOUT, die_height - KEEPOUT, die_width, die_height)
+
+        numbers = {
+            "cell_area": scan_area,
+            "cell_area_before_scan": cell_area,
+            "macro_area": macro_area,
+            "utilization": utilization,
+            "aspect": aspect,
+            "die_width": die_width,
+            "die_height": die_height,
+            "core_x0": x0,
+            "core_y0": y0,
+            "core_width": width,
+            "core_height": height,
+            "bank_height": bank_height,
+            "mid_gap": round(upper - lower - bank_height, 4),
+            "south_band": south,
+            "heap_spacing": HEAP_SPACING,
+            "keepout_x0": keepout[0],
+            "keepout_y0": keepout[1],
+            "keepout_x1": keepout[2],
+            "keepout_y1": keepout[3],
+            "row_lower": rows["lower"],
+            "row_upper": rows["upper"],
+        }
+        numbers.update({f"column_{k}": v for k, v in columns.items()})
+        numbers.update({f"region_{k}": v for k, v in widths.items()})
 
     with open(args.make, "w") as out:
         out.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
@@ -167,31 +233,6 @@ def main():
         out.write(f"export PLACE_PINS_ARGS = -exclude top:{keepout[0]:.3f}-{keepout[2]:.3f}"
                   f" -exclude right:{keepout[1]:.3f}-{keepout[3]:.3f}\n")
 
-    numbers = {
-        "cell_area": scan_area,
-        "cell_area_before_scan": cell_area,
-        "macro_area": macro_area,
-        "utilization": utilization,
-        "aspect": aspect,
-        "die_width": die_width,
-        "die_height": die_height,
-        "core_x0": x0,
-        "core_y0": y0,
-        "core_width": width,
-        "core_height": height,
-        "bank_height": bank_height,
-        "mid_gap": round(upper - lower - bank_height, 4),
-        "south_band": south,
-        "heap_spacing": HEAP_SPACING,
-        "keepout_x0": keepout[0],
-        "keepout_y0": keepout[1],
-        "keepout_x1": keepout[2],
-        "keepout_y1": keepout[3],
-        "row_lower": rows["lower"],
-        "row_upper": rows["upper"],
-    }
-    numbers.update({f"column_{k}": v for k, v in columns.items()})
-    numbers.update({f"region_{k}": v for k, v in widths.items()})
     with open(args.tcl, "w") as out:
         for key, value in numbers.items():
             out.write(f"set ::floorplan({key}) {value:.4f}\n")

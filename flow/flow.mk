@@ -37,12 +37,16 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_BUILD)/floorplan.mk: $(FLOW_NETLIST) flow/floorplan.py
+# The outline is frozen with the abstract that the chip holds: a fresh layout of a later
+# netlist keeps release 1.0's die, core, rows, macro columns and regions.
+FLOORPLAN_FROZEN := flow/floorplan_frozen.tcl
+
+$(FLOW_BUILD)/floorplan.mk: $(FLOW_NETLIST) flow/floorplan.py $(FLOORPLAN_FROZEN)
 	mkdir -p $(FLOW_BUILD)
 	python3 flow/floorplan.py --netlist $(FLOW_NETLIST) \
 	  --lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(ASAP7_LEF)/$(macro).lef) \
-	  --make $@ --tcl $(FLOW_BUILD)/floorplan.tcl > $(FLOW_BUILD)/floorplan.log
+	  --frozen $(FLOORPLAN_FROZEN) --make $@ --tcl $(FLOW_BUILD)/floorplan.tcl > $(FLOW_BUILD)/floorplan.log
 	cat $(FLOW_BUILD)/floorplan.log
 
 $(FLOW_BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS)

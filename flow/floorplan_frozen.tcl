@@ -1,0 +1,32 @@
+# Frozen floorplan of releases 1.0 to 1.2, the outline delivered in the abstract: written by
+# flow/floorplan.py without --frozen from release 1.0's synthesized netlist (commit 85fedd1)
+set ::floorplan(cell_area) 11892.2645
+set ::floorplan(cell_area_before_scan) 10734.2480
+set ::floorplan(macro_area) 12474.7920
+set ::floorplan(utilization) 0.5203
+set ::floorplan(aspect) 1.1005
+set ::floorplan(die_width) 229.1760
+set ::floorplan(die_height) 208.4400
+set ::floorplan(core_x0) 1.0800
+set ::floorplan(core_y0) 1.0800
+set ::floorplan(core_width) 227.0160
+set ::floorplan(core_height) 206.2800
+set ::floorplan(bank_height) 84.0000
+set ::floorplan(mid_gap) 8.3100
+set ::floorplan(south_band) 29.9700
+set ::floorplan(heap_spacing) 2.1600
+set ::floorplan(keepout_x0) 199.1760
+set ::floorplan(keepout_y0) 178.4400
+set ::floorplan(keepout_x1) 229.1760
+set ::floorplan(keepout_y1) 208.4400
+set ::floorplan(row_lower) 31.0500
+set ::floorplan(row_upper) 123.3600
+set ::floorplan(column_qctx_left) 18.6300
+set ::floorplan(column_qctx_right) 58.6980
+set ::floorplan(column_vstate_left) 75.4180
+set ::floorplan(column_vstate_right) 130.1400
+set ::floorplan(column_heap) 146.8600
+set ::floorplan(region_west) 17.5500
+set ::floorplan(region_qctx) 23.3280
+set ::floorplan(region_vstate) 38.0160
+set ::floorplan(region_east) 64.5220
