@@ -5,9 +5,9 @@ Each row is a run that decided something. Timing is at ``SS_eol`` for setup
 and ``FF`` for hold, in mode ``func``, with 5% OCV and the uncertainty.
 Overflow and DRC count are blank until the design is routed.
 
-===== ========== ============ =========== ========== ========= ======== ===== ========== ======================================
+===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Cell area  Record
-===== ========== ============ =========== ========== ========= ======== ===== ========== ======================================
+===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 001   cf2d9f1    synthesis    -124        -48.6      not run                  23,026 um2 001-first-synthesis.rst
 001   6edf87d    synthesis    0.0         0.0        not run                  22,918 um2 001-first-synthesis.rst
 002   cf2d9f1    placement    -138.1      -69.7      -4.1                     26,421 um2 002-first-placement.rst
@@ -24,7 +24,11 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 012   85fedd1    release      +83.4       0.0        +11.7     0        0     14,234 um2 012-release-bars.rst
 013   39bb5f6    sign-off     +86.9       0.0        +11.8     0        0     14,392 um2 013-spare-cells-signoff.rst
 014   39bb5f6    release      +86.9       0.0        +11.8     0        0     14,392 um2 014-release-1.1-bars.rst
-===== ========== ============ =========== ========== ========= ======== ===== ========== ======================================
+015   e5ed91c    bench        not run                                                    015-error-completions-on-disabled-queues.rst
+016   e5ed91c    sign-off     +85.5       0.0        +11.8     0        0     14,392 um2 016-metal-eco-first-signoff.rst
+017   275aa07    sign-off     +85.5       0.0        +11.8     0        0     14,392 um2 017-release-1.2-signoff.rst
+018   275aa07    release      +85.5       0.0        +11.8     0        0     14,392 um2 018-release-1.2-bars.rst
+===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
 estimated parasitics and ideal clocks, before clock tree synthesis and
@@ -79,3 +83,21 @@ kept as run 011 wrote it.
 
 Run 014 is the sign-off command with ``--release`` on run 013's build. It
 ended SIGNOFF PASS, the record check among its 28 passes.
+
+Run 015 records why the RTL changed after the freeze for release 1.2
+(error completions on a disabled queue reach the error vector) and the
+testbench runs that fail on release 1.1's RTL and pass on the new one.
+
+Run 016 is ``make signoff`` on a clean checkout of commit e5ed91c, the
+first metal-only ECO on release 1.1's layout. It ended SIGNOFF PASS, but
+CI on the same commit failed because a fresh layout of the new RTL grew
+the die, which the frozen floorplan now prevents.
+
+Run 017 is ``make signoff`` on a clean checkout of the release 1.2 commit
+275aa07. It rebuilt release 1.1 from its commit, matched its final DEF
+against ``release-1.1-final-def.sha256``, patched it and ended SIGNOFF
+PASS, with the record check passing against run 011.
+
+Run 018 is the sign-off command with ``--release`` on run 017's build. It
+ended SIGNOFF PASS, the frozen, faults and record checks among its 30
+passes.
