@@ -1,6 +1,131 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``aim`` is commit 275aa07. It changes one rule of the
+function: while the unit is enabled, an error completion on a disabled
+queue sends its error event to vector 0 and is not counted as dropped
+(interface specification, Function, Completions). The layout is release
+1.1's, patched in its routing layers with spare cells that were already
+placed. ``make signoff`` on a clean checkout of that commit (run 017)
+rebuilt release 1.1 from its own commit and checked it against the
+recorded hash of its final DEF, synthesized the new RTL, found, proved and
+routed the patch, built the hand-off views, ran the project's own checks
+and then the whole sign-off command, which ended::
+
+   SIGNOFF PASS aim: 30 passed; not applicable: lock, antenna, rebuilt,
+   levels
+
+The frozen check, started from release 1.1's final DEF with the base
+layers, pins, outline and clock tree kept, counted 0 cells added, removed,
+moved or resized and 30 nets rerouted. The record check passed against
+release 1.0's figures, so ``runs/signoff.csv`` stays as run 011 wrote it.
+``signoff run --release`` on the same build (run 018) ended SIGNOFF PASS.
+Every figure below comes from run 017 unless it names another.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: two terms in the context bank's stage 1 (``is_completion`` takes
+  ``s1_enable | s1_error``, the dropped count takes ``~s1_error``). The
+  reason and the test that fails on release 1.1's RTL are in run 015.
+  The reference model, the interface and design specifications and review
+  finding R19 follow. The testbench's ``error`` run gained four steps and
+  the context bank's unit bench four more, and a fault that reverts the
+  change stands in the sign-off configuration.
+- Layout: eight spares, an AO22 and an AND2 or OR2 from each context
+  bank's nearest group, rewired by ``flow/scripts/metal_eco.tcl`` on
+  release 1.1's routed database. ``scripts/eco_patch.py`` finds the nets
+  by simulating release 1.1's routed netlist against the new synthesized
+  one, and the patched netlist is proved equal to the new RTL before
+  routing. Only V1 and M2 to M7 of 30 nets changed. ``doc/spare_use.csv``
+  lists the spares, and the integration notes (Release 1.2: metal-only
+  ECO) say which views a chip team takes again.
+- ``make signoff`` signs the patched layout: ``make start`` rebuilds
+  release 1.1, ``make patch`` patches and finishes it. The spare check
+  reads the used list and fails on a spare wired but not listed or listed
+  but not wired. The floorplan picture marks the used spares.
+- The floorplan is frozen at release 1.0's outline
+  (``flow/floorplan_frozen.tcl``). A fresh layout of the new RTL, which CI
+  makes through placement, would otherwise have grown the die past the
+  specification's 47,800 um2 (run 016).
+
+Figures
+~~~~~~~
+
+================================= ============================ ============================
+Figure                            Release 1.1 (run 013)        Release 1.2 (run 017)
+================================= ============================ ============================
+setup, func, SS_eol / TT / FF     +86.9 / +245.7 / +312.2 ps   +85.5 / +246.6 / +311.7 ps
+hold, func, FF / TT / SS_eol      +11.8 / +20.9 / +31.1 ps     +11.8 / +20.9 / +31.1 ps
+setup, shift, SS_eol              +616.3 ps                    +614.9 ps
+worst clock slew, own report      50.6 ps                      50.6 ps
+clock insertion, skew (SS_eol)    328.5 ps latest, 25.4 ps     328.5 ps latest, 25.4 ps
+static drop, VSS / VDD            1.87% / 1.30% (estimates)    1.87% / 1.30% (estimates)
+power on the workload (TT)        59.0 mW (estimate)           59.0 mW (estimate)
+placed cells, utilization         106,931 (1,656 spare), 57.8% the same, 8 spares in use
+synthesized cells, all / logic    76,956 / 75,969              76,801 / 75,797
+wire length                       670,412 um                   670,627 um
+whole spare groups, distance      92, 23.6 um                  88, 40.7 um (bound 50)
+coverage, lines and branches      99.9%, 98.5%                 99.9%, 98.5%
+mutants caught, all and control   100% of 30, 90.0% of 20      100% of 30, 90.0% of 20
+================================= ============================ ============================
+
+Setup at SS_eol moved 1.4 ps because the port budgets' reference register
+changed, not because a path did. The run 017 record gives the paths
+through every patched net before and after (the push paths lost 47 to
+77 ps and keep over 130 ps).
+
+What was run
+~~~~~~~~~~~~
+
+- The whole sign-off command, every check, in run 017, and again with
+  ``--release`` in run 018 on the same build; the same on commit e5ed91c
+  in run 016, with the same layout.
+- The project's own checks in the same ``make signoff``: the start's hash,
+  the patch with its proof before routing, paths through the patched
+  nets at three corners, floorplan and keep-out (on the start's placed
+  DEF), power grid, spare groups with the used list, clock report, SLVT
+  share, scan shift through all 16 chains of the patched netlist, the reset
+  runs, equivalence of the new RTL with the synthesized and patched
+  netlists, the hand-off checks and the manifest (68 files).
+- The testbench on release 1.1's RTL, where the ``error`` and ``indirect``
+  runs fail, and on the new RTL (run 015).
+- CI (``make ci``) on a clean clone with an empty home.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The new RTL is laid out afresh only through placement, in CI; the
+  release's layout is the patched one.
+- ``make formal`` was not run again; the heap it proves is unchanged.
+- Everything that release 1.0 lists below as not run stays not run.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Release 1.1's misses carry over (the bench's nine runs took 49 s in
+run 017 against the advised 40 s, and the VSS drop is 1.87%), and so do
+its spares' weaker points. New ones:
+
+- The patch finder is written for this change. It knows the two functions
+  that the RTL change touched and searches one net for each, so another
+  change needs its own rule. Its random simulation is a screen; the proofs
+  are the equivalence checker's and the sign-off command's.
+- After the ECO the nearest unused AND2, OR2 and AO22 lie up to 32.5,
+  34.4 and 36.7 um away, and the nearest whole group 40.7 um. The spare
+  check's bound after an ECO, 50 um to a group left whole, is the
+  project's own choice.
+- The testbench shows that the field-write race happened but cannot see
+  whether the completions took their row through row forwarding; only the
+  context bank's unit bench shows that. The unit enable is turned off only
+  with no traffic in flight.
+- The reference model now raises its check that errors never merge on a
+  merged error group even while the unit is off, where it used to drop
+  the group silently.
+
 Release 1.1
 -----------
 
