@@ -40,6 +40,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PIN_FILE = $(PROJECT_DIR)/flow/pins_release_1_2.tcl
 export PLACE_DENSITY = 0.55
 
 # Spare groups for metal-only ECOs, inserted after global placement (specification, Spare

@@ -1,26 +1,19 @@
-source $::env(FLOORPLAN_NUMBERS)
-set block [ord::get_db_block]
+# Every signal pin goes where release 1.2 had it. The pin file holds each pin's layer,
+# centre and size, generated from that release's final DEF by scripts/pin_file.py, so a
+# fresh layout of a new netlist keeps the abstract that the chip's floorplan and routes
+# to the block were planned on. The placer then finds no pin left to place.
+source $::env(PIN_FILE)
 
-set west {}
-set east {}
-set south {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
+set missing {}
+foreach bterm [[ord::get_db_block] getBTerms] {
   if { [$bterm getSigType] in {POWER GROUND} } {
     continue
   }
-  if { [string match cpl_* $name] || [string match db_* $name] } {
-    lappend west $name
-  } elseif { [string match fire_* $name] } {
-    lappend east $name
-  } else {
-    lappend south $name
+  if { [$bterm getFirstPinPlacementStatus] eq "NONE" } {
+    lappend missing [$bterm getName]
   }
 }
-puts "pins: [llength $west] west, [llength $east] east, [llength $south] south"
-
-# fire requests leave on the east edge below the monitor's keep-out
-set east_top [expr { $::floorplan(keepout_y0) - 2.0 }]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:0-$east_top
-set_io_pin_constraint -pin_names $south -region bottom:*
+if { [llength $missing] > 0 } {
+  error "pins: [llength $missing] signal pins are not in $::env(PIN_FILE): [lrange $missing 0 9]"
+}
+puts "pins: every signal pin placed from $::env(PIN_FILE)"
