@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/pictures.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/power.mk
 
 # model, technology check and floorplan check, with their failing cases
 test-python:
