@@ -48,13 +48,10 @@ function-mutants: tech
 # SIGNOFF_FLAGS=--record also writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Release 1.2's layout is release 1.1's, rebuilt from its commit and patched in metal, so
-# the checks of the placement read the start's placed DEF and every other check the patch.
 signoff:
-	$(MAKE) --no-print-directory -j1 patch eco-paths views check-floorplan check-grid check-spares slvt-share \
+	$(MAKE) --no-print-directory -j1 finish views check-floorplan check-grid check-spares clock-report slvt-share \
 	  scan-sim reset-sim reset-sim-random equiv check-handoff SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v \
-	  EQUIV_PLACED=$(FLOW_RESULTS)/6_final.v GRID_DB=6_final.odb SPARE_USE=$(SPARE_USE_LIST) \
-	  FLOORPLAN_CHECK_DEF=$(START_FLOW)/placed.def
+	  EQUIV_PLACED=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory manifest HANDOFF_RUN="make signoff, sign-off output in $(SIGNOFF_OUT)/aim"
 	signoff run signoff/aim.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aim
 

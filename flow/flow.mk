@@ -247,8 +247,8 @@ STA_EXE ?= sta
 
 .PHONY: views check-views slvt-share
 
-# the layout the views come from: the release's metal-only ECO, or the flow's own (finish)
-LAYOUT ?= patch
+# the layout the views come from: the flow's own (finish), or a metal-only ECO's (patch)
+LAYOUT ?= finish
 
 views: $(LAYOUT)
 	$(MAKE) --no-print-directory $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS) $(VIEWS_COPIES) $(VIEWS_RESOLVED) \

@@ -16,18 +16,25 @@ PYTHON_EXE ?= python3
 # die area layer of the kit's GDS layer map
 HANDOFF_DIE_LAYER := 235/0
 
-.PHONY: check-handoff check-abstract check-models check-gds manifest
+.PHONY: check-handoff check-abstract check-abstract-release check-models check-gds manifest
 
 # every check runs, and any failure fails the target
 check-handoff:
 	@status=0; \
-	for check in check-abstract check-models check-gds; do \
+	for check in check-abstract check-abstract-release check-models check-gds; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 check-abstract:
 	python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/aim.lef --def $(FLOW_BUILD)/final.def
+
+# The chip's floorplan and its routes to the block rest on release 1.2's abstract, so a
+# new base layout must give the same LEF byte for byte (its SHA-256, from run 017).
+ABSTRACT_HASH := runs/release-1.2-abstract-lef.sha256
+
+check-abstract-release:
+	cd $(VIEWS_DIR) && sha256sum -c $(abspath $(ABSTRACT_HASH))
 
 # corner
 define handoff_model

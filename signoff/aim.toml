@@ -103,13 +103,19 @@ fails = "bench"
 # The chip's grid feeds the block through its M9 straps at the supply bumps, on a 50 um
 # grid per rail; each net is fed on every strap under a bump's 16 um pad, at three points.
 # Written by flow/scripts/ir_drop.tcl (make ir-drop) for the present strap pitch.
+# Power and the drop computed from it are taken over the workload run's traffic window,
+# one completion a cycle, between the bench's two FIGURE lines.
 [power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [["M9", 7.480, 4.220], ["M9", 7.480, 11.220], ["M9", 13.880, 4.220], ["M9", 13.880, 11.220], ["M9", 20.280, 4.220], ["M9", 20.280, 11.220], ["M9", 7.480, 47.220], ["M9", 7.480, 54.220], ["M9", 7.480, 61.220], ["M9", 13.880, 47.220], ["M9", 13.880, 54.220], ["M9", 13.880, 61.220], ["M9", 20.280, 47.220], ["M9", 20.280, 54.220], ["M9", 20.280, 61.220], ["M9", 7.480, 97.220], ["M9", 7.480, 104.220], ["M9", 7.480, 111.220], ["M9", 13.880, 97.220], ["M9", 13.880, 104.220], ["M9", 13.880, 111.220], ["M9", 20.280, 97.220], ["M9", 20.280, 104.220], ["M9", 20.280, 111.220], ["M9", 7.480, 147.220], ["M9", 7.480, 154.220], ["M9", 7.480, 161.220], ["M9", 13.880, 147.220], ["M9", 13.880, 154.220], ["M9", 13.880, 161.220], ["M9", 20.280, 147.220], ["M9", 20.280, 154.220], ["M9", 20.280, 161.220], ["M9", 7.480, 197.220], ["M9", 7.480, 204.220], ["M9", 13.880, 197.220], ["M9", 13.880, 204.220], ["M9", 20.280, 197.220], ["M9", 20.280, 204.220], ["M9", 58.680, 4.220], ["M9", 58.680, 11.220], ["M9", 65.080, 4.220], ["M9", 65.080, 11.220], ["M9", 71.480, 4.220], ["M9", 71.480, 11.220], ["M9", 58.680, 47.220], ["M9", 58.680, 54.220], ["M9", 58.680, 61.220], ["M9", 65.080, 47.220], ["M9", 65.080, 54.220], ["M9", 65.080, 61.220], ["M9", 71.480, 47.220], ["M9", 71.480, 54.220], ["M9", 71.480, 61.220], ["M9", 58.680, 97.220], ["M9", 58.680, 104.220], ["M9", 58.680, 111.220], ["M9", 65.080, 97.220], ["M9", 65.080, 104.220], ["M9", 65.080, 111.220], ["M9", 71.480, 97.220], ["M9", 71.480, 104.220], ["M9", 71.480, 111.220], ["M9", 58.680, 147.220], ["M9", 58.680, 154.220], ["M9", 58.680, 161.220], ["M9", 65.080, 147.220], ["M9", 65.080, 154.220], ["M9", 65.080, 161.220], ["M9", 71.480, 147.220], ["M9", 71.480, 154.220], ["M9", 71.480, 161.220], ["M9", 58.680, 197.220], ["M9", 58.680, 204.220], ["M9", 65.080, 197.220], ["M9", 65.080, 204.220], ["M9", 71.480, 197.220], ["M9", 71.480, 204.220], ["M9", 109.880, 4.220], ["M9", 109.880, 11.220], ["M9", 116.280, 4.220], ["M9", 116.280, 11.220], ["M9", 109.880, 47.220], ["M9", 109.880, 54.220], ["M9", 109.880, 61.220], ["M9", 116.280, 47.220], ["M9", 116.280, 54.220], ["M9", 116.280, 61.220], ["M9", 109.880, 97.220], ["M9", 109.880, 104.220], ["M9", 109.880, 111.220], ["M9", 116.280, 97.220], ["M9", 116.280, 104.220], ["M9", 116.280, 111.220], ["M9", 109.880, 147.220], ["M9", 109.880, 154.220], ["M9", 109.880, 161.220], ["M9", 116.280, 147.220], ["M9", 116.280, 154.220], ["M9", 116.280, 161.220], ["M9", 109.880, 197.220], ["M9", 109.880, 204.220], ["M9", 116.280, 197.220], ["M9", 116.280, 204.220], ["M9", 161.080, 4.220], ["M9", 161.080, 11.220], ["M9", 167.480, 4.220], ["M9", 167.480, 11.220], ["M9", 161.080, 47.220], ["M9", 161.080, 54.220], ["M9", 161.080, 61.220], ["M9", 167.480, 47.220], ["M9", 167.480, 54.220], ["M9", 167.480, 61.220], ["M9", 161.080, 97.220], ["M9", 161.080, 104.220], ["M9", 161.080, 111.220], ["M9", 167.480, 97.220], ["M9", 167.480, 104.220], ["M9", 167.480, 111.220], ["M9", 161.080, 147.220], ["M9", 161.080, 154.220], ["M9", 161.080, 161.220], ["M9", 167.480, 147.220], ["M9", 167.480, 154.220], ["M9", 167.480, 161.220], ["M9", 161.080, 197.220], ["M9", 161.080, 204.220], ["M9", 167.480, 197.220], ["M9", 167.480, 204.220], ["M9", 212.280, 4.220], ["M9", 212.280, 11.220], ["M9", 218.680, 4.220], ["M9", 218.680, 11.220], ["M9", 212.280, 47.220], ["M9", 212.280, 54.220], ["M9", 212.280, 61.220], ["M9", 218.680, 47.220], ["M9", 218.680, 54.220], ["M9", 218.680, 61.220], ["M9", 212.280, 97.220], ["M9", 212.280, 104.220], ["M9", 212.280, 111.220], ["M9", 218.680, 97.220], ["M9", 218.680, 104.220], ["M9", 218.680, 111.220], ["M9", 212.280, 147.220], ["M9", 212.280, 154.220], ["M9", 212.280, 161.220], ["M9", 218.680, 147.220], ["M9", 218.680, 154.220], ["M9", 218.680, 161.220], ["M9", 212.280, 197.220], ["M9", 212.280, 204.220], ["M9", 218.680, 197.220], ["M9", 218.680, 204.220]]
 sources.VSS = [["M9", 36.280, 22.220], ["M9", 36.280, 29.220], ["M9", 36.280, 36.220], ["M9", 42.680, 22.220], ["M9", 42.680, 29.220], ["M9", 42.680, 36.220], ["M9", 36.280, 72.220], ["M9", 36.280, 79.220], ["M9", 36.280, 86.220], ["M9", 42.680, 72.220], ["M9", 42.680, 79.220], ["M9", 42.680, 86.220], ["M9", 36.280, 122.220], ["M9", 36.280, 129.220], ["M9", 36.280, 136.220], ["M9", 42.680, 122.220], ["M9", 42.680, 129.220], ["M9", 42.680, 136.220], ["M9", 36.280, 172.220], ["M9", 36.280, 179.220], ["M9", 36.280, 186.220], ["M9", 42.680, 172.220], ["M9", 42.680, 179.220], ["M9", 42.680, 186.220], ["M9", 87.480, 22.220], ["M9", 87.480, 29.220], ["M9", 87.480, 36.220], ["M9", 93.880, 22.220], ["M9", 93.880, 29.220], ["M9", 93.880, 36.220], ["M9", 87.480, 72.220], ["M9", 87.480, 79.220], ["M9", 87.480, 86.220], ["M9", 93.880, 72.220], ["M9", 93.880, 79.220], ["M9", 93.880, 86.220], ["M9", 87.480, 122.220], ["M9", 87.480, 129.220], ["M9", 87.480, 136.220], ["M9", 93.880, 122.220], ["M9", 93.880, 129.220], ["M9", 93.880, 136.220], ["M9", 87.480, 172.220], ["M9", 87.480, 179.220], ["M9", 87.480, 186.220], ["M9", 93.880, 172.220], ["M9", 93.880, 179.220], ["M9", 93.880, 186.220], ["M9", 132.280, 22.220], ["M9", 132.280, 29.220], ["M9", 132.280, 36.220], ["M9", 138.680, 22.220], ["M9", 138.680, 29.220], ["M9", 138.680, 36.220], ["M9", 145.080, 22.220], ["M9", 145.080, 29.220], ["M9", 145.080, 36.220], ["M9", 132.280, 72.220], ["M9", 132.280, 79.220], ["M9", 132.280, 86.220], ["M9", 138.680, 72.220], ["M9", 138.680, 79.220], ["M9", 138.680, 86.220], ["M9", 145.080, 72.220], ["M9", 145.080, 79.220], ["M9", 145.080, 86.220], ["M9", 132.280, 122.220], ["M9", 132.280, 129.220], ["M9", 132.280, 136.220], ["M9", 138.680, 122.220], ["M9", 138.680, 129.220], ["M9", 138.680, 136.220], ["M9", 145.080, 122.220], ["M9", 145.080, 129.220], ["M9", 145.080, 136.220], ["M9", 132.280, 172.220], ["M9", 132.280, 179.220], ["M9", 132.280, 186.220], ["M9", 138.680, 172.220], ["M9", 138.680, 179.220], ["M9", 138.680, 186.220], ["M9", 145.080, 172.220], ["M9", 145.080, 179.220], ["M9", 145.080, 186.220], ["M9", 183.480, 22.220], ["M9", 183.480, 29.220], ["M9", 183.480, 36.220], ["M9", 189.880, 22.220], ["M9", 189.880, 29.220], ["M9", 189.880, 36.220], ["M9", 196.280, 22.220], ["M9", 196.280, 29.220], ["M9", 196.280, 36.220], ["M9", 183.480, 72.220], ["M9", 183.480, 79.220], ["M9", 183.480, 86.220], ["M9", 189.880, 72.220], ["M9", 189.880, 79.220], ["M9", 189.880, 86.220], ["M9", 196.280, 72.220], ["M9", 196.280, 79.220], ["M9", 196.280, 86.220], ["M9", 183.480, 122.220], ["M9", 183.480, 129.220], ["M9", 183.480, 136.220], ["M9", 189.880, 122.220], ["M9", 189.880, 129.220], ["M9", 189.880, 136.220], ["M9", 196.280, 122.220], ["M9", 196.280, 129.220], ["M9", 196.280, 136.220], ["M9", 183.480, 172.220], ["M9", 183.480, 179.220], ["M9", 183.480, 186.220], ["M9", 189.880, 172.220], ["M9", 189.880, 179.220], ["M9", 189.880, 186.220], ["M9", 196.280, 172.220], ["M9", 196.280, 179.220], ["M9", 196.280, 186.220]]
 
-# Release 1.2 is release 1.1's layout patched in metal only: make rebuilds release 1.1 from
-# its commit into build/start and checks it against the recorded hash of its final DEF.
-[frozen]
-start = "build/start/build/flow/final.def"
-keep = ["base_layers", "pins", "outline", "clock_tree"]
-reason = "a metal-only ECO on release 1.1's spare cells; no spare flop is used, so the clock tree keeps its cells, places and sinks"
+# Power outside the SRAMs on the traffic window: at most 85% of release 1.2's, which
+# measured 20.729 mW on its own layout (run 019: 62.742 mW in all, 42.012 in the SRAMs).
+# The SRAM views charge their clock pin on every edge whatever the enable, so the total
+# is reported beside it and not judged.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.620
