@@ -14,9 +14,9 @@ ran with each. ``scripts/power_breakdown.py`` then split each window's
 ``power/instances.tsv`` by unit, cell class and SRAM; ``make
 power-breakdown`` runs both steps on the present build. The logic cells,
 which synthesis leaves without a hierarchical name, are charged to the unit
-of the first named register, gate or SRAM that they feed, read from the
-final DEF. Every figure rests on the SRAMs' typical-only views and is an
-estimate.
+that most of the first named registers, gates or SRAMs that they feed
+belong to, read from the final DEF, and so are the clock tree's buffers.
+Every figure rests on the SRAMs' typical-only views and is an estimate.
 
 Figures
 -------
@@ -44,7 +44,7 @@ The command's figures (mW)
    power_mw - macro_power_mw 17.342 20.729  15.243
    ========================= ====== ======= ======
 
-By unit, logic charged to the unit it feeds (mW)
+By unit, logic and clock buffers charged to the unit that most of their loads belong to (mW)
 
 ::
 

@@ -4,9 +4,9 @@
 Each window is one output folder of `signoff run --only power`: its report.json gives the
 command's figures, power/instances.tsv each instance's internal, switching and leakage
 power, and activity/activity.tcl the activity it was computed with. The final DEF gives
-the connectivity, so that logic cells, which synthesis leaves without a hierarchical
-name, are charged to the unit of the first named register, clock gate or SRAM that they
-feed.
+the connectivity, so that logic cells and clock buffers, which have no hierarchical name,
+are charged to the unit that most of the first named registers, clock gates or SRAMs that
+they feed belong to.
 
 Fails when a window lacks a figure, a table or the activity of an SRAM pin, when a net
 has no driver or two, or when the instances' sum and the command's power_mw differ by
@@ -256,7 +256,8 @@ def main():
 
     keys = UNITS + ["ports", "SRAMs"]
     rows = [[key] + [mw(data["units"].get(key, 0.0)) for _, data in windows] for key in keys]
-    text.append(table("By unit, logic charged to the unit it feeds (mW)", ["unit"] + names, rows))
+    text.append(table("By unit, logic and clock buffers charged to the unit that most of their loads belong to (mW)",
+                      ["unit"] + names, rows))
 
     rows = [[kind, windows[0][1]["class_counts"][kind]] + [mw(data["classes"].get(kind, 0.0)) for _, data in windows]
             for kind in CLASSES]
