@@ -83,6 +83,7 @@ module aim #(
   aim_ingress u_ingress (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .init_active    (init_active),
     .cfg_enable     (cfg_enable),
     .cpl_valid      (cpl_valid),
@@ -133,6 +134,7 @@ module aim #(
   aim_qctx u_qctx (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .init_active         (init_active),
     .init_row            (init_row),
     .bank_valid          (bank_valid),
@@ -249,6 +251,7 @@ module aim #(
   aim_fire u_fire (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .req_valid   (fire_req_valid),
     .req_data    (fire_req_data),
     .credit_use  (credit_use),

@@ -3,6 +3,7 @@ module aim_fire #(
 ) (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
 
   input  logic [3:0]      req_valid,
   input  logic [3:0][31:0] req_data,
@@ -73,7 +74,23 @@ module aim_fire #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a request is pushed unless it is the only one and bypasses an empty queue
+  logic queue_load;
+  logic queue_clk;
+
+  assign queue_load = ((req_valid != 4'd0) & (fire_valid | (count != '0)))
+                    | (req_valid[0] & req_valid[1]) | (req_valid[0] & req_valid[2])
+                    | (req_valid[0] & req_valid[3]) | (req_valid[1] & req_valid[2])
+                    | (req_valid[1] & req_valid[3]) | (req_valid[2] & req_valid[3]);
+
+  aim_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (push[b]) begin
         queue[push_slot[b]] <= req_data[b][ENTRY_BITS-1:0];
@@ -84,9 +101,25 @@ module aim_fire #(
   always_ff @(posedge clk) begin
     if (rst) begin
       fire_valid <= 1'b0;
-      fire_data <= '0;
     end else if (output_free) begin
       fire_valid <= pop || bypass;
+    end
+  end
+
+  // fire_ready is left out of the enable, as it is a port
+  logic output_clk;
+
+  aim_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      ((count != '0) | (req_valid != 4'd0) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (rst) begin
+      fire_data <= '0;
+    end else if (output_free) begin
       if (pop) begin
         fire_data <= {4'd0, queue[head]};
       end else if (bypass) begin
@@ -183,6 +216,8 @@ module aim_fire #(
         else $error("fire credits exceed the queue");
       assert ((credit_use & ~credit_held) == 4'd0)
         else $error("fire credit used without being held");
+      assert (push == 4'd0 || queue_load)
+        else $error("fire queue written with its clock gated");
     end
   end
 `endif

@@ -3,6 +3,7 @@ module aim_ingress
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              init_active,
   input  logic              cfg_enable,
 
@@ -75,9 +76,6 @@ module aim_ingress
     if (~head_valid | advance) begin
       head_pair <= spare_valid ? spare_pair : port_pair;
     end
-    if (accept & head_valid & ~(advance & ~spare_valid)) begin
-      spare_pair <= port_pair;
-    end
   end
 
   // head pair
@@ -123,6 +121,23 @@ module aim_ingress
   // pairs taken while disabled are discarded whatever the room
   assign advance = head_valid & (~cfg_enable | (&fits));
 
+  // The spare loads only behind a head that stalls, because the ports are closed while it is
+  // full. A head stalls only on a bank without room for two, and that is known from registers.
+  logic spare_clk;
+
+  aim_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      ((head_valid & ~(&room_two)) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    if (accept & head_valid & ~(advance & ~spare_valid)) begin
+      spare_pair <= port_pair;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       dropped_inc <= 1'b0;
@@ -136,6 +151,7 @@ module aim_ingress
     aim_qctx_fifo u_fifo (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .push           (advance & cfg_enable),
       .cpl_here       (cpl_here[b]),
       .cpl_queue      (head_cpl_queue),

@@ -1,6 +1,7 @@
 module aim_qctx (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              init_active,
   input  logic [7:0]        init_row,
 
@@ -53,7 +54,17 @@ module aim_qctx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a bank issues the command only while it is pending and not yet taken
+  logic ind_data_clk;
+
+  aim_clock_gate u_ind_data_gate (
+    .clk         (clk),
+    .enable      ((ind_valid & ~ind_taken) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (ind_data_clk)
+  );
+
+  always_ff @(posedge ind_data_clk) begin
     if (|ind_issue) begin
       ind_data <= ind_wdata;
     end
@@ -76,7 +87,16 @@ module aim_qctx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic ind_rdata_clk;
+
+  aim_clock_gate u_ind_rdata_gate (
+    .clk         (clk),
+    .enable      ((|ind_finish) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (ind_rdata_clk)
+  );
+
+  always_ff @(posedge ind_rdata_clk) begin
     if (|ind_finish) begin
       ind_rdata <= finished_context;
     end
@@ -89,6 +109,7 @@ module aim_qctx (
     aim_qctx_bank u_bank (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .init_active    (init_active),
       .init_row       (init_row),
       .fifo_valid     (bank_valid[b]),

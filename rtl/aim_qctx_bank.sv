@@ -3,6 +3,7 @@ module aim_qctx_bank
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        init_active,
   input  logic [7:0]  init_row,
 
@@ -128,7 +129,18 @@ module aim_qctx_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A stage's data is read only while the stage is valid, so it loads only as the stage
+  // fills. The forward flags still load in every cycle.
+  logic s1_clk;
+
+  aim_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (fifo_go | ind_go | rst),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     if (fifo_go) begin
       s1_kind <= fifo_doorbell ? KIND_DOORBELL : KIND_COMPLETION;
       s1_half <= fifo_queue[2];
@@ -148,6 +160,9 @@ module aim_qctx_bank
     end
     s1_cmd <= ind_cmd;
     s1_row <= issue_row;
+  end
+
+  always_ff @(posedge clk) begin
     s1_forward <= s2_valid & (s2_row == issue_row);
     s1_same_half <= s2_half == issue_half;
   end
@@ -223,6 +238,8 @@ module aim_qctx_bank
   aim_qctx_event_buffer u_events (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
+    .stage_valid     (s1_valid),
     .push            (push),
     .push_vector     (push_vector),
     .push_win_events (push_win_events),
@@ -252,7 +269,16 @@ module aim_qctx_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic s2_clk;
+
+  aim_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_kind <= s1_kind;
     s2_half <= s1_half;
     s2_row <= s1_row;
@@ -351,7 +377,16 @@ module aim_qctx_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic s3_clk;
+
+  aim_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
     s3_row <= s2_row;
     s3_half <= s2_half;
     s3_context <= new_context;

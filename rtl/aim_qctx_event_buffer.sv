@@ -1,7 +1,10 @@
 module aim_qctx_event_buffer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
+  // push is never asserted without stage_valid
+  input  logic        stage_valid,
   input  logic        push,
   input  logic [9:0]  push_vector,
   input  logic [7:0]  push_win_events,
@@ -43,10 +46,31 @@ module aim_qctx_event_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the gates take the bank's stage valid in place of push, which is too late for an enable
+  logic out_clk;
+  logic spare_clk;
+
+  aim_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (((stage_valid | spare_valid) & (~vev_valid | vev_ready)) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (~vev_valid | take) begin
       out_event <= spare_valid ? spare_event : incoming;
     end
+  end
+
+  aim_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      ((stage_valid & vev_valid) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
     if (push & ~(~vev_valid | (take & ~spare_valid))) begin
       spare_event <= incoming;
     end
@@ -76,6 +100,8 @@ module aim_qctx_event_buffer (
     if (reset_seen && !rst) begin
       assert (!(push && spare_valid && !take))
         else $error("event buffer overflow");
+      assert (!(push && !stage_valid))
+        else $error("event pushed outside a valid stage");
     end
   end
 `endif

@@ -1,6 +1,7 @@
 module aim_qctx_fifo (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // completion and doorbell pushed in one cycle, completion first
   input  logic        push,
@@ -122,7 +123,17 @@ module aim_qctx_fifo (
   assign appends = {1'b0, young_moves} + {1'b0, append_two};
 
   // youngest entry: merged, or the last of the new entries
-  always_ff @(posedge clk) begin
+  // push comes too late for a clock enable, so the gates use the steering of the head alone
+  logic young_clk;
+
+  aim_clock_gate u_young_gate (
+    .clk         (clk),
+    .enable      (cpl_here | db_here | rst),
+    .test_enable (scan_en),
+    .gated_clk   (young_clk)
+  );
+
+  always_ff @(posedge young_clk) begin
     if (push) begin
       if (db_here) begin
         young_doorbell <= 1'b1;
@@ -160,26 +171,59 @@ module aim_qctx_fifo (
   assign moved_data = merge ? merged_data : young_data;
   assign moved_solicited = young_solicited | (merge & cpl_solicited);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
+  // an entry is written at write_index when the youngest entry moves or a completion comes
+  // with a doorbell, and at the next index only for a completion with a doorbell
+  logic head_both;
+  logic head_moves;
+
+  assign head_both = cpl_here & db_here;
+  assign head_moves = (cpl_here | db_here) & young_valid;
+
+  for (genvar i = 0; i < 3; i++) begin : g_older
+    logic        entry_clk;
+    logic        entry_doorbell;
+    logic [10:0] entry_queue;
+    logic [7:0]  entry_count;
+    logic [31:0] entry_data;
+    logic        entry_solicited;
+    logic        entry_error;
+    logic        entry_disarm;
+
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (((head_moves | head_both) & (write_index == 2'(i)))
+                    | (head_both & (write_next == 2'(i))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if ((young_moves && write_index == 2'(i)) || (cpl_first && write_index == 2'(i))) begin
-        older_doorbell[i] <= cpl_first ? 1'b0 : young_doorbell;
-        older_queue[i] <= cpl_first ? cpl_queue : young_queue;
-        older_count[i] <= cpl_first ? 8'd1 : moved_count;
-        older_data[i] <= cpl_first ? cpl_bytes : moved_data;
-        older_solicited[i] <= cpl_first ? cpl_solicited : moved_solicited;
-        older_error[i] <= cpl_first ? cpl_error : young_error;
-        older_disarm[i] <= cpl_first ? 1'b0 : young_disarm;
+        entry_doorbell <= cpl_first ? 1'b0 : young_doorbell;
+        entry_queue <= cpl_first ? cpl_queue : young_queue;
+        entry_count <= cpl_first ? 8'd1 : moved_count;
+        entry_data <= cpl_first ? cpl_bytes : moved_data;
+        entry_solicited <= cpl_first ? cpl_solicited : moved_solicited;
+        entry_error <= cpl_first ? cpl_error : young_error;
+        entry_disarm <= cpl_first ? 1'b0 : young_disarm;
       end else if (append_two && young_stays && write_next == 2'(i)) begin
-        older_doorbell[i] <= 1'b0;
-        older_queue[i] <= cpl_queue;
-        older_count[i] <= 8'd1;
-        older_data[i] <= cpl_bytes;
-        older_solicited[i] <= cpl_solicited;
-        older_error[i] <= cpl_error;
-        older_disarm[i] <= 1'b0;
+        entry_doorbell <= 1'b0;
+        entry_queue <= cpl_queue;
+        entry_count <= 8'd1;
+        entry_data <= cpl_bytes;
+        entry_solicited <= cpl_solicited;
+        entry_error <= cpl_error;
+        entry_disarm <= 1'b0;
       end
     end
+
+    assign older_doorbell[i] = entry_doorbell;
+    assign older_queue[i] = entry_queue;
+    assign older_count[i] = entry_count;
+    assign older_data[i] = entry_data;
+    assign older_solicited[i] = entry_solicited;
+    assign older_error[i] = entry_error;
+    assign older_disarm[i] = entry_disarm;
   end
 
   // pointers

@@ -231,9 +231,19 @@ module aim_regs
     end
   end
 
+  // registers written by a bridge access change only in BRIDGE_EXEC
+  logic exec_clk;
+
+  aim_clock_gate u_exec_gate (
+    .clk         (clk),
+    .enable      (exec | rst),
+    .test_enable (scan_en),
+    .gated_clk   (exec_clk)
+  );
+
   // The response is held from here until the next request, so the APB side
   // can sample it at any time after it has seen the acknowledge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exec_clk) begin
     if (exec) begin
       resp_rdata <= accept ? read_value : '0;
       resp_error <= !accept;
@@ -247,7 +257,7 @@ module aim_regs
   assign window_written = {copy_strb[1] ? copy_wdata[15:8] : window[15:8],
                            copy_strb[0] ? copy_wdata[7:0] : window[7:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exec_clk) begin
     if (rst) begin
       ctrl_enable <= 1'b0;
       window <= WINDOW_RESET;
@@ -265,27 +275,59 @@ module aim_regs
   assign cfg_window = window;
 
   // event counters
-  always_ff @(posedge clk) begin
+  // a counter holds unless it counts or a write can clear it
+  logic dropped_clk;
+  logic overruns_clk;
+  logic owed_clk;
+
+  aim_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      ((dropped_count != 2'd0) | exec | rst),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_clk)
+  );
+
+  aim_clock_gate u_overruns_gate (
+    .clk         (clk),
+    .enable      (overrun_inc | exec | rst),
+    .test_enable (scan_en),
+    .gated_clk   (overruns_clk)
+  );
+
+  aim_clock_gate u_owed_gate (
+    .clk         (clk),
+    .enable      ((refused_count != 3'd0) | exec | rst),
+    .test_enable (scan_en),
+    .gated_clk   (owed_clk)
+  );
+
+  always_ff @(posedge dropped_clk) begin
     if (rst) begin
       dropped <= '0;
-      overruns <= '0;
-      owed <= '0;
+    end else if (counter_clear && hit_dropped) begin
+      dropped <= {14'd0, dropped_count};
     end else begin
-      if (counter_clear && hit_dropped) begin
-        dropped <= {14'd0, dropped_count};
-      end else begin
-        dropped <= saturating_add(dropped, {1'b0, dropped_count});
-      end
-      if (counter_clear && hit_overruns) begin
-        overruns <= {15'd0, overrun_inc};
-      end else begin
-        overruns <= saturating_add(overruns, {2'd0, overrun_inc});
-      end
-      if (counter_clear && hit_owed) begin
-        owed <= {13'd0, refused_count};
-      end else begin
-        owed <= saturating_add(owed, refused_count);
-      end
+      dropped <= saturating_add(dropped, {1'b0, dropped_count});
+    end
+  end
+
+  always_ff @(posedge overruns_clk) begin
+    if (rst) begin
+      overruns <= '0;
+    end else if (counter_clear && hit_overruns) begin
+      overruns <= {15'd0, overrun_inc};
+    end else begin
+      overruns <= saturating_add(overruns, {2'd0, overrun_inc});
+    end
+  end
+
+  always_ff @(posedge owed_clk) begin
+    if (rst) begin
+      owed <= '0;
+    end else if (counter_clear && hit_owed) begin
+      owed <= {13'd0, refused_count};
+    end else begin
+      owed <= saturating_add(owed, refused_count);
     end
   end
 
@@ -322,7 +364,7 @@ module aim_regs
 
   // Target, index and data words ignore writes while a command is pending,
   // because they are the command's operands until it is done.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge exec_clk) begin
     if (rst) begin
       target <= 1'b0;
       index <= '0;
@@ -342,7 +384,16 @@ module aim_regs
   // a queue context fills only the two low words
   assign row_read = ind_target ? ind_rdata : {64'd0, ind_rdata[63:0]};
 
-  always_ff @(posedge clk) begin
+  logic data_clk;
+
+  aim_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_done | exec | rst),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     for (int w = 0; w < 4; w++) begin
       if (rst) begin
         data[w] <= '0;

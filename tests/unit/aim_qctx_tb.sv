@@ -51,6 +51,7 @@ module aim_qctx_tb;
   aim_ingress u_ingress (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (1'b0),
     .init_active    (init_active),
     .cfg_enable     (cfg_enable),
     .cpl_valid      (cpl_valid),
@@ -74,6 +75,7 @@ module aim_qctx_tb;
   aim_qctx u_qctx (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (1'b0),
     .init_active         (init_active),
     .init_row            (init_row),
     .bank_valid          (bank_valid),

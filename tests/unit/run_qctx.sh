@@ -10,6 +10,8 @@ mkdir -p "$build"
 verilator --binary --timing -j 4 --assert --timescale 1ns/1ps \
   --top-module aim_qctx_tb --Mdir "$build" -o aim_qctx_tb \
   "$rtl/aim_pkg.sv" \
+  "$rtl/aim_clock_gate.sv" \
+  "$root/tests/unit/cells/ICGx1_ASAP7_75t_L.sv" \
   "$root/tb/macros/fakeram_256x128.sv" \
   "$rtl/aim_sram_256x128.sv" \
   "$rtl/aim_qctx_fifo.sv" \
