@@ -63,14 +63,6 @@ module aim_heap (
   logic [14:0] window_last [WINDOWS];
   logic window_split [WINDOWS];
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < WINDOWS; j++) begin
-      window_first[j] <= now_tick + 15'd1;
-      window_last[j] <= now_tick + 15'd1023;
-      window_split[j] <= ((now_tick + 15'd1) >> 10) != ((now_tick + 15'd1023) >> 10);
-    end
-  end
-
   // same result as ahead(), with the deadline placed in the first or second block
   function automatic logic [1:0] place(input logic [14:0] deadline, input logic [14:0] first,
                                        input logic [14:0] last, input logic split);
@@ -118,10 +110,23 @@ module aim_heap (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      request_entry[b] <= {ins_vector[b], ins_deadline[b]};
+  // an entry is read only with its valid, so it loads only with it
+  for (genvar b = 0; b < 4; b++) begin : g_request
+    logic gated_clk;
+    logic [24:0] entry;
+
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ins_valid[b] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry <= {ins_vector[b], ins_deadline[b]};
     end
+
+    assign request_entry[b] = entry;
   end
 
   always_comb begin
@@ -135,7 +140,8 @@ module aim_heap (
     if (queue_full) begin
       request_grant = '0;
     end
-    queue_push = |request_grant;
+    // equal to |request_grant, written out to keep the entry gates' enables shallow
+    queue_push = (|request_valid) && !queue_full;
     queue_push_entry = '0;
     for (int b = 0; b < 4; b++) begin
       if (request_grant[b]) begin
@@ -161,6 +167,7 @@ module aim_heap (
   aim_heap_queue u_queue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (queue_push),
     .push_entry (queue_push_entry),
     .pop        (queue_pop),
@@ -176,6 +183,29 @@ module aim_heap (
   logic [9:0] token_count [LEVELS];
   logic [24:0] token_entry [LEVELS];
   logic [24:0] token_item [LEVELS];
+  logic issue_slot;
+
+  // Stage clocks. The data of level j is read only while level j holds an operation,
+  // which always comes from level j-1 in the cycle before (from an issue slot for the
+  // root), so it loads only after such a cycle. Stage LEVELS clocks the level 9 write.
+  logic stage_load [LEVELS+1];
+  logic stage_clk [LEVELS+1];
+
+  always_comb begin
+    stage_load[0] = issue_slot;
+    for (int j = 1; j <= LEVELS; j++) begin
+      stage_load[j] = (token_op[j-1] != OP_NONE);
+    end
+  end
+
+  for (genvar j = 0; j <= LEVELS; j++) begin : g_stage
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[j] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[j])
+    );
+  end
 
   logic [9:0] left_count [LEVELS];
   logic [24:0] left_entry [LEVELS];
@@ -247,12 +277,35 @@ module aim_heap (
       end
     end
 
-    always_ff @(posedge clk) begin
-      late_lower[q] <= lower;
-      late_position[q] <= lower ? token_position[LOWER][5:0] : token_position[UPPER][5:0];
-      late_count[q] <= lower ? new_count[LOWER][7:0] : new_count[UPPER][7:0];
-      late_entry[q] <= lower ? new_entry[LOWER] : new_entry[UPPER];
+    logic gated_clk;
+    logic lower_write;
+    logic [5:0] position;
+    logic [7:0] count;
+    logic [24:0] entry;
+
+    // read only with late_valid, so they load only when it is set
+    if (q == 2) begin : g_shared_clock
+      assign gated_clk = stage_clk[UPPER+1];
+    end else begin : g_own_clock
+      aim_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((token_op[UPPER] != OP_NONE) || (token_op[LOWER] != OP_NONE) || rst),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
     end
+
+    always_ff @(posedge gated_clk) begin
+      lower_write <= lower;
+      position <= lower ? token_position[LOWER][5:0] : token_position[UPPER][5:0];
+      count <= lower ? new_count[LOWER][7:0] : new_count[UPPER][7:0];
+      entry <= lower ? new_entry[LOWER] : new_entry[UPPER];
+    end
+
+    assign late_lower[q] = lower_write;
+    assign late_position[q] = position;
+    assign late_count[q] = count;
+    assign late_entry[q] = entry;
   end
 
   // flop levels with the late writes applied, for the checks
@@ -338,18 +391,20 @@ module aim_heap (
       assign index = 8'((1 << (j + 1)) + 32'(position));
 
       logic [LEVELS-j-2:0] count;
+      logic [24:0] entry;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[j]) begin
         if (token_op[j+1] != OP_NONE && token_position[j+1] == position) begin
           count <= new_count[j+1][LEVELS-j-2:0];
-          quad_entry[j][k] <= new_entry[j+1];
+          entry <= new_entry[j+1];
         end else begin
           count <= node_count[index[6:0]][LEVELS-j-2:0];
-          quad_entry[j][k] <= node_entry[index[6:0]];
+          entry <= node_entry[index[6:0]];
         end
       end
 
       assign quad_count[j][k] = 10'(count);
+      assign quad_entry[j][k] = entry;
     end
   end
 
@@ -449,8 +504,11 @@ module aim_heap (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
     level8_pair <= level8_view[53:0];
+  end
+
+  always_ff @(posedge stage_clk[9]) begin
     level9_pair <= level9_view[51:0];
   end
 
@@ -466,9 +524,13 @@ module aim_heap (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each is read only while its pending flag is set
+  always_ff @(posedge stage_clk[8]) begin
     level7_position <= token_position[7][6:0];
     level7_word <= {new_count[7][2:0], new_entry[7]};
+  end
+
+  always_ff @(posedge stage_clk[9]) begin
     level8_row <= token_position[8][7:1];
     level8_word <= level8_pair;
     if (token_position[8][0]) begin
@@ -476,6 +538,9 @@ module aim_heap (
     end else begin
       level8_word[26:0] <= {new_count[8][1:0], new_entry[8]};
     end
+  end
+
+  always_ff @(posedge stage_clk[10]) begin
     level9_row <= token_position[9][8:1];
     level9_word <= level9_pair;
     if (token_position[9][0]) begin
@@ -617,7 +682,6 @@ module aim_heap (
   end
 
   // issue: every second cycle, pops before inserts
-  logic issue_slot;
   logic root_passed;
   logic [1:0] issue_op;
 
@@ -660,29 +724,26 @@ module aim_heap (
     end
   end
 
-  always_ff @(posedge clk) begin
-    token_entry[0] <= node_entry[1];
-    token_item[0] <= queue_head;
-    for (int j = 1; j < LEVELS; j++) begin
-      token_entry[j] <= next_entry[j-1];
-      token_item[j] <= next_item[j-1];
-    end
-  end
-
   // position and count as wide as the level needs
   assign token_position[0] = '0;
 
   for (genvar j = 0; j < LEVELS; j++) begin : g_token
     logic [LEVELS-j-1:0] count;
+    logic [24:0] entry;
+    logic [24:0] item;
 
     if (j == 0) begin : g_root
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[0]) begin
+        entry <= node_entry[1];
+        item <= queue_head;
         count <= node_count[1];
       end
     end else begin : g_lower
       logic [j-1:0] position;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[j]) begin
+        entry <= next_entry[j-1];
+        item <= next_item[j-1];
         position <= j'({token_position[j-1][7:0], next_side[j-1]});
         count <= next_count[j-1][LEVELS-j-1:0];
       end
@@ -691,6 +752,46 @@ module aim_heap (
     end
 
     assign token_count[j] = 10'(count);
+    assign token_entry[j] = entry;
+    assign token_item[j] = item;
+  end
+
+  // window copies
+  logic [WINDOWS-1:0] window_load;
+
+  // A copy loads only ahead of a cycle in which one of its levels decides. The root
+  // check reads the last copy in every issue slot, so that copy also loads in the
+  // cycle before each slot.
+  always_comb begin
+    window_load[0] = issue_slot || (token_op[0] != OP_NONE) || (token_op[1] != OP_NONE)
+                     || (token_op[2] != OP_NONE);
+    window_load[1] = (token_op[3] != OP_NONE) || (token_op[4] != OP_NONE)
+                     || (token_op[5] != OP_NONE) || (token_op[6] != OP_NONE);
+    window_load[2] = !issue_slot || (token_op[7] != OP_NONE) || (token_op[8] != OP_NONE);
+  end
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_window
+    logic gated_clk;
+    logic [14:0] first;
+    logic [14:0] last;
+    logic split;
+
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (window_load[w] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      first <= now_tick + 15'd1;
+      last <= now_tick + 15'd1023;
+      split <= ((now_tick + 15'd1) >> 10) != ((now_tick + 15'd1023) >> 10);
+    end
+
+    assign window_first[w] = first;
+    assign window_last[w] = last;
+    assign window_split[w] = split;
   end
 
   // owed-insert map
@@ -774,8 +875,17 @@ module aim_heap (
             else $error("heap: level %0d child occupancy order", j);
         end
       end
-      assert (root_passed == ((node_count[1] != 10'd0) && !ahead(node_entry[1][14:0], now_next)))
+      // the last window copy is current only in issue slots, the one cycle the check is read
+      assert (!issue_slot || root_passed == ((node_count[1] != 10'd0) && !ahead(node_entry[1][14:0], now_next)))
         else $error("heap: root passed");
+
+      // window copies wherever they are read
+      for (int j = 0; j < LEVELS; j++) begin
+        assert (token_op[j] == OP_NONE || (window_first[j/4] == now_next && window_last[j/4] == now_next + 15'd1022))
+          else $error("heap: level %0d window copy out of date", j);
+      end
+      assert (!issue_slot || (window_first[WINDOWS-1] == now_next && window_last[WINDOWS-1] == now_next + 15'd1022))
+        else $error("heap: root window copy out of date");
 
       // order and occupancy of the flop levels, allowing for the operation between a parent and its child
       for (int h = 1; h < 64; h++) begin

@@ -5,6 +5,7 @@ module aim_heap_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_entry,
   input  logic             pop,
@@ -21,11 +22,28 @@ module aim_heap_queue #(
   logic [DEPTH_LOG2-1:0] read_pointer;
   logic [DEPTH_LOG2:0] used;
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_entry;
+  // storage, one gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic write;
+    logic gated_clk;
+    logic [WIDTH-1:0] entry;
+
+    assign write = push && (write_pointer == DEPTH_LOG2'(i));
+
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write | rst),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (write) begin
+        entry <= push_entry;
+      end
     end
+
+    assign entries[i] = entry;
   end
 
   // pointers and fill level

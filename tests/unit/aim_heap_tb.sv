@@ -217,7 +217,10 @@ module aim_heap_tb;
   // request and take drivers
   always @(negedge clk) begin
     for (int b = 0; b < 4; b++) begin
+      // data without a valid is noise, which must never reach the heap
       ins_valid[b] <= 1'b0;
+      ins_vector[b] <= 10'($urandom);
+      ins_deadline[b] <= 15'($urandom);
       if (!rst && !init_active && pending_send[b].size() > 0) begin
         int v;
         v = pending_send[b].pop_front();
@@ -471,6 +474,21 @@ module aim_heap_tb;
     set_takes(100);
     drain(100000);
     phase_done("stall");
+
+    // lone inserts into a deep heap, with the tick moving every cycle
+    tick_period = 8;
+    for (int i = 1; i <= 400; i++) begin
+      @(negedge clk);
+      activate(i, 900 + i % 100, 1'b0);
+    end
+    repeat (2000) @(negedge clk);
+    tick_period = 1;
+    for (int i = 0; i < 20; i++) begin
+      activate(500 + i, 300 + 20 * i, 1'b0);
+      repeat (24) @(negedge clk);
+    end
+    drain(100000);
+    phase_done("deep");
 
     // every activation came back exactly once
     for (int w = 1; w < VECTORS; w++) begin
