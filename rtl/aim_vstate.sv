@@ -122,8 +122,19 @@ module aim_vstate #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
+  // The skid is read only after a cycle in which its channel accepted an event,
+  // so its clock runs only in those cycles.
+  for (genvar c = 0; c < 4; c++) begin : g_skid
+    logic skid_clk;
+
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((vev_valid[c] && vev_ready[c]) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
       if (!skid_valid[c]) begin
         skid_vector[c] <= cand_vector[c];
         skid_win_events[c] <= cand_win_events[c];
@@ -182,7 +193,16 @@ module aim_vstate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  aim_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      ((ind_finish != 4'd0) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (ind_finish[b]) begin
         ind_rdata <= bank_row[b];
@@ -259,6 +279,7 @@ module aim_vstate #(
     ) u_bank (
       .clk             (clk),
       .rst             (rst),
+      .scan_en         (scan_en),
       .init_active     (init_active),
       .init_row        (init_row),
       .now_tick        (now_tick),

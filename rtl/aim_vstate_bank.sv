@@ -4,6 +4,7 @@ module aim_vstate_bank #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              init_active,
   input  logic [7:0]        init_row,
   input  logic [14:0]       now_tick,
@@ -190,7 +191,17 @@ module aim_vstate_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // every load has a candidate for this bank
+  logic pick_clk;
+
+  aim_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (source_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
     if (pick_load) begin
       pick <= source;
     end
@@ -267,8 +278,19 @@ module aim_vstate_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+  // Each entry's clock runs while a picked event waits and the entry is the tail or
+  // the youngest. The merge compare stays out of the enable because of its depth.
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic entry_clk;
+
+    aim_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((pick_valid && (queue_tail == 2'(i) || youngest == 2'(i))) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if ((queue_append && queue_tail == 2'(i)) || (queue_merge && youngest == 2'(i))) begin
         queue[i] <= write_event;
       end
@@ -329,7 +351,16 @@ module aim_vstate_bank #(
   assign credit_use = event_issue || check_issue;
 
   // sweep progress
-  always_ff @(posedge clk) begin
+  logic sweep_clk;
+
+  aim_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_start || (idle_slot && sweep_ready) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
     if (rst) begin
       sweep_pending <= 1'b0;
       sweep_row <= 8'd0;
@@ -390,7 +421,20 @@ module aim_vstate_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // any_issue flattened, so that the gate enable stays shallow
+  logic op_load;
+  logic op_clk;
+
+  assign op_load = read_slot && (((event_available || fetch_valid) && credit_held) || sweep_ready || ind_request);
+
+  aim_clock_gate u_op_gate (
+    .clk         (clk),
+    .enable      (op_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
     if (any_issue) begin
       op_kind <= issue_kind;
       op_row <= issue_row;
@@ -398,9 +442,6 @@ module aim_vstate_bank #(
       op_cmd <= ind_cmd;
       // the operation in its second update cycle writes in the next cycle
       op_forward <= u2_valid && (op_row == issue_row);
-    end
-    if (u2_valid) begin
-      w_row <= op_row;
     end
   end
 
@@ -486,17 +527,39 @@ module aim_vstate_bank #(
   logic        open_batch_q;
   logic        check_clear_q;
   logic        check_reinsert_q;
+  logic        row_clk;
+  logic        update1_clk;
 
-  always_ff @(posedge clk) begin
+  // update cycle clocks
+  aim_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (u1_valid || u2_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  aim_clock_gate u_update1_gate (
+    .clk         (clk),
+    .enable      (u1_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (update1_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (u1_valid) begin
       row_q <= row_in;
+    end else if (u2_valid) begin
+      row_q <= row_next;
+    end
+  end
+
+  always_ff @(posedge update1_clk) begin
+    if (u1_valid) begin
       fire_q <= fire;
       pending_q <= pending_saturated;
       open_batch_q <= open_batch;
       check_clear_q <= check_clear;
       check_reinsert_q <= check_reinsert;
-    end else if (u2_valid) begin
-      row_q <= row_next;
     end
   end
 
@@ -510,7 +573,7 @@ module aim_vstate_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update1_clk) begin
     if (u1_valid) begin
       fire_req_data <= '0;
       fire_req_data[FIRE_VECTOR_LSB +: 10] <= {op_row, BANK_ID};
@@ -593,8 +656,18 @@ module aim_vstate_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic update2_clk;
+
+  aim_clock_gate u_update2_gate (
+    .clk         (clk),
+    .enable      (u2_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (update2_clk)
+  );
+
+  always_ff @(posedge update2_clk) begin
     if (u2_valid) begin
+      w_row <= op_row;
       ins_vector <= {op_row, BANK_ID};
       ins_deadline <= insert_deadline;
     end
@@ -626,6 +699,8 @@ module aim_vstate_bank #(
         else $error("vector bank %0d overwrote its picked event", BANK);
       assert (!(queue_merge && queue_append))
         else $error("vector bank %0d merged and appended one event", BANK);
+      assert (op_load == any_issue)
+        else $error("vector bank %0d operation gate differs from its issue", BANK);
     end
   end
 `endif
