@@ -463,9 +463,42 @@ Clock gates
 
 Clock gates are integrated clock gate cells behind ``aim_clock_gate``,
 with their test enable on ``scan_en`` so that every gated flop shifts.
-They gate the profile table entries, the heap flop levels, the owed-insert
-map groups, the lanes and the APB holding registers. Every gate's enable
-includes the synchronous reset, so that gated flops reset.
+Every gate's enable includes the synchronous reset, so that gated flops
+reset. A register behind a gate keeps its own load condition, and the
+gate's enable is that condition or a wider one built from registers,
+because the enable must settle before the gate's clock pin, which the
+tree reaches earlier than the flops.
+
+=============== ===== ======================================================
+Unit            Gates Registers behind them
+=============== ===== ======================================================
+ingress         17    each FIFO's young entry and three older entries, the
+                      spare pair
+context banks   22    stage 1 to 3 registers of each bank, read only while
+                      their stage is valid; event buffer output and spare;
+                      indirect access data and read data
+fire            2     request queue, output
+register file   6     bridge copy, bridge results, read data, the dropped,
+                      overrun and owed counters
+vector state    110   each bank's event queue entries (one gate an entry),
+                      pick, operation, row, update and sweep registers; the
+                      skid registers; indirect read data; the lane; the
+                      profile table entries (one gate an entry)
+heap            91    insert queue entries (one gate an entry), request
+                      registers, token stages with their quads, late
+                      writes, level 7 to 9 write registers, window copies,
+                      the flop levels, the owed-insert map groups
+APB bridge      1     holding registers
+SRAM wrappers   12    the SRAM's clock, enabled by its chip enable
+=============== ===== ======================================================
+
+Every SRAM is clocked only in the cycles that access it (and during
+reset). The SRAM's read data then holds its last value between accesses
+where the macro's view leaves it undefined, and the logic reads it only in
+the cycle after a read, as before. The gate sits in the wrapper. The tree
+builder balances it as it does the registers' gates and drives the
+macro's clock pin from a leaf buffer of its own after the gate, which the
+tree script checks.
 
 Memories
 --------
@@ -564,7 +597,8 @@ The clock enters on the south edge, rises on M7 to the mid-height gap and
 spreads as a trunk on M6 and M7 to each macro column and channel. Every
 clock net above the leaf level routes on M6 and M7 only, and the trunk
 tracks are reserved before signal routing, away from the wide buses. The
-macros' clock pins join the register tree. Clock buffers are SLVT, flops
+macros are clocked through their own gates, balanced with the register
+tree. Clock buffers are SLVT, flops
 LVT, and logic LVT and RVT, with SLVT at most 25% of cells.
 
 =========================== ==========

@@ -431,39 +431,47 @@ module aim_heap (
   logic [63:0] l9_rdata;
 
   aim_sram_64x28 u_level7_left (
-    .clk   (clk),
-    .ce    (l7_left_ce),
-    .we    (l7_left_we),
-    .addr  (l7_left_addr),
-    .wdata (l7_left_wdata),
-    .rdata (l7_left_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (l7_left_ce),
+    .we      (l7_left_we),
+    .addr    (l7_left_addr),
+    .wdata   (l7_left_wdata),
+    .rdata   (l7_left_rdata)
   );
 
   aim_sram_64x28 u_level7_right (
-    .clk   (clk),
-    .ce    (l7_right_ce),
-    .we    (l7_right_we),
-    .addr  (l7_right_addr),
-    .wdata (l7_right_wdata),
-    .rdata (l7_right_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (l7_right_ce),
+    .we      (l7_right_we),
+    .addr    (l7_right_addr),
+    .wdata   (l7_right_wdata),
+    .rdata   (l7_right_rdata)
   );
 
   aim_sram_128x64 u_level8 (
-    .clk   (clk),
-    .ce    (l8_ce),
-    .we    (l8_we),
-    .addr  (l8_addr),
-    .wdata (l8_wdata),
-    .rdata (l8_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (l8_ce),
+    .we      (l8_we),
+    .addr    (l8_addr),
+    .wdata   (l8_wdata),
+    .rdata   (l8_rdata)
   );
 
   aim_sram_256x64 u_level9 (
-    .clk   (clk),
-    .ce    (l9_ce),
-    .we    (l9_we),
-    .addr  (l9_addr),
-    .wdata (l9_wdata),
-    .rdata (l9_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (l9_ce),
+    .we      (l9_we),
+    .addr    (l9_addr),
+    .wdata   (l9_wdata),
+    .rdata   (l9_rdata)
   );
 
   // pending writes, one cycle after the decision, forwarded to the next operation

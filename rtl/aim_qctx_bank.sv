@@ -181,12 +181,14 @@ module aim_qctx_bank
   assign ram_wdata = init_active ? '0 : (s3_half ? {s3_context, s2_other} : {s2_other, s3_context});
 
   aim_sram_256x128 u_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (ram_wdata),
+    .rdata   (ram_rdata)
   );
 
   // read stage

@@ -1,5 +1,7 @@
 module aim_sram_64x28 (
   input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
   input  logic               ce,
   input  logic               we,
   input  logic [5:0] addr,
@@ -7,8 +9,18 @@ module aim_sram_64x28 (
   output logic [27:0] rdata
 );
 
+  logic ram_clk;
+
+  // clock runs on access and during reset
+  aim_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce || rst),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_64x28 u_macro (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

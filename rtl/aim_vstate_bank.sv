@@ -462,12 +462,14 @@ module aim_vstate_bank #(
   assign ram_wdata = init_active ? '0 : row_q;
 
   aim_sram_256x128 u_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (ram_wdata),
+    .rdata   (ram_rdata)
   );
 
   // first update cycle: forwarding, pending sum, fire decision

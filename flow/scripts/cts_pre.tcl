@@ -5,21 +5,11 @@ set block [ord::get_db_block]
 # the leaf wires and below the M6 and M7 trunk.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins
-# Left on the clock net, the SRAMs get a tree of their own that arrives early against the
-# registers and costs hold buffers at every SRAM input. Their clock pins leave the net
-# here, and cts_post.tcl hangs them on the register tree once it is built.
-set clock_nets {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set bterm [$block findBTerm [get_full_name $source]]
-    if { $bterm ne "NULL" && [$bterm getNet] ne "NULL" } {
-      lappend clock_nets [[$bterm getNet] getName]
-    }
-  }
-}
-
-set ::sram_clock_pins {}
+# SRAM clock gates
+# Every SRAM is clocked through its own gate, which the tree builder balances as it does
+# the registers' gates. An SRAM left on the clock port net got a tree of its own that
+# arrived early against the registers and cost hold buffers at every SRAM input.
+set ::sram_gates {}
 set macro_count 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -28,14 +18,17 @@ foreach inst [$block getInsts] {
   incr macro_count
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || [lsearch -exact $clock_nets [$net getName]] < 0 } {
+    if { $net eq "NULL" || ![$iterm isInputSignal] } {
       continue
     }
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
+    foreach driver [$net getITerms] {
+      if { [$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+        lappend ::sram_gates [list [$inst getName] [[$iterm getMTerm] getName] [[$driver getInst] getName]]
+      }
+    }
   }
 }
-if { [llength $::sram_clock_pins] != $macro_count } {
-  utl::error FLW 401 "[llength $::sram_clock_pins] SRAM clock pins on clock port nets, $macro_count SRAMs"
+if { [llength $::sram_gates] != $macro_count } {
+  utl::error FLW 401 "[llength $::sram_gates] of $macro_count SRAM clock pins behind a gate"
 }
-puts "sram clock pins: [llength $::sram_clock_pins] taken off [lsort -unique [lmap pin $::sram_clock_pins { lindex $pin 2 }]]"
+puts "sram clock pins: [llength $::sram_gates] behind their gates"
