@@ -1,6 +1,7 @@
 module aim_heap_queue (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [24:0] push_entry,
   input  logic        pop,
@@ -43,6 +44,7 @@ module aim_heap_queue (
   aim_heap_queue_cut u_cut (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .push              (push),
     .push_entry        (push_entry),
     .pop               (pop),
