@@ -29,6 +29,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 017   275aa07    sign-off     +85.5       0.0        +11.8     0        0     14,392 um2 017-release-1.2-signoff.rst
 018   275aa07    release      +85.5       0.0        +11.8     0        0     14,392 um2 018-release-1.2-bars.rst
 019   275aa07    power        not run                                                    019-power-breakdown.rst
+020   99b3c60    final        +70.2       0.0        +11.5     0        0     not read   020-power-recovery.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
