@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases
 through it: traffic patterns against the bank schedule, budgets across
 boundaries and corners, and the design's own hazards. Each finding below
 gives the failing case, its severity, the fix adopted in the design
-specification and the test or run that covers it. Findings R14 to R19 are
+specification and the test or run that covers it. Findings R14 to R22 are
 later cases handled in the same way.
 
 Bench runs are named by their testbench run (``workload``, ``one_bank``,
@@ -240,3 +240,52 @@ are recorded in ``runs/``.
        contexts. ``indirect`` run (``DROPPED``),
        ``tests/unit/run_qctx.sh`` (errors read from the field write ahead
        of them, stalled channel, unit disabled), model test ``r19``
+   * - R20
+     - Clock gates for power. An event buffer's push and an ingress FIFO's
+       push depend on the forwarded context and the merge compare, which
+       settle too late for a gate's enable: the gate's clock pin is
+       reached about 100 ps before the flops', and the enable must settle
+       before it.
+     - serious
+     - Each gate's enable is the register's load condition where that is
+       shallow, else a wider condition built from registers (the bank's
+       stage valid, the FIFO head's steering), and the register keeps its
+       own load condition behind the gate. Every enable includes the
+       synchronous reset, and every gate takes ``scan_en`` as its test
+       enable.
+     - assertions that push never comes without the stage valid and that
+       the vector banks' operation enable equals the issue condition;
+       every bench run; ``make equiv``; the sign-off command's slack
+       check, which times each gate's enable at ``SS_eol`` (run 021)
+   * - R21
+     - A register with no enable (pipeline data, the heap's token stages,
+       the skid registers) gated by its stage's valid holds an old value
+       in the cycles its stage is empty. A reader that uses the value
+       without the valid would see the old value where it saw a new one.
+     - moderate
+     - Only registers whose every reader is qualified by the same stage's
+       valid, or by a valid that can rise only in a cycle with the gate
+       open, are gated. The heap's window copies are loaded in every cycle
+       in which a level reads them.
+     - ``tests/unit/run_heap.sh`` (random request data under a low valid,
+       a deep phase with a moving tick and an assertion that every window
+       copy is current where it is read; 13 of 13 wrong enables caught),
+       ``tests/unit/run_qctx.sh``, ``tests/unit/run_vstate.sh``, every
+       bench run
+   * - R22
+     - The SRAMs clocked only on access. With the scripts hanging each
+       SRAM's clock pin on the nearest ungated register leaf, gated
+       registers left the vector banks' SRAMs far from a free leaf: clock
+       slew 66 ps at the SRAM's buffer, insertion 356.9 ps and, with the
+       gate in the path, 366.8 ps and 108.7 ps of skew. The SRAM's read
+       data also holds its last value between accesses, where the view
+       leaves it undefined, so a read in the wrong cycle would no longer
+       show as unknown.
+     - serious
+     - Each SRAM stays below its own gate, which the tree builder balances
+       with the registers' gates, and the tree script checks that the SRAM
+       has a leaf buffer of its own after the gate. The logic reads an
+       SRAM only in the cycle after a read, which clocks it.
+     - ``make clock-report`` (run 021); every bench run and unit bench.
+       No test now sees a read in the wrong cycle, which the release
+       notes list.

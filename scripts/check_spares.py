@@ -424,6 +424,7 @@ def main():
             target.write(f" of {args.run}\n" if args.run else "\n")
             target.write("# x_um, y_um: lower-left corner of the group's first cell in block coordinates; "
                          "orient: the row's; cells from west to east\n")
+            target.write(f"# spares in use: listed in {args.used}\n" if args.used else "# spares in use: none\n")
             target.write("group,x_um,y_um,orient,cells\n")
             for group in groups:
                 target.write(f"{group['name']},{group['x']:.3f},{group['y']:.3f},{group['orient']},"

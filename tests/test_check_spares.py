@@ -49,6 +49,7 @@ def test_written_list_equals_the_cases_list(tmp_path):
     expected = [line for line in (CASES / "spares_list.csv").read_text().splitlines()
                 if not line.startswith("#")]
     assert rows == expected
+    assert "# spares in use: none" in written.read_text().splitlines()
 
 
 def test_removed_group_fails(tmp_path):
