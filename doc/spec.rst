@@ -684,7 +684,7 @@ are ``spare_<column>_<line>_<kind>_<n>`` for a grid group and
 ECO uses a spare.
 
 After such an ECO the spare check also reads the list of the spares it used
-(``doc/spare_use.csv``). A spare may leave its tie-low net or drive a net
+(``doc/spare_use.csv``, written by the ECO stage). A spare may leave its tie-low net or drive a net
 only if the list names it with its group, cell and place, each moved pin on
 exactly the listed net. The 25 um bound still holds for the groups as
 placed. A group with a used cell no longer counts as whole, and the groups
