@@ -11,12 +11,13 @@ POWER_THREADS ?= 4
 power-breakdown:
 	mkdir -p $(POWER_DIR)
 	python3 scripts/power_windows.py --config $(POWER_CONFIG) --out $(POWER_DIR)
-	@status=0; \
+	@status=0; jobs=""; \
 	for window in $(POWER_WINDOWS); do \
 	  signoff run $(POWER_DIR)/$$window.toml --only power -j $(POWER_THREADS) --out $(POWER_DIR)/$$window \
 	    > $(POWER_DIR)/$$window.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
 	done; \
-	for job in $(POWER_WINDOWS); do wait -n || status=1; done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
 	for window in $(POWER_WINDOWS); do tail -n 1 $(POWER_DIR)/$$window.log; done; \
 	exit $$status
 	python3 scripts/power_breakdown.py $(foreach window,$(POWER_WINDOWS),--window $(window)=$(POWER_DIR)/$(window)) \
