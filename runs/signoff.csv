@@ -6,16 +6,17 @@ aim,bench_one_bank_completions_per_kcycle,956
 aim,bench_shared_vector_completions_per_kcycle,1000
 aim,bench_workload_end_ns,54830
 aim,bench_workload_start_ns,20567
-aim,cell_area_um2,14233.7
+aim,cell_area_um2,14860.1
 aim,core_area_um2,46828.9
 aim,die_area_um2,47769.4
 aim,excepted_endpoints,340
 aim,exceptions,32
-aim,hold_slack_ns,0.011746
+aim,hold_slack_ns,0.011846
+aim,logic_power_mw,9.27131
 aim,max_delays_ns,1.1428
 aim,period_ns,1.1428
-aim,power_mw,58.8601
-aim,setup_slack_ns,0.083408
-aim,synth_cells,76956
-aim,timed_endpoints,66498
-aim,wire_length_um,668265
+aim,power_mw,33.2287
+aim,setup_slack_ns,0.07528
+aim,synth_cells,78726
+aim,timed_endpoints,66808
+aim,wire_length_um,744877
