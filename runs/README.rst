@@ -30,6 +30,9 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 018   275aa07    release      +85.5       0.0        +11.8     0        0     14,392 um2 018-release-1.2-bars.rst
 019   275aa07    power        not run                                                    019-power-breakdown.rst
 020   99b3c60    final        +70.2       0.0        +11.5     0        0     not read   020-power-recovery.rst
+021   e11fce6    sign-off     +75.3       0.0        +11.8     0        0     14,860 um2 021-release-1.3-signoff.rst
+022   e11fce6    release      +75.3       0.0        +11.8     0        0     14,860 um2 (below)
+023   e11fce6    power        not run                                                    023-power-breakdown-release-1.3.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
