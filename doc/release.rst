@@ -1,6 +1,128 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``aim`` is commit e11fce6. It is a new base layout of the
+same block that draws less power at full load, with the same function,
+outline, pins and abstract. ``make signoff`` on a clean checkout of that
+commit with the specification's lock beside it (run 021) rebuilt the
+technology files, synthesis, the flow to GDS, the hand-off views and the
+project's own checks, and then ran the whole sign-off command with
+``--record``, which ended::
+
+   SIGNOFF PASS aim: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, record
+
+``signoff run --release`` on the same build (run 022) ended
+SIGNOFF PASS. Every figure below comes from run 021 unless it names
+another; power and drop are taken over the workload's traffic window.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, for power, with the breakdown of run 019 as its reason: 143 clock
+  gates on register groups that hold in most cycles (the context banks'
+  stage registers and event buffers, the ingress FIFO entries, the fire
+  queue, the vector banks' event queues, row and update registers, the
+  heap's insert queue, token stages and write registers, and the indirect
+  and register-file registers), and a gate in every SRAM wrapper, enabled
+  by the chip enable. Every gate takes ``scan_en`` as its test enable and
+  the synchronous reset in its enable, and every register keeps its own
+  load condition (design specification, Clock gates; review findings R20
+  to R22). The function is unchanged.
+- The tree builder balances the SRAMs' gates with the registers' gates;
+  the scripts no longer hang the SRAM clock pins on the register tree, and
+  ``cts_post.tcl`` checks each SRAM's own leaf buffer after its gate.
+- Every pin is placed from ``flow/pins_release_1_2.tcl``, generated from
+  release 1.2's final DEF by ``scripts/pin_file.py``, and ``make
+  check-handoff`` compares the new abstract with release 1.2's SHA-256.
+- The sign-off configuration takes power and drop over the traffic window
+  and has a goal on the power outside the SRAMs, at most 17.620 mW (85% of
+  release 1.2's 20.729 mW, run 019). Its ``[frozen]`` table is gone.
+- ``make power-breakdown`` and ``scripts/power_breakdown.py`` break the
+  power of three windows down by unit, cell class and SRAM.
+- The layout is new: release 1.2's patch and its used spares are gone, and
+  the 92 spare groups are fresh and whole.
+
+Figures
+~~~~~~~
+
+======================================= ============================ ============================
+Figure                                  Release 1.2                  Release 1.3 (run 021)
+======================================= ============================ ============================
+power outside the SRAMs, traffic window 20.73 mW (run 019)           9.27 mW
+power in all, traffic window            62.74 mW, 42.01 in SRAMs     33.23 mW, 23.96 in SRAMs
+static drop, VSS / VDD, traffic window  1.87% / 1.30% (run 019)      0.72% / 0.71%
+setup, func, SS_eol / TT / FF           +85.5 / +246.6 / +311.7 ps   +75.3 / +240.5 / +310.3 ps
+hold, func, FF / TT / SS_eol            +11.8 / +20.9 / +31.1 ps     +11.8 / +21.5 / +31.2 ps
+clock insertion, skew (SS_eol)          328.5 ps, 25.4 ps            336.8 ps, 29.1 ps
+worst clock slew, own report            50.6 ps                      50.2 ps
+placed cells                            106,931                      110,521
+synthesized cells, all / logic          76,801 / 75,797              78,726 / 77,721
+cell area                               14,392 um2                   14,860 um2
+wire length                             670,627 um                   744,877 um
+coverage, lines and branches            99.9%, 98.5%                 99.9%, 98.1%
+mutants caught, all and control         100% of 30, 90.0% of 20      96.7% of 30, 90.0% of 20
+======================================= ============================ ============================
+
+Release 1.2's timing, clock and cell figures are run 017's, its power and
+drop run 019's on the same layout. The run 021 record names every figure
+that moved more than 2% with its cause, and run 020 gives the saving of
+each change, measured on a layout of its own. Every power and drop figure
+is an estimate on the SRAMs' typical views; the SRAM views charge their
+clock pin on every edge that reaches them, so the total and the SRAMs'
+share are reported and not judged.
+
+What was run
+~~~~~~~~~~~~
+
+- The whole sign-off command, every check, with the lock beside the
+  checkout, in run 021 (``--record``), and with ``--release`` in run 022 on
+  the same build. A first clean run without the lock beside it gave the
+  same layout byte for byte and SIGNOFF PASS.
+- The project's own checks in the same ``make signoff``: floorplan and
+  keep-out, power grid, spare groups, clock report, SLVT share, scan shift
+  through all 16 chains of the routed netlist, the reset runs, equivalence
+  of the RTL with the synthesized and routed netlists, the hand-off checks
+  with release 1.2's abstract hash, and the manifest.
+- The power breakdown over three windows on release 1.2's layout (run 019)
+  and on release 1.3's (run 023), and the four step layouts of run 020.
+- ``make formal`` on the gated heap (q proved in 745 s, hold refuted in
+  26 s), the unit benches, and CI (``make ci``) on a clean clone with an
+  empty home.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- Power at any corner but TT, glitch power, and SRAM views other than the
+  typical one.
+- The drop of the intermediate step layouts of run 020, and the whole
+  sign-off command on them.
+- Everything that release 1.0 lists below as not run stays not run.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Release 1.2's misses carry over, except those of its patch, which is gone.
+The bench's nine runs took 56 s in run 021 against the advised 40 s. New
+ones:
+
+- A third mutant survives: the reset term of heap level 8's SRAM gate
+  stuck at 0. It only stops that SRAM's clock during reset, when it is not
+  accessed, and the logic reads an SRAM only in the cycle after a read, so
+  no output depends on it and no test can catch it.
+- An SRAM's read data now holds its last value between accesses, where the
+  macro's view made it unknown, so a read in the wrong cycle no longer
+  shows in simulation (review finding R22).
+- The vector state's unit bench has no cycle limit, so a wrong gate there
+  showed as a hang (stopped after 300 s) rather than a failure.
+- Wire length grew 11% with the gated trees and the gate enables, and the
+  hold buffers from 3,942 to 4,904.
+- The attribution of logic cells to units in the breakdown follows each
+  cell's loads, so logic shared by two units goes to one of them.
+
 Release 1.2
 -----------
 
