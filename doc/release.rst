@@ -15,8 +15,9 @@ project's own checks, and then ran the whole sign-off command with
    SIGNOFF PASS aim: 29 passed; not applicable: frozen, antenna, rebuilt,
    levels, record
 
-``signoff run --release`` on the same build (run 022) ended
-SIGNOFF PASS. Every figure below comes from run 021 unless it names
+``signoff run --release`` on the same build (run 022) ended SIGNOFF PASS
+with 30 passes, the lock and the record check against run 021's figures
+among them. Every figure below comes from run 021 unless it names
 another; power and drop are taken over the workload's traffic window.
 
 What changed

@@ -106,3 +106,14 @@ PASS, with the record check passing against run 011.
 Run 018 is the sign-off command with ``--release`` on run 017's build. It
 ended SIGNOFF PASS, the frozen, faults and record checks among its 30
 passes.
+
+Run 019 is the sign-off command's power check over three windows of the
+workload run on run 017's build, and run 020 the four step layouts of the
+power recovery, each measured with the power check on the traffic window.
+Run 021 is ``make signoff`` on a clean checkout of the release 1.3 commit
+e11fce6, with the specification's lock beside it; it ended SIGNOFF PASS
+with 29 passes and wrote ``signoff.csv`` afresh. Run 022 is the sign-off
+command with ``--release`` on run 021's build; it ended SIGNOFF PASS with
+30 passes, the lock and the record check among them. Run 023 is the power check
+over three windows on run 021's layout.
+

@@ -55,7 +55,7 @@ level, on M6 (blue) and M7 (red). The placed design is in
 | Criterion | Figure | Run, commit |
 |---|---|---|
 | sign-off at the aged corner that the technology script writes | SIGNOFF PASS with the lock beside the checkout, 29 checks passed (lock, goals and faults among them) and the rest not applicable (record, since the run wrote it), setup +75.3 ps at `SS_eol`, hold +11.8 ps at `FF` | run 021, e11fce6 |
-| release bars | SIGNOFF PASS with `--release` | run 022, e11fce6 |
+| release bars | SIGNOFF PASS with `--release`, 30 checks passed (lock and record among them) | run 022, e11fce6 |
 | power outside the SRAMs on the traffic window | at most 17.620 mW (85% of release 1.2's 20.729 mW, run 019): 9.271 mW | the command's goals check, run 021 |
 | same function | the locked testbench's nine runs, the unit benches, the reference model, equivalence from the new RTL to the synthesized and routed netlists | run 021, `make equiv` |
 | same outline, pins and abstract | die and macros from the frozen floorplan, every pin from release 1.2's final DEF, abstract LEF equal to release 1.2's (SHA-256 in `runs/release-1.2-abstract-lef.sha256`) | `make check-floorplan`, `make check-abstract-release`, run 021 |
