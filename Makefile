@@ -4,6 +4,10 @@ THREADS ?= 8
 LANES ?= 1
 export BUILD THREADS LANES
 
+# the core clock's period in ns, the one value that design.json gives (the constraints
+# set the same figure, which tests/test_period.py checks); every own bench runs at it
+CORE_PERIOD_NS := $(shell python3 -c "import json; print([c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk'][0])")
+
 PYTEST := python3 -m pytest -q -p no:cacheprovider
 SIGNOFF_OUT := $(BUILD)/signoff
 

@@ -29,7 +29,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.1428, "target_ns": 1.1428},
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -1,7 +1,12 @@
 # times in ps, capacitance in fF
 
+# The core period is set once here and every bound below follows from it: the crossing
+# bounds are one core period and the scan ports' budget 40% of it. design.json gives the
+# same period (tests/test_period.py compares them).
+set core_period 1000.0
+
 # clocks
-create_clock -name clk -period 1142.8 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -86,9 +91,9 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # input of each chain's first flop and scan_out shows each chain's last flop.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_clock -max 457 $core_chains
+set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] $core_chains
 set_input_delay {*}$core_clock -min 0 $core_chains
-set_output_delay {*}$core_clock -max 457 $core_chain_ends
+set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] $core_chain_ends
 set_output_delay {*}$core_clock -min 0 $core_chain_ends
 set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[15]}]
@@ -101,40 +106,40 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$apb_clock 0 [get_ports presetn]
 # rst_n enters only the first stage of its synchronizer, which resolves metastability
-set_max_delay 1142.8 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_rst_sync.stage1*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_rst_sync.stage1*]
 # the reset is asynchronous, so it has no hold relation
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rst_sync.stage1*]
 # presetn enters only the first stage of its synchronizer, which resolves metastability
-set_max_delay 1142.8 -ignore_clock_latency -from [get_ports presetn] -to [get_cells u_apb.u_reset_sync.stage1*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn] -to [get_cells u_apb.u_reset_sync.stage1*]
 # the reset is asynchronous, so it has no hold relation
 set_false_path -hold -from [get_ports presetn] -to [get_cells u_apb.u_reset_sync.stage1*]
 
 # APB bridge from pclk to clk
 # the request level is captured by a two-flop synchronizer, bounded to one core period
-set_max_delay 1142.8 -ignore_clock_latency -from [get_cells u_apb.req_level*] -to [get_cells u_regs.u_req_sync.stage1*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_apb.req_level*] -to [get_cells u_regs.u_req_sync.stage1*]
 # the clocks are asynchronous, so there is no hold relation
 set_false_path -hold -from [get_cells u_apb.req_level*] -to [get_cells u_regs.u_req_sync.stage1*]
 set bridge_holding [get_cells {u_apb.hold_addr* u_apb.hold_write* u_apb.hold_wdata* u_apb.hold_strb*}]
 set bridge_copy [get_cells {u_regs.copy_addr* u_regs.copy_write* u_regs.copy_wdata* u_regs.copy_strb*}]
 # The holding registers are stable from before the request rises until the acknowledge
 # returns, and the core copies them after synchronizing the request.
-set_max_delay 1142.8 -ignore_clock_latency -from $bridge_holding -to $bridge_copy
+set_max_delay $core_period -ignore_clock_latency -from $bridge_holding -to $bridge_copy
 # the holding registers do not change while the copy is made
 set_false_path -hold -from $bridge_holding -to $bridge_copy
 
 # APB bridge from clk to pclk
 # the acknowledge level is captured by a two-flop synchronizer
-set_max_delay 1142.8 -ignore_clock_latency -from [get_cells u_regs.ack_level*] -to [get_cells u_apb.u_ack_sync.stage1*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_regs.ack_level*] -to [get_cells u_apb.u_ack_sync.stage1*]
 # the clocks are asynchronous, so there is no hold relation
 set_false_path -hold -from [get_cells u_regs.ack_level*] -to [get_cells u_apb.u_ack_sync.stage1*]
 # core ready is a level that changes only at reset and initialization, synchronized in pclk
-set_max_delay 1142.8 -ignore_clock_latency -from [get_cells u_regs.core_ready*] -to [get_cells u_apb.u_ready_sync.stage1*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_regs.core_ready*] -to [get_cells u_apb.u_ready_sync.stage1*]
 # the clocks are asynchronous, so there is no hold relation
 set_false_path -hold -from [get_cells u_regs.core_ready*] -to [get_cells u_apb.u_ready_sync.stage1*]
 set bridge_response [get_cells {u_regs.resp_rdata* u_regs.resp_error*}]
 set bridge_read [get_cells {u_apb.read_data* u_apb.read_error*}]
 # The response is held from before the acknowledge rises until the next request, and is
 # sampled only after the acknowledge has passed its synchronizer.
-set_max_delay 1142.8 -ignore_clock_latency -from $bridge_response -to $bridge_read
+set_max_delay $core_period -ignore_clock_latency -from $bridge_response -to $bridge_read
 # the response does not change while pclk samples it
 set_false_path -hold -from $bridge_response -to $bridge_read

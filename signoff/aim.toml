@@ -119,3 +119,10 @@ sources.VSS = [["M9", 36.280, 22.220], ["M9", 36.280, 29.220], ["M9", 36.280, 36
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 17.620
+
+# Release 2.0 is the 1.0 GHz speed grade of the same layout: the core clock's period, as
+# the constraints and design.json give it, is at most 1.0 ns. The locked limits stay at
+# the 875 MHz part's 1.1428 ns, which a 1.0 ns period meets a fortiori.
+[[goal]]
+figure = "period_ns"
+max = 1.0
