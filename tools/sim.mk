@@ -40,7 +40,7 @@ reset-sim: reset-sim-rtl reset-sim-netlist
 reset-sim-rtl:
 	mkdir -p $(RESET_DIR)
 	SIM_EXE=$(SIM_EXE) tools/sim_run.sh $(RESET_DIR)/rtl.log "RESET PASS" $(RESET_RTL) $(SIM_MODELS) \
-	  tests/reset/reset_x_tb.sv --top reset_x_tb --threads $(SIM_THREADS) --seed 1
+	  tests/reset/reset_x_tb.sv --top reset_x_tb --threads $(SIM_THREADS) --seed 1 +period_ns=$(CORE_PERIOD_NS)
 
 # the same run on the RTL from random start states of the design (two states, drawn by
 # seed), with the assertions on: each seed must pass
@@ -56,11 +56,11 @@ reset-sim-random:
 	@status=0; for seed in $(RESET_SEEDS); do \
 	  SIM_EXE=$(SIM_EXE) tools/sim_run.sh $(RESET_DIR)/random_$$seed.log "RESET PASS" $(RESET_RTL) $(SIM_MODELS) \
 	    tests/reset/reset_x_tb.sv --top reset_x_tb --threads $(SIM_THREADS) --seed $$seed \
-	    --two-state=random:$$seed --two-state-module aim || status=1; \
+	    --two-state=random:$$seed --two-state-module aim +period_ns=$(CORE_PERIOD_NS) || status=1; \
 	done; \
 	for seed in $(RESET_BENCH_SEEDS); do for run in resets reset_min; do \
 	  $(SIM_EXE) sim $(SIM_FILES) --top aim_tb --seed $$seed --two-state=random:$$seed --two-state-module aim \
-	    +test=$$run +seed=1 +period_ns=1.1428 > $(RESET_DIR)/bench_$${run}_$$seed.log 2>&1; \
+	    +test=$$run +seed=1 +period_ns=$(CORE_PERIOD_NS) > $(RESET_DIR)/bench_$${run}_$$seed.log 2>&1; \
 	  rc=$$?; last=$$(tail -1 $(RESET_DIR)/bench_$${run}_$$seed.log); \
 	  if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "FAIL $$run from random start $$seed (exit $$rc): $$last"; status=1; \
 	  else echo "PASS $$run from random start $$seed"; fi; \
@@ -70,4 +70,4 @@ reset-sim-netlist:
 	$(call sim_cell_views,$(RESET_NETLIST),$(RESET_DIR))
 	SIM_EXE=$(SIM_EXE) tools/sim_run.sh $(RESET_DIR)/netlist.log "RESET PASS" $(SIM_KIT_MODELS) \
 	  $(RESET_DIR)/flavours.v $(SIM_MODELS) $(RESET_NETLIST) tests/reset/reset_x_tb.sv --top reset_x_tb \
-	  $(SIM_GATE_OPTIONS)
+	  $(SIM_GATE_OPTIONS) +period_ns=$(CORE_PERIOD_NS)

@@ -53,7 +53,7 @@ bench-sim:
 	@python3 -c "import json; [print(r) for r in json.load(open('design.json'))['bench']['plusargs']]" > $(SIM_RUNS_DIR)/runs.txt
 	@status=0; while read -r run; do \
 	  name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
-	  $(SIM_EXE) sim $(SIM_FILES) --top aim_tb --seed 1 $$run +period_ns=1.1428 > $(SIM_RUNS_DIR)/$$name.log 2>&1; \
+	  $(SIM_EXE) sim $(SIM_FILES) --top aim_tb --seed 1 $$run +period_ns=$(CORE_PERIOD_NS) > $(SIM_RUNS_DIR)/$$name.log 2>&1; \
 	  rc=$$?; last=$$(tail -1 $(SIM_RUNS_DIR)/$$name.log); \
 	  if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "FAIL $$name (exit $$rc): $$last"; status=1; \
 	  else echo "PASS $$name"; fi; \
