@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 100fs
 
 module reset_x_tb;
 
@@ -39,13 +39,23 @@ module reset_x_tb;
                                      '{1, 256}, '{1, 1}, '{1, 514}, '{1, 1023}};
 
   // clocks
-  real  period_ns = 1.1428;
+  // The precision is 100 fs so that half of a period such as 0.997 ns is not rounded.
+  real  period_ns = 1.0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // measured core period, which the period runs compare with the one they asked for
+  initial begin
+    realtime start;
+    repeat (4) @(posedge clk);
+    start = $realtime;
+    repeat (1000) @(posedge clk);
+    $display("clk period %0.4f ns", ($realtime - start) / 1000.0);
   end
 
   initial begin

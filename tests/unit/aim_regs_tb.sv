@@ -3,7 +3,6 @@
 module aim_regs_tb;
   import aim_pkg::*;
 
-  localparam realtime CLK_PERIOD = 1142.8;
   localparam realtime PCLK_PERIOD = 10000.0;
   localparam realtime DRIVE_DELAY = 100.0;
   localparam int LATENCY_LIMIT = 8;
@@ -16,6 +15,9 @@ module aim_regs_tb;
   int errors = 0;
 
   // clocks and resets
+  // The core period comes from +period_ns, in ns as for the other benches, and is held
+  // in ps. A variable initializer sets it before any initial block reads it.
+  realtime clk_period = core_period_ps();
   logic    clk = 1'b0;
   logic    pclk = 1'b0;
   logic    rst_n = 1'b0;
@@ -23,8 +25,23 @@ module aim_regs_tb;
   logic    rst;
   realtime pclk_phase = 0.0;
 
+  function automatic realtime core_period_ps();
+    real period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return period_ns * 1000.0;
+  endfunction
+
   initial begin
-    forever #(CLK_PERIOD / 2.0) clk = ~clk;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // measured core period, which the period runs compare with the one they asked for
+  initial begin
+    realtime start;
+    repeat (4) @(posedge clk);
+    start = $realtime;
+    repeat (1000) @(posedge clk);
+    $display("clk period %0.4f ns", ($realtime - start) / 1.0e6);
   end
 
   initial begin
@@ -941,7 +958,7 @@ module aim_regs_tb;
       begin
         if (kind != APB_RESET) begin
           rst_n = 1'b0;
-          #(CLK_PERIOD * core_cycles);
+          #(clk_period * core_cycles);
           rst_n = 1'b1;
         end
       end
@@ -1023,7 +1040,7 @@ module aim_regs_tb;
 
     if (kind != APB_RESET) begin
       // core reset: nothing survives, and transfers fail until initialization ends
-      while ($realtime < reset_time + 40000.0) pclk_step();
+      while ($realtime < reset_time + 35.0 * clk_period) pclk_step();
       if (!init_done && init_count < 9'd180) begin
         expect_read(addr, '0, 1'b1, {tag, ", during init"});
       end
@@ -1115,7 +1132,7 @@ module aim_regs_tb;
     $timeformat(-9, 1, " ns", 10);
     pclk_phase = real'($urandom_range(9999));
     model_reset();
-    #(20 * CLK_PERIOD);
+    #(20 * clk_period);
     rst_n = 1'b1;
     #(PCLK_PERIOD * 2.5);
     presetn = 1'b1;

@@ -865,16 +865,23 @@ module aim_vstate_tb #(
     if (tick_seen < 32) fail("timer ticks not seen");
     if (close_seen < 2) fail("timer window close not seen");
 
-    $display("latency best %0d worst %0d cycles, fires %0d, channel stalls %0d", latency_min, latency_max, fires, channel_stalls);
+    $display("latency best %0d worst %0d cycles, fires %0d, channel stalls %0d, ended at cycle %0d", latency_min,
+             latency_max, fires, channel_stalls, cycle);
     if (errors == 0) $display("PASS aim_vstate_tb LANES=%0d", LANES);
     else $display("FAIL aim_vstate_tb LANES=%0d errors %0d", LANES, errors);
     $finish;
   end
 
-  initial begin
-    #20ms;
-    $display("FAIL aim_vstate_tb timeout");
-    $finish;
+  // cycle limit
+  // A passing run ends at cycle 24,838 for one lane and for two. The limit is twice that,
+  // so that added tests have room while a hang ends within seconds.
+  localparam int CYCLE_LIMIT = 50_000;
+
+  always @(posedge clk) begin
+    if (cycle >= CYCLE_LIMIT) begin
+      $display("ERROR cycle %0d: cycle limit of %0d reached, the run hangs", cycle, CYCLE_LIMIT);
+      $fatal(1, "FAIL aim_vstate_tb LANES=%0d stopped at the cycle limit", LANES);
+    end
   end
 
 endmodule

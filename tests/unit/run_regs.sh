@@ -1,5 +1,6 @@
 #!/bin/sh
 # Unit test of the register file and the APB bridge.
+# Usage: run_regs.sh [period_ns]; the core period defaults to design.json's clk period.
 # AIM_RTL and AIM_BUILD select another source folder and build folder,
 # AIM_JOBS the build parallelism and AIM_SEED the random seed.
 set -eu
@@ -9,6 +10,7 @@ rtl=${AIM_RTL:-$root/rtl}
 build=${AIM_BUILD:-$root/build/unit_regs}
 jobs=${AIM_JOBS:-4}
 seed=${AIM_SEED:-1}
+period=${1:-$(python3 -c "import json; print([c['period_ns'] for c in json.load(open('$root/design.json'))['clocks'] if c['port'] == 'clk'][0])")}
 
 command -v verilator >/dev/null 2>&1 || { echo "run_regs: verilator not found" >&2; exit 1; }
 mkdir -p "$build"
@@ -24,7 +26,8 @@ verilator --binary --timing -j "$jobs" \
   || { cat "$build/build.log" >&2; echo "run_regs: build failed" >&2; exit 1; }
 
 status=0
-"$build/Vaim_regs_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$build/run.log" 2>&1 || status=$?
+echo "run_regs: core period $period ns"
+"$build/Vaim_regs_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 +period_ns="$period" > "$build/run.log" 2>&1 || status=$?
 cat "$build/run.log"
 if [ "$status" -ne 0 ] || ! grep -q "^aim_regs_tb PASS" "$build/run.log"; then
   echo "run_regs: FAIL (exit status $status)" >&2

@@ -32,8 +32,13 @@ for lanes in 1 2; do
       status=1
       continue
     }
-  "$out/obj/aim_vstate_tb" > "$log" 2>&1 || true
+  run_status=0
+  "$out/obj/aim_vstate_tb" > "$log" 2>&1 || run_status=$?
   grep -E "ERROR|PASS|FAIL|^latency|%Error" "$log" | head -20
+  if [ "$run_status" -ne 0 ]; then
+    echo "LANES=$lanes run ended with exit status $run_status"
+    status=1
+  fi
   if ! grep -q "^PASS aim_vstate_tb LANES=$lanes" "$log" || grep -qE "ERROR|FAIL|%Error" "$log"; then
     status=1
   fi
