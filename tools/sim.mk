@@ -16,7 +16,7 @@ mkdir -p $(2)
 python3 tests/scan/cell_flavours.py $(1) --kit $(SIM_KIT_DIR) --models $(SIM_MODELS) --out $(2)/flavours.v
 endef
 
-.PHONY: scan-sim reset-sim reset-sim-rtl reset-sim-random reset-sim-netlist
+.PHONY: scan-sim reset-sim reset-sim-rtl reset-sim-random reset-sim-netlist bench-periods
 
 # shift through every chain of the routed netlist
 SCAN_NETLIST ?= $(abspath $(BUILD))/flow/results/6_final.v
@@ -71,3 +71,33 @@ reset-sim-netlist:
 	SIM_EXE=$(SIM_EXE) tools/sim_run.sh $(RESET_DIR)/netlist.log "RESET PASS" $(SIM_KIT_MODELS) \
 	  $(RESET_DIR)/flavours.v $(SIM_MODELS) $(RESET_NETLIST) tests/reset/reset_x_tb.sv --top reset_x_tb \
 	  $(SIM_GATE_OPTIONS) +period_ns=$(CORE_PERIOD_NS)
+
+# The register bench, reset-sim-rtl's bench and the testbench's reset runs (from the random
+# starts of reset-sim-random) at each core period. At 1.0 ns clk and the 10 ns pclk keep
+# one phase, so periods that do not divide 10 ns are run too. Each run must print the clk
+# period it measured, and that must be the one asked for.
+BENCH_PERIODS ?= $(CORE_PERIOD_NS) 0.997 1.1428
+BENCH_PERIODS_DIR ?= $(BUILD)/bench_periods
+
+bench-periods:
+	@test -n "$(strip $(BENCH_PERIODS))" || { echo "no periods in BENCH_PERIODS"; exit 1; }
+	@test $(words $(RESET_BENCH_SEEDS)) -ge 2 || { echo "RESET_BENCH_SEEDS needs two random starts or more"; exit 1; }
+	mkdir -p $(BENCH_PERIODS_DIR)
+	@status=0; for period in $(BENCH_PERIODS); do \
+	  dir=$(BENCH_PERIODS_DIR)/$$period; mkdir -p $$dir; \
+	  AIM_BUILD=$(abspath $(BENCH_PERIODS_DIR))/regs_build AIM_JOBS=$(THREADS) tests/unit/run_regs.sh $$period \
+	    > $$dir/regs.log 2>&1; \
+	  python3 scripts/check_bench_run.py $$dir/regs.log --status $$? --pass-line "run_regs: PASS" \
+	    --period $$period --name "regs at $$period ns" || status=1; \
+	  $(SIM_EXE) sim $(RESET_RTL) $(SIM_MODELS) tests/reset/reset_x_tb.sv --top reset_x_tb --threads $(SIM_THREADS) \
+	    --seed 1 +period_ns=$$period > $$dir/reset_x.log 2>&1; \
+	  python3 scripts/check_bench_run.py $$dir/reset_x.log --status $$? --pass-line "RESET PASS" \
+	    --period $$period --name "reset_x at $$period ns" || status=1; \
+	  for seed in $(RESET_BENCH_SEEDS); do for run in resets reset_min; do \
+	    $(SIM_EXE) sim $(SIM_FILES) tests/reset/bench_clock_probe.sv --top aim_tb --top bench_clock_probe \
+	      --threads $(SIM_THREADS) --seed $$seed --two-state=random:$$seed --two-state-module aim \
+	      +test=$$run +seed=1 +period_ns=$$period > $$dir/bench_$${run}_$$seed.log 2>&1; \
+	    python3 scripts/check_bench_run.py $$dir/bench_$${run}_$$seed.log --status $$? --pass-line "BENCH PASS" \
+	      --period $$period --name "$$run from random start $$seed at $$period ns" || status=1; \
+	  done; done; \
+	done; exit $$status
