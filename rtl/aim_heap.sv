@@ -838,6 +838,19 @@ module aim_heap (
 
   localparam logic [9:0] CAPACITY = 10'd1023;
 
+  // read accesses of the cycle before
+  logic l7_left_read_q = 1'b0;
+  logic l7_right_read_q = 1'b0;
+  logic l8_read_q = 1'b0;
+  logic l9_read_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    l7_left_read_q <= l7_left_ce && !l7_left_we;
+    l7_right_read_q <= l7_right_ce && !l7_right_we;
+    l8_read_q <= l8_ce && !l8_we;
+    l9_read_q <= l9_ce && !l9_we;
+  end
+
   always_ff @(posedge clk) begin
     if (reset_seen && !rst) begin
       // decisions
@@ -923,6 +936,14 @@ module aim_heap (
         else $error("heap: level 8 read and write in one cycle");
       assert (!(level9_pending && token_op[7] != OP_NONE))
         else $error("heap: level 9 read and write in one cycle");
+      assert (token_op[6] == OP_NONE || l7_left_read_q && l7_right_read_q)
+        else $error("heap: level 7 read data taken without a read in the cycle before");
+      assert (token_op[7] == OP_NONE || (level8_pending && level8_row == token_position[7][6:0])
+              || l8_read_q)
+        else $error("heap: level 8 read data taken without a read in the cycle before");
+      assert (token_op[8] == OP_NONE || (level9_pending && level9_row == token_position[8][7:0])
+              || l9_read_q)
+        else $error("heap: level 9 read data taken without a read in the cycle before");
       assert (!init_active || token_op[5] == OP_NONE && !level7_pending && token_op[6] == OP_NONE
                             && !level8_pending && token_op[7] == OP_NONE && !level9_pending)
         else $error("heap: operation during initialization");

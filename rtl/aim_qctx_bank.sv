@@ -397,4 +397,29 @@ module aim_qctx_bank
   assign ind_finish = s2_valid & (s2_kind == KIND_INDIRECT);
   assign ind_context = s2_context;
 
+`ifndef SYNTHESIS
+  // the checks act once the internal reset has been applied and released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // read access of the cycle before
+  logic ram_read_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    ram_read_q <= ram_ce && !ram_we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (!(s1_valid && !s1_forward) || ram_read_q)
+        else $error("context bank row %0d read data taken without a read in the cycle before", s1_row);
+    end
+  end
+`endif
+
 endmodule

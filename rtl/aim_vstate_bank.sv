@@ -687,6 +687,13 @@ module aim_vstate_bank #(
     end
   end
 
+  // read access of the cycle before
+  logic ram_read_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    ram_read_q <= ram_ce && !ram_we;
+  end
+
   always_ff @(posedge clk) begin
     if (reset_seen && !rst) begin
       assert (!(w_valid && any_issue))
@@ -703,6 +710,8 @@ module aim_vstate_bank #(
         else $error("vector bank %0d merged and appended one event", BANK);
       assert (op_load == any_issue)
         else $error("vector bank %0d operation gate differs from its issue", BANK);
+      assert (!(u1_valid && !op_forward) || ram_read_q)
+        else $error("vector bank %0d row %0d read data taken without a read in the cycle before", BANK, op_row);
     end
   end
 `endif
