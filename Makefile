@@ -22,6 +22,7 @@ include flow/pictures.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/power.mk
+include flow/record.mk
 
 # model, technology check and floorplan check, with their failing cases
 test-python:
