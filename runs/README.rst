@@ -33,6 +33,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 021   e11fce6    sign-off     +75.3       0.0        +11.8     0        0     14,860 um2 021-release-1.3-signoff.rst
 022   e11fce6    release      +75.3       0.0        +11.8     0        0     14,860 um2 (below)
 023   e11fce6    power        not run                                                    023-power-breakdown-release-1.3.rst
+024   e11fce6    1 GHz timing -67.5       -3.021     +11.9                    14,860 um2 024-release-1.3-at-1ghz.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -115,5 +116,5 @@ e11fce6, with the specification's lock beside it; it ended SIGNOFF PASS
 with 29 passes and wrote ``signoff.csv`` afresh. Run 022 is the sign-off
 command with ``--release`` on run 021's build; it ended SIGNOFF PASS with
 30 passes, the lock and the record check among them. Run 023 is the power check
-over three windows on run 021's layout.
-
+over three windows on run 021's layout. Run 024 is release 1.3's
+layout timed with the 1000 ps constraints of release 2.0.
