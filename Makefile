@@ -23,6 +23,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/power.mk
 include flow/record.mk
+include flow/grade.mk
 
 # model, technology check and floorplan check, with their failing cases
 test-python:
