@@ -19,7 +19,7 @@ combinationally on a valid.
 ========================== ===== ====== ==================================================
 Port                       Dir   Width  Function
 ========================== ===== ====== ==================================================
-``clk``                    in    1      core clock, 875 MHz
+``clk``                    in    1      core clock, 1 GHz (875 MHz part: 875 MHz)
 ``rst_n``                  in    1      core reset, active low, asynchronous
 ``cpl_valid``              in    1      completion event valid
 ``cpl_ready``              out   1      completion event accepted
@@ -126,7 +126,29 @@ Time counts in ticks of 512 core cycles. The current tick is a 15-bit
 count that starts at 0 when initialization ends and wraps. A deadline
 ``d`` has passed at tick ``t`` unless ``(d - t) mod 32768`` lies between 1
 and 1,023. An entry therefore still reads as passed after a stall of up
-to 31,744 ticks (18.6 ms) past its deadline.
+to 31,744 ticks past its deadline (16.3 ms at 1 GHz).
+
+A tick lasts as long as 512 core cycles, so its length follows the part's
+clock. A driver converts a wanted time into ticks with the part's tick
+length and rounds to the nearest tick. The window length and every time
+threshold of the profile table are counts of ticks, so they must be set
+for the grade the driver runs on. Count thresholds are counts of events
+and need no change.
+
+============================= =============== ===============
+Figure                        1 GHz part      875 MHz part
+============================= =============== ===============
+tick                          512 ns          585.1 ns
+default window (256 ticks)    131.1 us        149.8 us
+shortest window (16 ticks)    8.19 us         9.36 us
+shortest time threshold (32)  16.4 us         18.7 us
+largest time threshold (1023) 523.8 us        598.6 us
+100 us as a window            195 ticks       171 ticks
+20 us as a time threshold     39 ticks        34 ticks
+============================= =============== ===============
+
+A driver that keeps the 875 MHz part's settings on the 1 GHz part gets
+windows and time thresholds 12.5% shorter in time, with the same counts.
 
 Function
 --------

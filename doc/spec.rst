@@ -9,8 +9,9 @@ vector's event rate over a sampling window and load new thresholds from a
 profile table, so that a busy vector coalesces more events and a quiet one
 fires at once.
 
-The block is one flat level on ASAP7, clocked at 875 MHz (period
-1,142.8 ps) and closed at the long-life corner. It contains about 50,000
+The block is one flat level on ASAP7, clocked at 1.0 GHz (period
+1,000 ps) and closed at the long-life corner. The same layout serves the
+875 MHz part (period 1,142.8 ps), which meets every figure with more room. It contains about 50,000
 standard cells and twelve SRAM macros. Everything that can be seen at the
 ports and registers is defined in the interface specification (Interface
 of the interrupt moderation unit), which this document does not repeat.
@@ -80,6 +81,15 @@ The paths to watch at the slow corner are cycle 4 (steering and address
 in one cycle), cycle 5 (macro output, row compare, forwarding select and
 the 16-bit increment with its compare) and the lane update, which has two
 cycles.
+
+The 1 GHz grade runs the same pipeline. A stage inside a bank's
+read-modify-write loop would move its write onto the next read slot and
+leave a bank one operation every third cycle, and a second level of
+forwarding would need 12 fire credits where the fire queue holds 8. The
+loops therefore keep their shape (read at cycle t, write at t + 3, one level
+of forwarding, the forwarded update in one cycle), and the cycle counts of
+the table, the 9-cycle worst case and the fire queue's credits are those of
+the 875 MHz part.
 
 Bank pipeline
 -------------
@@ -405,7 +415,8 @@ acknowledge synchronized into ``pclk``                                     2 to 
 ``pready`` high                                                            1 ``pclk`` cycle
 ========================================================================== ========================
 
-Six ``clk`` cycles (6.9 ns) fit in the first access cycle of 10 ns, so a
+Six ``clk`` cycles (6.0 ns at 1 GHz, 6.9 ns at 875 MHz) fit in the first
+access cycle of 10 ns, so a
 transfer ends within 5 ``pclk`` cycles against the limit of 8. The
 acknowledge falls within one ``pclk`` cycle of the request, so a transfer
 that follows at once waits at most one more cycle for it and ends within
@@ -426,7 +437,7 @@ Clocks
 ========= ============ ============================================
 Clock     Period       Use
 ========= ============ ============================================
-``clk``   1,142.8 ps   core, every macro
+``clk``   1,000 ps     core, every macro (1,142.8 ps in the 875 MHz part)
 ``pclk``  10 ns        APB side of the bridge, asynchronous to
                        ``clk``
 ========= ============ ============================================
@@ -440,7 +451,7 @@ reset or is a data register that is written before it is read. A low
 time of 4 cycles contains at least three rising edges, so the first
 synchronizer flop captures it even if one sample is metastable. A core
 reset keeps the core's ready state low for at least 260 ``clk`` cycles
-(297 ns, about 30 ``pclk`` cycles) including initialization, far longer
+(260 ns at 1 GHz, about 26 ``pclk`` cycles) including initialization, far longer
 than the 3 ``pclk`` cycles the bridge needs to see it. This is why one
 minimum length per domain also clears the handshake.
 
@@ -450,7 +461,7 @@ Modes
 =========== ================================== ====================================
 Mode        Settings                           Clocks
 =========== ================================== ====================================
-``func``    ``scan_en`` 0, ``scan_mode`` 0     ``clk`` 875 MHz, ``pclk`` 100 MHz
+``func``    ``scan_en`` 0, ``scan_mode`` 0     ``clk`` 1 GHz, ``pclk`` 100 MHz
 ``shift``   ``scan_en`` 1, ``scan_mode`` 1     both at 100 MHz
 =========== ================================== ====================================
 
@@ -626,7 +637,7 @@ chip's tape-out can be made in metal alone. The RTL has none: the flow adds
 them after global placement (``flow/scripts/spares.tcl``), and they change
 no function.
 
-Each group is sized for a typical late fix on a control path at 875 MHz:
+Each group is sized for a typical late fix on a control path at 1 GHz:
 an extra qualifying term on an enable or a valid, a one-cycle delay, a
 bypass mux, a polarity fix, and a repair buffer for the longer wire that a
 metal change brings.
@@ -754,7 +765,8 @@ Rates per bank
 ~~~~~~~~~~~~~~
 
 800 Gb/s of 128-byte messages is 800e9 / (128 x 8) = 781.25 million
-messages a second, which is 0.893 a cycle at 875 MHz (12% headroom). Every
+messages a second, which is 0.781 a cycle at 1 GHz (28% headroom) and
+0.893 a cycle at 875 MHz (12% headroom). Every
 bank completes 0.5 read-modify-writes a cycle.
 
 .. list-table::
