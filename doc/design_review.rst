@@ -5,8 +5,9 @@ The plan was reviewed before design work by working concrete cases
 through it: traffic patterns against the bank schedule, budgets across
 boundaries and corners, and the design's own hazards. Each finding below
 gives the failing case, its severity, the fix adopted in the design
-specification and the test or run that covers it. Findings R14 to R22 are
-later cases handled in the same way.
+specification and the test or run that covers it. Findings R14 to R25 are
+later cases handled in the same way, and G1 to G7 the cases of the 1 GHz
+grade (release 2.0).
 
 Bench runs are named by their testbench run (``workload``, ``one_bank``,
 ``latency``, ``resets``, ``reset_min``, ``backpressure``, ``indirect``,
@@ -289,3 +290,90 @@ are recorded in ``runs/``.
      - ``make clock-report`` (run 021); every bench run and unit bench.
        No test now sees a read in the wrong cycle, which the release
        notes list.
+   * - R23
+     - Release 1.3's SRAM gates leave the read data holding between
+       accesses, so a unit that took read data in a cycle without a read
+       would see stale data, not unknown, and no test showed it.
+     - moderate
+     - Every reader takes SRAM read data only in the cycle after a read
+       access, unless the value is forwarded. Simulation-only assertions in
+       the context bank's stage 1, the vector bank's first update stage and
+       the heap's levels 6 to 8 check it.
+     - ``tests/test_sram_read_cycle.py`` (a planted early take in the
+       context bank fires the check), ``tests/unit/run_qctx.sh``,
+       ``tests/unit/run_vstate.sh``, ``tests/unit/run_heap.sh``
+   * - R24
+     - The vector state unit bench had no cycle limit, so a wrong clock gate
+       showed as a hang, and its script ignored the bench's exit status.
+     - minor
+     - The bench stops with an error at 50,000 cycles (a pass ends at
+       24,838), and the script fails on a nonzero exit.
+     - ``tests/test_vstate_watchdog.py`` (a planted gate held off hangs the
+       bench and the limit ends it), ``tests/unit/run_vstate.sh``
+   * - R25
+     - On the traffic window the heap's SRAMs are never accessed, so the
+       full-load power leaves the heap's deeper levels out.
+     - minor
+     - The power of the review run's busiest stretch of heap SRAM accesses
+       is reported beside the traffic window's, not judged.
+     - ``make power-heap`` (runs 024 to 028 name the figures)
+   * - G1
+     - At 1000 ps the worst path of release 1.3's layout is the context
+       bank's forwarded count update (-67.5 ps), inside the bank's
+       read-modify-write loop. A stage there would leave a bank one
+       operation every third cycle, and a second forwarding level would need
+       12 fire credits against the 8-entry fire queue.
+     - serious
+     - The bank loops keep their shape. The layout at the new period closes
+       them by sizing, flavour and restructuring in the same cycle; no stage
+       was added, so the latency table and the credit count stand.
+     - bench ``one_bank`` and ``workload`` at 1 GHz; setup at ``SS_eol``
+       on the forwarded update (runs 024 and 026)
+   * - G2
+     - The core period stood in the crossing bounds (1142.8 ps, which the
+       locked bound would still accept), the scan budget of 457 ps and the
+       four-state, reset and register benches.
+     - medium
+     - The constraints set the core period once and derive the crossing
+       bounds (one period) and the scan budget (40%) from it; design.json
+       gives the same period, and every own bench takes it from there.
+     - ``tests/test_period.py``, the sign-off command's sdc check, ``make
+       bench-sim``, ``make reset-sim-random``, ``make bench-periods``
+   * - G3
+     - If 1 GHz were missed, both the period goal and the sdc check's target
+       item would fail, and lowering ``target_ns`` would relax the target.
+     - medium
+     - ``target_ns`` stays 1.0 and the period goal is in the configuration.
+       1 GHz closed on the first layout, so no fallback was needed.
+     - the goals and sdc checks of run 026
+   * - G4
+     - Useful skew bounded only by the skew and insertion limits would break
+       the clocks check's rule for port registers, and the insertion had
+       13 ps of room.
+     - medium
+     - No useful skew is applied. What sets the insertion is recorded, and
+       two tree changes that moved it were measured and not taken.
+     - the sign-off command's clocks check, ``make clock-report`` (runs 025
+       and 026)
+   * - G5
+     - At exactly 1.000 ns the bench's clk and 10 ns pclk keep one phase, so
+       the crossing and reset benches see a single alignment.
+     - medium
+     - The register bench, the reset bench and the testbench's reset runs
+       also run at 0.997 ns and 1.1428 ns, each checked for the period it
+       ran at.
+     - ``make bench-periods`` (``scripts/check_bench_run.py``,
+       ``tests/test_bench_run.py``)
+   * - G6
+     - The plan quoted release 1.2's split of the repair cells for release
+       1.3's.
+     - minor
+     - The split comes from the measurement of release 1.3's layout.
+     - run 024 (``make period-record``)
+   * - G7
+     - The fault patch that reverts release 1.2's change edits the context
+       bank. An RTL change there would leave it unappliable.
+     - minor
+     - The context bank gained only simulation-only checks; the patch still
+       applies and fails the bench.
+     - the sign-off command's faults check (run 026)
