@@ -70,29 +70,36 @@ block therefore feeds each net on every strap of that net under a bump's
 16 um pad, at three points along each strap. These points are the power
 sources of the sign-off configuration, written by ``make ir-drop``. If the
 chip's bumps fall elsewhere, the block's drop must be analysed again with
-their positions. With these sources the block's own static drop is 0.72%
-on VSS and 0.71% on VDD at the power of the workload's traffic window
-(release 1.3, run 021, an estimate on the SRAMs' typical power). The drop
+their positions. With these sources the block's own static drop is 0.85%
+on VDD and 0.78% on VSS at the power of the 1 GHz part's traffic window
+(release 2.0, run 026, an estimate on the SRAMs' typical power). The drop
 inside the block adds to the chip's own, so the chip's budget must leave
 the block its share of the 2% per rail.
 
 At full load, one completion a cycle with the queues spread over the
-banks, the block draws the power below at TT (run 023, the workload run's
-traffic window and the whole run of the testbench's workload). The
+banks, the block draws the power below at TT, on the workload run's
+traffic window at each grade's clock (runs 026 and 028). The
 figures are estimates: the SRAMs have typical views only, and their views
 charge energy on every clock edge that reaches the macro, whatever the
 enable, plus the specification's fixed 1.2 mW a 256x128 macro and 0.5 mW a
 smaller one. Release 1.3 clocks each SRAM only in the cycles that access
-it, so the views now charge those cycles alone. The figures for the chip's
+it, so the views charge those cycles alone. The figures for the chip's
 thermal and supply budgets are the traffic window's.
 
 =============================== =============== ===============
-Power at TT                     Traffic window  Whole run
+Power at TT, traffic window     1 GHz part      875 MHz part
 =============================== =============== ===============
-outside the SRAMs               9.27 mW         5.59 mW
-SRAMs                           23.96 mW        17.92 mW
-in all                          33.23 mW        23.51 mW
+outside the SRAMs               10.51 mW        9.31 mW
+SRAMs                           25.25 mW        23.90 mW
+in all                          35.76 mW        33.21 mW
 =============================== =============== ===============
+
+The heap's SRAM levels are not accessed on the traffic window. On the
+busiest stretch of the review run's heap load, about 1,000 vectors waiting,
+they are (22,009 accesses in 43 us on release 1.3's layout at 1 GHz): there
+the block drew 5.41 mW outside the SRAMs and 21.64 mW in all, because
+completions arrive at an eighth of the full rate. The heap's four SRAMs
+then draw 1.4 mW more than on the traffic window (run 028).
 
 Clocks and resets
 -----------------
@@ -100,7 +107,8 @@ Clocks and resets
 ========= ========== ========================================================
 Clock     Period     Note
 ========= ========== ========================================================
-``clk``   1142.8 ps  core clock, 875 MHz, from the NIC transport clock
+``clk``   1000 ps    core clock, 1 GHz (1142.8 ps in the 875 MHz part), from the NIC
+                     transport clock
 ``pclk``  10 ns      APB clock, asynchronous to ``clk``
 ========= ========== ========================================================
 
@@ -140,7 +148,7 @@ Ports                     Mode    Clock   Input delay    Output delay
 ``db_*``                  func    clk     570 ps         570 ps
 ``fire_*``                func    clk     515 ps         515 ps
 APB                       func    pclk    5 ns           5 ns
-``scan_*`` chains 0-14    func    clk     457 ps         457 ps
+``scan_*`` chains 0-14    func    clk     400 ps         400 ps
 ``scan_*`` chain 15       func    pclk    4 ns           4 ns
 ``scan_*``, every chain   shift   own     4 ns           4 ns
 ========================= ======= ======= ============== ==============
@@ -148,7 +156,7 @@ APB                       func    pclk    5 ns           5 ns
 Each budget is the time the chip may spend outside the block, and every
 minimum delay is 0. In functional mode the chip's test logic idles on each
 chain's own clock, so the scan ports keep a link's budget, 40% of their
-clock's period. With ``scan_en`` low, ``scan_in`` reaches only the
+clock's period (457 ps in the 875 MHz part). With ``scan_en`` low, ``scan_in`` reaches only the
 deselected scan input of a chain's first flop, and ``scan_out`` shows the
 chain's last flop.
 
@@ -161,7 +169,7 @@ only and carry a 10% derate, so figures that rest on them are estimates.
 A chip that times the block flat, with its own clock tree and one
 extraction of both levels, can read hold inside the block a few
 picoseconds worse than the block alone. The block is repaired to a hold
-margin of 10 ps and signs off with +11.8 ps at ``FF`` (release 1.1, run 013), so
+margin of 10 ps and signs off with +10.7 ps at ``FF`` (release 2.0, run 026), so
 flat timing should keep at least 6 ps of hold margin on the block's
 internal paths and on the paths into its port registers.
 
@@ -255,6 +263,35 @@ the three timing models, the resolved constraints and the GDS. The
 constraints as kept with the sources did not change. The block's clock
 latency and the port timing moved with the new tree, and the models carry
 the new figures.
+
+Release 2.0: two speed grades
+-----------------------------
+
+Release 2.0 is a new layout of the same block, closed at 1 GHz, with the
+same function, outline, pins and abstract (release 1.2's, byte for byte).
+One layout serves the 1 GHz part and the 875 MHz part; a chip takes the
+same views for both and times them at its own clock.
+
+================================= ======================== ========================
+Figure                            1 GHz part (run 026)     875 MHz part (run 028)
+================================= ======================== ========================
+core period                       1000 ps                  1142.8 ps
+setup, func, SS_eol / TT / FF     +48.4 / +169.4 / +217.8  +191.2 / +312.2 / +360.6
+                                  ps                       ps
+hold, func, FF / TT / SS_eol      +10.7 / +17.8 / +27.4 ps +10.7 / +17.8 / +27.4 ps
+power outside the SRAMs, TT       10.51 mW                 9.31 mW
+power in all, TT                  35.76 mW                 33.21 mW
+tick (512 cycles)                 512 ns                   585.1 ns
+================================= ======================== ========================
+
+The port budgets, the uncertainty and the derates are the same absolute
+figures in both grades, so the chip's side of every link keeps its budget.
+The crossing bounds and the scan ports' functional budget follow the core
+period, and ``GRADE_PERIOD_NS`` of ``make grade-875`` writes the 875 MHz
+part's constraints. Time thresholds and the window length count ticks, so a
+driver sets them for the part it runs on (interface specification, Time):
+the 875 MHz part's settings on the 1 GHz part give windows and thresholds
+12.5% shorter.
 
 Delivered views
 ---------------

@@ -83,3 +83,29 @@ The changes, as laid out (each from the base of commit 4e15854):
 A first try of the fixed gate set the gates dont_touch on the database
 after the tree; repair resized them all the same, so the cells were barred
 instead.
+
+Worst path per class
+--------------------
+
+On the taken layout, timed with the sign-off command's extraction and
+Liberty at ``SS_eol`` (the development sign-off's database, OpenSTA with
+``report``-style path searches per endpoint group):
+
+=============================== ========== =====================================================
+Class                           Slack, ps  Worst path
+=============================== ========== =====================================================
+port budget in (doorbell)       +48.4      ``db_valid`` to ``u_ingress.spare_pair[4]``
+context bank forwarded update   +53.2      bank 3 ``s2_data[0]`` to ``s3_context[30]``
+fire request port               +63.8      ``fire_ready`` to ``u_fire.fire_data[6]``
+heap compare and select         +68.3      token 6 ``position[3]`` to level 8's SRAM address
+SRAM read to register           +70.9      vector bank 2 read data to ``fire_req_valid``
+lane update                     +86.8      vector bank 1 read data to lane 0 ``byte_avg[12]``
+register file (core side)       +138.0     ``u_regs.copy_addr[0]`` to ``resp_rdata[1]``
+profile table                   +183.7     ``u_regs.copy_addr[0]`` to the profile write data
+=============================== ========== =====================================================
+
+``make period-record`` on the same build finds no failing endpoint. Its
+census of inserted cells: 22,613 ``rebuffer`` cells (9,736 buffers and
+12,877 inverters, 19,940 of them from placement), 725 ``load`` buffers,
+4,345 hold buffers (all RVT, x2 and x4), 2,091 cells of logic rebuilt by
+setup repair and 142 port buffers.
