@@ -33,3 +33,14 @@ $(RECORD_OUT)/%.tsv: scripts/period_record.tcl constraints/func.sdc | $(RECORD_B
 	  openroad -no_splash -exit scripts/period_record.tcl > $(RECORD_OUT)/$*.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(RECORD_OUT)/$*.log; exit 1; }
 	@grep -q '^end$$' $@ || { echo "$@: dump cut short"; rm -f $@; exit 1; }
+
+# the worst setup path into each register group of a signed-off build at SS_eol
+CLASS_BUILD ?= $(abspath $(BUILD))
+
+.PHONY: class-slack
+
+class-slack:
+	CLASS_BUILD=$(CLASS_BUILD) CLASS_SDC=$(CURDIR)/constraints/func.sdc \
+	  openroad -no_splash -exit scripts/class_slack.tcl > $(BUILD)/class_slack.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/class_slack.log; exit 1; }
+	grep ' ps ' $(BUILD)/class_slack.log

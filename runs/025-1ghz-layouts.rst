@@ -88,8 +88,8 @@ Worst path per class
 --------------------
 
 On the taken layout, timed with the sign-off command's extraction and
-Liberty at ``SS_eol`` (the development sign-off's database, OpenSTA with
-``report``-style path searches per endpoint group):
+Liberty at ``SS_eol`` by ``make class-slack`` (``scripts/class_slack.tcl``)
+on the development sign-off's build:
 
 =============================== ========== =====================================================
 Class                           Slack, ps  Worst path
