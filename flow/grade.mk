@@ -10,5 +10,5 @@ GRADE_THREADS ?= 4
 grade-875:
 	rm -rf $(GRADE_DIR) && mkdir -p $(GRADE_DIR)
 	python3 scripts/grade_config.py --period-ns $(GRADE_PERIOD_NS) --out $(GRADE_DIR)
-	signoff run $(GRADE_DIR)/aim.toml --only timing,power,coverage -j $(GRADE_THREADS) --out $(SIGNOFF_OUT)/grade \
+	signoff run $(GRADE_DIR)/grade.toml --only timing,power,coverage -j $(GRADE_THREADS) --out $(SIGNOFF_OUT)/grade \
 	  > $(GRADE_DIR)/signoff.log 2>&1; status=$$?; tail -n 3 $(GRADE_DIR)/signoff.log; exit $$status

@@ -44,7 +44,8 @@ def main():
     text, count = re.subn(r'^design = "design\.json"$', f'design = "{args.out}/design.json"', text, flags=re.M)
     if count != 1:
         sys.exit(f"grade_config: {args.config} has no design = \"design.json\"")
-    with open(f"{args.out}/aim.toml", "w") as out:
+    # A name of its own keeps the design's pending rows, which are kept for its own clock, off it.
+    with open(f"{args.out}/grade.toml", "w") as out:
         out.write(text)
     print(f"grade_config: clk at {args.period_ns} ns in {args.out}")
 

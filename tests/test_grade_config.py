@@ -32,7 +32,7 @@ def test_grade_written(tmp_path):
     assert clk["period_ns"] == 1.1428 and clk["target_ns"] == 1.1428
     for mode in ("func", "shift"):
         assert "set core_period 1142.8\n" in (tmp_path / "out" / f"{mode}.sdc").read_text()
-    config = (tmp_path / "out" / "aim.toml").read_text()
+    config = (tmp_path / "out" / "grade.toml").read_text()
     assert 'design = "out/design.json"' in config
     assert '"out/func.sdc"' in config and '"out/shift.sdc"' in config
     assert '"constraints/' not in config
