@@ -1,6 +1,128 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of ``aim`` is commit e3810b2. It is the 1 GHz speed grade of
+the same block: a new base layout closed at 1.0 GHz (1000 ps) on the same
+long-life corner, with the same function, outline, pins and abstract, and
+the same layout serves the 875 MHz part. It is not signed off. ``make
+signoff`` on a clean checkout of that commit with the specification's lock
+beside it (run 026) rebuilt everything from the sources and ended::
+
+   SIGNOFF OPEN aim (not signed off): 27 passed; open: bench, coverage;
+   not applicable: frozen, antenna, rebuilt, levels, record
+
+Both open rows come from the locked testbench's ``indirect`` run, which
+fails at 1.0 ns because its reads of rows 200 to 207 after a window close
+take about 8,500 core cycles against a window of 8,192, so the block's next
+close, on time, changes row 207 before the bench reads it (run 026 gives
+the trace). The coverage check runs it too and measures no figure. The run
+passes at 1.1428 ns, at 1.02 ns and above, and in the four-state simulator
+at 1.0 ns. ``signoff run --release`` on the same build (run 027) fails on
+these two rows and no other. Release 1.3 is the last signed-off release.
+Every figure below comes from run 026 unless it names another; power and
+drop are taken over the workload's traffic window.
+
+What changed
+~~~~~~~~~~~~
+
+- The core period is 1000 ps, set once in each SDC (``core_period``) and in
+  design.json, with the crossing bounds at one core period (1000 ps, on
+  purpose below the locked 1.1428 ns) and the scan ports' functional budget
+  at 40% of it (400 ps). ``scripts/check_period.py`` checks that they
+  agree. Uncertainty, derates and port budgets are unchanged.
+- The sign-off configuration has a goal on ``period_ns``, at most 1.0 ns.
+- Synthesis maps for 1000 ps and the flow repairs for it; nothing else in
+  the flow changed. No RTL stage was added, so the latency table and the
+  fire queue's eight credits stand (review finding G1).
+- The RTL gained simulation-only assertions that SRAM read data is taken
+  only in the cycle after a read (review finding R23); the synthesized
+  netlist is unchanged by them.
+- The vector state bench stops at 50,000 cycles (R24). The register bench,
+  the reset bench and the testbench's reset runs run at 1.0, 0.997 and
+  1.1428 ns (``make bench-periods``, G5).
+- New records and targets: ``make period-record`` (run 024),
+  ``make class-slack``, ``make grade-875`` (the 875 MHz part on the same
+  database), ``make power-heap`` (the heap's SRAM levels in use, R25).
+- The layout is new, with 92 fresh spare groups, all whole and none in use.
+  The abstract LEF is release 1.2's byte for byte.
+
+Figures
+~~~~~~~
+
+======================================= ============================ ============================
+Figure                                  1 GHz part (run 026)         875 MHz part (run 028)
+======================================= ============================ ============================
+setup, func, SS_eol / TT / FF           +48.4 / +169.4 / +217.8 ps   +191.2 / +312.2 / +360.6 ps
+setup, shift, SS_eol                    +387.7 ps                    +530.5 ps
+hold, FF / TT / SS_eol                  +10.7 / +17.8 / +27.4 ps     +10.7 / +17.8 / +27.4 ps
+power outside the SRAMs, traffic window 10.51 mW (goal 17.620)       9.31 mW
+power in all, traffic window            35.76 mW, 25.25 in SRAMs     33.21 mW, 23.90 in SRAMs
+static drop, VDD / VSS                  0.85% / 0.78%                not run
+clock insertion, skew (SS_eol)          347.1 ps, 28.5 ps            the same tree
+placed cells, SLVT share                107,873, 5.2%                the same layout
+cell area, wire length                  14,765 um2, 728,027 um       the same layout
+coverage, lines and branches            not measured (open row)      99.9%, 98.1%
+mutants caught, all and control         96.7% of 30, 90.0% of 20     not run
+======================================= ============================ ============================
+
+Release 1.3 at 875 MHz had +75.3 ps of setup at ``SS_eol`` and 9.27 mW
+outside the SRAMs; the run 026 record compares every figure with run 021
+and gives the cause of each move over 2%. Run 024 timed release 1.3's
+layout at 1000 ps (-67.5 ps on 141 endpoints) and run 025 the layouts of
+this grade, among them two tree changes that were not taken.
+
+What was run
+~~~~~~~~~~~~
+
+- The whole sign-off command, every check, with the lock beside the
+  checkout, in run 026 (``--record``), and with ``--release`` in run 027.
+- The project's own checks in the same ``make signoff``, all passing:
+  floorplan, grid, spare groups, clock report, SLVT share, scan shift
+  through all 16 chains, the reset runs from random starts, equivalence,
+  the hand-off checks with release 1.2's abstract hash, and the manifest.
+- On run 026's build: ``make grade-875`` (the sign-off command's timing,
+  power and coverage checks at 1.1428 ns) and ``make power-heap`` (run
+  028).
+- ``make period-record`` on release 1.3's layout (run 024), the layouts of
+  run 025 and a development sign-off of the same design (commit ff7c680),
+  ``make bench-periods``, the unit benches and CI (``make ci``) on a clean
+  clone with an empty home.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- Coverage at 1.0 ns (see above), the drop at 875 MHz, power at any corner
+  but TT, glitch power, and SRAM views other than the typical one.
+- ``make formal``. The heap's logic is release 1.3's; only its
+  simulation-only read checks are new.
+- Everything that release 1.0 lists below as not run stays not run.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Release 1.3's misses carry over, except the vector bench's missing limit
+and the untested stale SRAM read, which R24 and R23 close. The bench's nine
+runs took 54.6 s against the advised 40 s. New ones:
+
+- The testbench's ``indirect`` run fails at 1.0 ns in the sign-off
+  command's simulator, and with it the coverage check (the two open rows).
+  The bench is locked for this release, so it was not changed.
+- The locked testbench rounds each half period to 1 ps, so its runs at
+  0.997 and 1.1428 ns in ``make bench-periods`` are at 0.998 and 1.142 ns;
+  the project's own benches run at the exact periods.
+- The clock insertion is 347.1 ps, 2.9 ps under the limit of 350 ps. Two
+  changes aimed at its cause moved it (336.8 and 364.0 ps) but cost setup,
+  skew and hold buffers and were not taken (run 025).
+- The SRAM read checks are assertions, which the sign-off command's bench
+  build does not enable. They act in the unit benches and the four-state
+  runs, and only the context bank's was seen to fire on a planted fault.
+- The heap power window was measured on the netlist in Verilator at the
+  period of its run, and its figure is not a full-load one: completions
+  arrive at an eighth of the full rate there.
+
 Release 1.3
 -----------
 

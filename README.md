@@ -1,26 +1,38 @@
 # galibier-aim: adaptive interrupt moderation unit
 
-**Release 1.3 is commit e11fce6, and it is signed off.** It is a new base
-layout of the same block for power: the same function, outline, pins and
-abstract, with clock gates on the register groups that hold in most
-cycles and on every SRAM. On the workload's traffic window (one completion
-a cycle) the block draws 9.27 mW outside the SRAMs, 44.7% of release 1.2's
-20.73 mW, and 33.23 mW in all against 62.74 mW (estimates on the SRAMs'
-typical views). `make signoff` on a clean checkout of that commit, with the
-specification's lock beside it (run 021), ended SIGNOFF PASS and wrote the
-record, and the release bars (`signoff run --release`) passed on the same
-build (run 022). The abstract LEF is release 1.2's byte for byte. Later
-commits add the run records, the pictures, this README and the release
-notes, take release 1.2's list of used spares out of the tree and mend the
-power breakdown's make target; none changes the design, its constraints or
-its layout flow.
+**Release 2.0 is commit e3810b2, the 1 GHz speed grade, and it is not
+signed off.** It is a new base layout of the same block closed at 1.0 GHz
+(1000 ps) on the same long-life corner, with the same function, outline,
+pins and abstract; the same layout serves the 875 MHz part. `make signoff`
+on a clean checkout of that commit with the specification's lock beside it
+(run 026) ended SIGNOFF OPEN: every check passed except two rows that stand
+in `signoff/pending`, both from one run of the locked testbench. Its
+`indirect` run writes rows 200 to 207 and reads them back after one window
+close, but at 1.0 ns its reads take about 8,500 core cycles while the
+window is 8,192, so the block's next close, on time, lowers row 207's
+average before the bench reads it. The bench item of that run and the
+coverage check, whose runs include it, are therefore open. The run passes
+at 1.1428 ns and in the four-state simulator at 1.0 ns, and coverage at
+the 875 MHz part's period is 99.9% of lines and 98.1% of branches (run
+028). The release bars (`signoff run --release`, run 027) fail on those two
+rows alone. **Release 1.3 (commit e11fce6) is the last signed-off
+release.** Later commits add the run records, this README and the release
+notes, and give the grade configuration a name of its own; none changes
+the design, its constraints or its layout flow.
 
-Release 1.2 is commit 275aa07 (runs 017 and 018), a metal-only ECO of
-release 1.1 that changed how error completions on a disabled queue are
-reported. Release 1.1 is commit 39bb5f6 (runs 013 and 014), which added
-the spare groups, and release 1.0 is commit 85fedd1 (runs 011 and 012).
-All build from their own commits. The contents of the releases, what was
-run and what was not, and the listed misses are in
+At 1 GHz setup holds +48.4 ps at `SS_eol` and hold +10.7 ps at `FF`; the
+875 MHz part, on the same final database, holds +191.2 ps. On the
+workload's traffic window the block draws 10.51 mW outside the SRAMs at
+1 GHz (goal at most 17.620 mW) and 9.31 mW at 875 MHz, 35.76 and 33.21 mW
+in all (estimates on the SRAMs' typical views).
+
+Release 1.3 is commit e11fce6 (runs 021 and 022), the base layout with
+clock gates for power. Release 1.2 is commit 275aa07 (runs 017 and 018), a
+metal-only ECO of release 1.1 that changed how error completions on a
+disabled queue are reported. Release 1.1 is commit 39bb5f6 (runs 013 and
+014), which added the spare groups, and release 1.0 is commit 85fedd1
+(runs 011 and 012). All build from their own commits. The contents of the
+releases, what was run and what was not, and the listed misses are in
 [doc/release.rst](doc/release.rst).
 
 `aim` decides when an 800 Gb/s RDMA NIC raises an interrupt. Completion
@@ -29,13 +41,13 @@ queue's interrupt vector (1,024 vector rows). A vector fires when its
 pending count reaches its count threshold or its oldest event has waited
 for its time threshold, and estimator lanes retune both thresholds from
 each vector's event rate at every sampling window. The block is one flat
-level on ASAP7 with twelve SRAM macros, closed at 875 MHz on a long-life
-slow corner (`SS_eol`, SS at 0.63 V and 100 C with every cell delay scaled
+level on ASAP7 with twelve SRAM macros, closed at 1 GHz (and serving an
+875 MHz part from the same layout) on a long-life slow corner (`SS_eol`, SS at 0.63 V and 100 C with every cell delay scaled
 by 1.05).
 
 ![floorplan by unit](doc/images/floorplan.png)
 
-The floorplan of run 021's layout, drawn from the final DEF by
+The floorplan of run 026's layout, drawn from the final DEF by
 `scripts/floorplan_picture.py` (`make floorplan-picture`): standard cells
 coloured by top-level unit, the spare groups in yellow (drawn a little
 taller than their row so that they show), the twelve SRAM macros named,
@@ -46,7 +58,7 @@ stand beside the vector banks.
 
 ![routed layout with clock wires](doc/images/clock.png)
 
-The routed design of run 021's layout with the clock wires above the leaf
+The routed design of run 026's layout with the clock wires above the leaf
 level, on M6 (blue) and M7 (red). The placed design is in
 `doc/images/placed.png`.
 
@@ -54,23 +66,25 @@ level, on M6 (blue) and M7 (red). The placed design is in
 
 | Criterion | Figure | Run, commit |
 |---|---|---|
-| sign-off at the aged corner that the technology script writes | SIGNOFF PASS with the lock beside the checkout, 29 checks passed (lock, goals and faults among them) and the rest not applicable (record, since the run wrote it), setup +75.3 ps at `SS_eol`, hold +11.8 ps at `FF` | run 021, e11fce6 |
-| release bars | SIGNOFF PASS with `--release`, 30 checks passed (lock and record among them) | run 022, e11fce6 |
-| power outside the SRAMs on the traffic window | at most 17.620 mW (85% of release 1.2's 20.729 mW, run 019): 9.271 mW | the command's goals check, run 021 |
-| same function | the locked testbench's nine runs, the unit benches, the reference model, equivalence from the new RTL to the synthesized and routed netlists | run 021, `make equiv` |
-| same outline, pins and abstract | die and macros from the frozen floorplan, every pin from release 1.2's final DEF, abstract LEF equal to release 1.2's (SHA-256 in `runs/release-1.2-abstract-lef.sha256`) | `make check-floorplan`, `make check-abstract-release`, run 021 |
-| spare groups for metal-only ECOs | 92 fresh groups of 18 cells, all whole, none in use; every logic cell within 23.7 um of one (bound 25 um) | `make check-spares`, run 021 |
-| clock net report: every clock net above the leaf level with its wire per layer | 257 nets, none with wire on M1 to M5 beyond vias and pin access | `make clock-report`, run 021 |
-| sustained workload, spread queues | 1000 completions per kcycle (one a cycle) | bench `workload`, run 021 |
-| worst uncontended latency, completion to fire request | 8 cycles (at most 10) | bench `latency`, run 021 |
-| hand-off from one clean run | GDS, LEF (release 1.2's), Liberty at `SS_eol`, `TT` and `FF`, netlist, SPEF, SDCs, technology script and its output, with `MANIFEST`; `make check-handoff` passed | run 021, e11fce6 |
+| sign-off at the aged corner that the technology script writes, at 1 GHz | SIGNOFF OPEN with the lock beside the checkout: 27 checks passed (lock, goals and faults among them), `bench` and `coverage` open on the locked testbench's `indirect` run at 1.0 ns, the rest not applicable (record, since the run wrote it); setup +48.4 ps at `SS_eol`, hold +10.7 ps at `FF` | run 026, e3810b2 |
+| release bars | fail on the two open rows only | run 027, e3810b2 |
+| core period | 1000 ps, goal `period_ns` at most 1.0 | the goals check, run 026 |
+| the 875 MHz part on the same layout | setup +191.2 ps at `SS_eol`, 9.31 mW outside the SRAMs, coverage 99.9% / 98.1% | `make grade-875`, run 028 |
+| power outside the SRAMs on the 1 GHz traffic window | at most 17.620 mW: 10.506 mW | the goals check, run 026 |
+| same function | the locked testbench's runs (eight pass at 1.0 ns, all nine at 1.1428 ns), the unit benches, the reference model, equivalence from the RTL to the synthesized and routed netlists | run 026, `make equiv`, `make bench-sim` |
+| same outline, pins and abstract | die and macros from the frozen floorplan, every pin from release 1.2's final DEF, abstract LEF equal to release 1.2's (SHA-256 in `runs/release-1.2-abstract-lef.sha256`) | `make check-floorplan`, `make check-abstract-release`, run 026 |
+| spare groups for metal-only ECOs | 92 fresh groups of 18 cells, all whole, none in use; every logic cell within 23.73 um of one (bound 25 um) | `make check-spares`, run 026 |
+| clock net report: every clock net above the leaf level with its wire per layer | 257 nets, none with wire on M1 to M5 beyond vias and pin access | `make clock-report`, run 026 |
+| sustained workload, spread queues | 1000 completions per kcycle (one a cycle) | bench `workload`, run 026 |
+| worst uncontended latency, completion to fire request | 8 cycles (at most 10) | bench `latency`, run 026 |
+| hand-off from one clean run | GDS, LEF (release 1.2's), Liberty at `SS_eol`, `TT` and `FF`, netlist, SPEF, SDCs, technology script and its output, with `MANIFEST` (68 files); `make check-handoff` passed | run 026, e3810b2 |
 
 ## Targets and results
 
-Figures are from run 021, `make signoff` on a clean checkout of commit
-e11fce6 with the lock beside it (extracted parasitics, propagated clocks),
-unless the row names another source. Run 021 wrote its main figures into
-`runs/signoff.csv`, and the run 021 record compares them with release 1.2
+Figures are from run 026, `make signoff` on a clean checkout of commit
+e3810b2 with the lock beside it (extracted parasitics, propagated clocks),
+unless the row names another source. Run 026 wrote its main figures into
+`runs/signoff.csv`, and the run 026 record compares them with release 1.3
 figure by figure. Power and drop are taken over the workload's traffic
 window, from the bench's `workload_start_ns` to its `workload_end_ns`.
 
@@ -79,63 +93,77 @@ window, from the bench's `workload_start_ns` to its `workload_end_ns`.
 | sustained completions, spread queues | at least 1000 per kcycle | 1000 | bench `workload` |
 | completions, one context bank | at least 500 per kcycle | 956 | bench `one_bank` |
 | completion to fire request | at most 10 cycles | 8 | bench `latency` |
-| setup, both modes, SS_eol / TT / FF | slack at least 0 | +75.3 / +240.5 / +310.3 ps (func), +649.8 ps (shift, SS_eol) | run 021 |
-| hold, both modes, FF / TT / SS_eol | slack at least 0 | +11.8 / +21.5 / +31.2 ps | run 021 |
-| clock gate enables at SS_eol | slack at least 0 | met (in the setup figure) | run 021 |
-| setup at SS_eol, the flow's own extraction | slack at least 0 | +70.2 ps | `make finish` |
-| clock insertion at SS_eol | at most 350 ps | 336.8 ps latest | `make clock-report` |
-| clock skew at SS_eol | at most 80 ps | 29.1 ps | `make clock-report` |
-| clock slew, every tree pin, both modes, three corners | at most 60 ps | 50.2 ps worst (a profile table gate's clock pin, SS_eol); pclk root 41.1 ps | `make clock-report` |
+| core period | 1000 ps (the project's target; the locked limit is 1142.8 ps) | 1000 ps | run 026 |
+| setup, both modes, SS_eol / TT / FF | slack at least 0 | +48.4 / +169.4 / +217.8 ps (func), +387.7 ps (shift, SS_eol) | run 026 |
+| hold, both modes, FF / TT / SS_eol | slack at least 0 | +10.7 / +17.8 / +27.4 ps | run 026 |
+| setup at 875 MHz, SS_eol / TT / FF | slack at least 0 | +191.2 / +312.2 / +360.6 ps | run 028 |
+| clock gate enables at SS_eol | slack at least 0 | met (in the setup figure) | run 026 |
+| setup at SS_eol, the flow's own extraction | slack at least 0 | +47.1 ps | `make finish` |
+| clock insertion at SS_eol | at most 350 ps | 347.1 ps latest | `make clock-report` |
+| clock skew at SS_eol | at most 80 ps | 28.5 ps | `make clock-report` |
+| clock slew, every tree pin, both modes, three corners | at most 60 ps | 53.2 ps worst (the tree's first branch, SS_eol) | `make clock-report` |
 | clock nets above the leaf level | M6 and M7 only | none on M1 to M5 beyond pin access | `make clock-report` |
-| spare groups | about 1% of the cell area, a whole group within about 25 um of every logic cell | 92 groups, 1,656 cells, 198.5 um2 (1.3%); 23.7 um worst (Manhattan), none in use | `make check-spares` |
-| die area | at most 47,800 um2 | 47,769 um2 (229.18 x 208.44 um), frozen since release 1.0 | run 021 |
-| cells | at most 100,000 (planned 50,000) | synthesized: 78,726 in all (the sign-off command's `synth_cells`) and 77,721 without buffers and ties (its `logic_cells`, which its size check judges); placed: 110,521 with the tree, repair, hold and port buffers and 1,656 spare cells | run 021 |
-| SLVT share | at most 25% | 3.8% | `make slvt-share` |
-| starting utilization, aspect | 52%, 1:1 to 1.2:1 | 52.4%, 1.10 | `make check-floorplan` |
+| spare groups | about 1% of the cell area, a whole group within about 25 um of every logic cell | 92 groups, 1,656 cells, 198.5 um2 (1.3%); 23.73 um worst (Manhattan), none in use | `make check-spares` |
+| die area | at most 47,800 um2 | 47,769 um2 (229.18 x 208.44 um), frozen since release 1.0 | run 026 |
+| cells | at most 100,000 (planned 50,000) | synthesized: 78,929 in all (the sign-off command's `synth_cells`) and 77,962 without buffers and ties (its `logic_cells`, which its size check judges); placed: 107,873 with the tree, repair, hold and port buffers and 1,656 spare cells | run 026 |
+| SLVT share | at most 25% | 5.2% | `make slvt-share` |
+| starting utilization, aspect | 52%, 1:1 to 1.2:1 | 52.5%, 1.10 | `make check-floorplan` |
 | keep-out, pin sides, macros, 16 chains | as planned | all held | `make check-floorplan` |
 | power grid: M1 and M2 rails, M8 and M9 straps | every strap across the core | held | `make check-grid` |
-| static IR drop on the traffic window | under 2% per rail | 0.72% VSS, 0.71% VDD (estimate: typical-only SRAM power) | run 021 |
-| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 021 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met | run 021 |
-| power outside the SRAMs, traffic window, TT | at most 17.620 mW (85% of release 1.2's) | 9.271 mW (estimate) | run 021 |
-| power in all, traffic window, TT | reported, not judged | 33.23 mW, 23.96 mW of it in the SRAM views (estimate) | run 021 |
-| equivalence of the RTL with the synthesized and the routed netlist (scan enable at 0) | proved | proved | `make equiv`; the command's equiv and rtl checks, run 021 |
+| static IR drop on the 1 GHz traffic window | under 2% per rail | 0.85% VDD, 0.78% VSS (estimate: typical-only SRAM power) | run 026 |
+| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 026 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met | run 026 |
+| power outside the SRAMs, traffic window, TT | at most 17.620 mW | 10.506 mW at 1 GHz, 9.307 mW at 875 MHz (estimates) | runs 026, 028 |
+| power in all, traffic window, TT | reported, not judged | 35.76 mW at 1 GHz, 25.25 mW of it in the SRAM views; 33.21 mW at 875 MHz (estimates) | runs 026, 028 |
+| power with the heap's SRAM levels in use | reported, not judged | see run 028 | `make power-heap` |
+| equivalence of the RTL with the synthesized and the routed netlist (scan enable at 0) | proved | proved | `make equiv`; the command's equiv and rtl checks, run 026 |
 | scan shift through all 16 chains | every bit back | passed on the routed netlist | `make scan-sim` |
 | reset from random starts, assertions on | every start passes | 16 of 16 reset-bench starts, 6 of 6 testbench reset runs | `make reset-sim-random` |
+| own crossing, reset and register benches at 1.0, 0.997 and 1.1428 ns | every run passes at its period | 24 of 24 | `make bench-periods` |
 | hand-off views against the layout | abstract, models within 10 ps, GDS; abstract equal to release 1.2's | passed | `make check-handoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | run 021 |
-| the fault that reverts release 1.2's RTL change | caught | caught by the bench | run 021 |
-| line and branch coverage | 90% | 99.9%, 98.1% | run 021 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean checkout, run 021 |
-| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS | run 022, e11fce6 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | run 026 |
+| the fault that reverts release 1.2's RTL change | caught | caught by the bench's `error` run | run 026 |
+| line and branch coverage | 90% | not measured at 1.0 ns (open row); 99.9%, 98.1% at 1.1428 ns | runs 026, 028 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (bench, coverage) | `make signoff` on a clean checkout, run 026 |
+| release bars | SIGNOFF PASS with `--release` | fails on the two open rows | run 027, e3810b2 |
 
 Rows without a run were made by the project's own scripts in the same
 `make signoff`. The throughput and latency figures come from the
 testbench, which the sign-off command runs in Verilator and
 `make bench-sim` runs in the four-state simulator. Timing and drop figures
 rest on the SRAMs' typical-only views, with a 10% timing derate, so they
-are estimates. Run 023 gives the power of three windows, run 020 the
-saving of each change.
+are estimates. Run 024 times release 1.3's layout at 1000 ps, and run 025
+gives the layouts of this grade with the tree changes that were tried.
 
 ## Closed and open
 
 Closed: the specification (`doc/spec.rst`), the interface
-(`doc/interface.rst`), the review table (`doc/design_review.rst`), the
-integration notes (`doc/integration.rst`), the reference model (`model/`),
-the whole RTL at full size with its twelve macros and its clock gates, the
+(`doc/interface.rst`, with the tick of each grade), the review table
+(`doc/design_review.rst`), the integration notes (`doc/integration.rst`,
+with both grades' timing and power), the reference model (`model/`), the
+whole RTL at full size with its twelve macros and its clock gates, the
 testbench (nine runs, locked for this release), the unit benches, the
-reset bench from random starts, the technology script for the aged
-corner, the constraints of both modes with the scan ports budgeted in
-each, synthesis, the flow through placement with the pins placed from
-release 1.2's final DEF, scan, the spare groups with their check and list
-(`doc/spare_groups.csv`), clock tree, routing, the ECO stage on the routed
-database and GDS, the hand-off views with their checks and manifest, the
-power breakdown (`make power-breakdown`), the metal-only ECO stage that
-made release 1.2 (`flow/eco.mk`), and releases 1.0 to 1.3
-(`doc/release.rst`).
+reset bench from random starts, the benches at three periods, the
+technology script for the aged corner, the constraints of both modes with
+the core period set once, synthesis, the flow through placement with the
+pins placed from release 1.2's final DEF, scan, the spare groups with
+their check and list (`doc/spare_groups.csv`), clock tree, routing, the ECO
+stage on the routed database and GDS, the hand-off views with their checks
+and manifest, the power breakdown and heap power window, the timing record
+of a layout at a new period, the metal-only ECO stage that made release 1.2
+(`flow/eco.mk`), and releases 1.0 to 2.0 (`doc/release.rst`).
 
-Open, none of which fails a check:
+Open:
 
+- Release 2.0 is not signed off. The locked testbench's `indirect` run
+  fails at 1.0 ns in the sign-off command's simulator, because its reads of
+  rows 200 to 207 after a window close outlast the next 16-tick window in
+  core cycles, and the coverage check, which runs it, measures nothing.
+  Both stand in `signoff/pending`. The same run passes at 1.1428 ns and in
+  the four-state simulator at 1.0 ns; the bench is locked, so it was not
+  changed. Release 1.3 is the last signed-off release.
+- The clock insertion is 347.1 ps against the limit of 350 ps. Two tree
+  changes aimed at what sets it were laid out and not taken (run 025).
 - Three mutants survive the sign-off command's mutant check, which passes
   at 96.7% of 30 and 90.0% of 20 in control logic against its bars of 85%
   and 70%. Bit 4 of the heap queue's read pointer inverted at the
@@ -149,19 +177,17 @@ Open, none of which fails a check:
   accessed, and the logic reads an SRAM only in the cycle after a read,
   so no output depends on it. The term stands because every gate's enable
   includes the reset.
-- The testbench's nine runs take 56 s together in run 021 (49 s in run
-  017) against the 40 s that the sign-off command advises, because the
-  backpressure run's stall past 1,023 ticks alone is about 560,000
-  cycles, and the gated clocks add events to the simulation.
-- Clock gating leaves an SRAM's read data holding its last value between
-  accesses, where the macro's view made it unknown, so a read in the wrong
-  cycle no longer shows as unknown in simulation (review finding R22).
+- The testbench's nine runs take 54.6 s together in run 026 against the
+  40 s that the sign-off command advises, because the backpressure run's
+  stall past 1,023 ticks alone is about 560,000 cycles, and the gated
+  clocks add events to the simulation.
+- The SRAM read checks (review finding R23) are assertions, which the
+  sign-off command's bench build leaves off; they act in the unit benches
+  and the four-state runs.
 - The hand-off SPEF is the one extraction of the routed layout, used at
   every corner, and the SRAMs have typical views only, so every power,
   drop and SRAM timing figure is an estimate.
 - The DRC deck runs on the windows that the sign-off command draws.
-- The vector state's unit bench has no cycle limit, so a stuck gate there
-  shows as a hang rather than a failure.
 
 `doc/release.rst` lists these with the weaker points found by probes.
 
@@ -175,7 +201,9 @@ with the synthesized netlist the same byte for byte; release 1.2 changed
 the function once (error completions on a disabled queue reach the error
 vector, commit e5ed91c, run 015); and release 1.3 added clock gates for
 power without a change of function, with the power breakdown of run 019
-as its reason and run 020 as the measurement of each step. Release 1.1
+as its reason and run 020 as the measurement of each step. Release 2.0
+adds simulation-only checks of the SRAM read cycle (review finding R23),
+with the synthesized netlist unchanged, and no stage. Release 1.1
 changes no RTL.
 
 ## Building and testing
@@ -189,8 +217,10 @@ command's `lock`, `design`, `bench` and `mutants` checks, the testbench and
 the reset runs in the four-state simulator (from unknowns and from random
 starts), synthesis, the flow through detailed placement with its placement
 gate, the floorplan, grid and spare checks, the scan shift on the placed netlist,
-the equivalence checks and the sign-off command's early check on the
-placed DEF.
+the equivalence checks, the own benches at three core periods and the
+sign-off command's early check on the placed DEF. With the `indirect`
+run's pending row, the command's `bench` check reads OPEN there, which CI
+takes as a pass.
 
 `make` builds the release's layout to GDS and the hand-off views in
 `build/views/` (GDS, abstract LEF, Liberty at SS_eol, TT and FF, netlist,
@@ -207,7 +237,15 @@ reset runs, equivalence, hand-off views and manifest) and then the whole
 sign-off command; `SIGNOFF_FLAGS=--record` also writes
 `runs/signoff.csv`. `make power-breakdown` runs the command's power check
 over the whole workload run, its traffic window and the stretch before it,
-and splits each by unit, cell class and SRAM (run 023). `make spare-list`
+and splits each by unit, cell class and SRAM (run 023). `make grade-875`
+runs the command's timing, power and coverage checks on the same build at
+the 875 MHz part's period, `make power-heap` its power check on the
+review run's heap load beside the traffic window, `make period-record`
+times a signed-off layout (by default release 1.3's, rebuilt by `make
+release-1.3-build`) at the present constraints, and `make class-slack`
+gives the worst path into each register group. `make bench-periods` runs
+the own crossing, reset and register benches at 1.0, 0.997 and 1.1428 ns.
+`make spare-list`
 writes `doc/spare_groups.csv` from the final DEF. The metal-only ECO stage
 that made release 1.2 (`make start`, `make patch`, `make spare-use-list`
 in `flow/eco.mk`) is kept for the next such change; it starts from
@@ -231,8 +269,8 @@ step.
 | `doc/` | specification, interface, review table, integration notes, release |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `tech/` | technology script for the `SS_eol` corner and its check |
-| `flow/` | flow configuration, floorplan script and frozen floorplan, pin file, flow hooks, the spare group, the ECO stage, the metal-only ECO and the power breakdown |
-| `scripts/` | floorplan, grid, spare and clock checks, pin file, power breakdown, the metal-only patch finder, hand-off checks, manifest and pictures |
+| `flow/` | flow configuration, floorplan script and frozen floorplan, pin file, flow hooks, the spare group, the ECO stage, the metal-only ECO, the power breakdown, the 875 MHz grade and the timing record |
+| `scripts/` | floorplan, grid, spare and clock checks, period check, pin file, power breakdown and heap window, grade configuration, timing record, the metal-only patch finder, hand-off checks, manifest and pictures |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | table and records of the runs that decided something |
 | `tools/` | everything that names the team's tools |
