@@ -17,8 +17,11 @@ met every corner at once:
 ``make signoff`` on a clean checkout of ff7c680 (the same design and flow,
 plus the SRAM read checks, which leave the netlist unchanged, and the
 pending row of the testbench's indirect run) rebuilt the same final DEF
-byte for byte and is the development sign-off of this grade; the release
-run is run 026.
+byte for byte and is the development sign-off of this grade. It ended
+``SIGNOFF FAIL aim: 27 passed; failed: coverage, record; open: bench``: the
+coverage check errs on the same failing ``indirect`` run (its pending row
+came after this run), and the record check compared the new figures with
+release 1.3's. The release run is run 026.
 
 Against release 1.3's layout at the same constraints (run 024), the worst
 path class, the context bank's forwarded count update, closes by sizing and

@@ -34,6 +34,11 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 022   e11fce6    release      +75.3       0.0        +11.8     0        0     14,860 um2 (below)
 023   e11fce6    power        not run                                                    023-power-breakdown-release-1.3.rst
 024   e11fce6    1 GHz timing -67.5       -3.021     +11.9                    14,860 um2 024-release-1.3-at-1ghz.rst
+025   4e15854    final        +47.1       0.0        +11.7     0        0     not read   025-1ghz-layouts.rst
+025   ff7c680    sign-off     +48.4       0.0        +10.7     0        0     14,765 um2 025-1ghz-layouts.rst
+026   e3810b2    sign-off     +48.4       0.0        +10.7     0        0     14,765 um2 026-release-2.0-signoff.rst
+027   e3810b2    release      +48.4       0.0        +10.7     0        0     14,765 um2 027-release-2.0-bars.rst
+028   e3810b2    875 MHz      +191.2      0.0        +10.7                    14,765 um2 028-875-mhz-grade-and-heap-power.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -117,4 +122,14 @@ with 29 passes and wrote ``signoff.csv`` afresh. Run 022 is the sign-off
 command with ``--release`` on run 021's build; it ended SIGNOFF PASS with
 30 passes, the lock and the record check among them. Run 023 is the power check
 over three windows on run 021's layout. Run 024 is release 1.3's
-layout timed with the 1000 ps constraints of release 2.0.
+layout timed with the 1000 ps constraints of release 2.0. Run 025 is the first
+layout at 1000 ps with two tree changes that were not taken, and the
+development sign-off of the same design on ff7c680, which ended SIGNOFF
+FAIL on coverage (its pending row came later) and on the record check
+against release 1.3's figures. Run 026 is ``make signoff`` on a clean
+checkout of the release 2.0 commit e3810b2 with the lock beside it; it
+ended SIGNOFF OPEN with 27 passes, the testbench's indirect run and the
+coverage check open, and wrote ``signoff.csv`` afresh. Run 027 is the
+sign-off command with ``--release`` on run 026's build, and run 028 the
+875 MHz part's timing, power and coverage and the heap power window on
+the same build.
