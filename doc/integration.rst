@@ -96,10 +96,11 @@ in all                          35.76 mW        33.21 mW
 
 The heap's SRAM levels are not accessed on the traffic window. On the
 busiest stretch of the review run's heap load, about 1,000 vectors waiting,
-they are (22,009 accesses in 43 us on release 1.3's layout at 1 GHz): there
-the block drew 5.41 mW outside the SRAMs and 21.64 mW in all, because
-completions arrive at an eighth of the full rate. The heap's four SRAMs
-then draw 1.4 mW more than on the traffic window (run 028).
+they are (22,009 accesses in 43.4 us at 1 GHz): there the block draws
+5.56 mW outside the SRAMs and 21.78 mW in all, less than on the traffic
+window because completions arrive at an eighth of the full rate, and the
+heap's four SRAMs add 1.38 mW of internal power to their leakage (run
+028).
 
 Clocks and resets
 -----------------
