@@ -41,8 +41,9 @@ The same layout meets the 875 MHz part with 115.9 ps more setup at
 ``SS_eol`` than release 1.3, and draws 0.4% more power outside the SRAMs at
 that clock. Hold does not depend on the period. Coverage is that of the
 same RTL, all nine testbench runs passing at 1.1428 ns; the two lines not
-covered are in the register file (``aim_regs.sv`` 156 and 157). The drop was not run at 875 MHz; it is below the 1 GHz
-figure, whose power is higher.
+covered are in the register file (``aim_regs.sv`` 156 and 157). The drop was
+not run at 875 MHz, whose power is 7% below the 1 GHz traffic window's, on
+which run 026 measured it.
 
 The heap's SRAM levels in use
 -----------------------------
