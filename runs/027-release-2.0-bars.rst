@@ -2,7 +2,7 @@ Run 027: release bars of release 2.0
 ====================================
 
 ``signoff run signoff/aim.toml --release -j 4`` on run 026's build (commit
-e3810b2, the lock beside the checkout), 39 minutes::
+e3810b2, the lock beside the checkout), 39 minutes (23:34 to 00:13)::
 
    FAIL  bench        12 of 13 items passed, 897 s
    ERROR coverage     1 of 2 items passed, 603 s
