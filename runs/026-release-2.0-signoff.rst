@@ -5,7 +5,7 @@ Release 2.0 sign-off: the 1 GHz grade
 of commit e3810b2, with the specification's lock beside the checkout and an
 empty build folder. It rebuilt the technology files, synthesis at 1000 ps,
 the flow to GDS, the hand-off views and the project's own checks, and then
-the whole sign-off command, in 53 minutes. Verdict::
+the whole sign-off command, in 59 minutes (22:31 to 23:30). Verdict::
 
    PASS  lock         3 of 3 items passed, 0 s
    OPEN  coverage     1 of 2 items passed, 922 s
