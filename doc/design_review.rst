@@ -316,7 +316,7 @@ are recorded in ``runs/``.
      - minor
      - The power of the review run's busiest stretch of heap SRAM accesses
        is reported beside the traffic window's, not judged.
-     - ``make power-heap`` (runs 024 to 028 name the figures)
+     - ``make power-heap`` (run 028)
    * - G1
      - At 1000 ps the worst path of release 1.3's layout is the context
        bank's forwarded count update (-67.5 ps), inside the bank's

@@ -57,13 +57,13 @@ Setup slack at SS_eol
 ==========  =========  =========================================================
 slack, ps   endpoints
 ==========  =========  =========================================================
--70 to -60  14         ##############
--60 to -50  5          #####
--50 to -40  11         ###########
--40 to -30  5          #####
--30 to -20  16         ################
--20 to -10  33         #################################
--10 to 0    57         #########################################################
+-70 to -60  14         ``##############``
+-60 to -50  5          ``#####``
+-50 to -40  11         ``###########``
+-40 to -30  5          ``#####``
+-30 to -20  16         ``################``
+-20 to -10  33         ``#################################``
+-10 to 0    57         ``#########################################################``
 ==========  =========  =========================================================
 
 Failing setup paths by class

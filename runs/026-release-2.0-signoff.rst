@@ -102,7 +102,7 @@ wire on M6 / M7, um                         60,003 /    57,790 /                
 wire capacitance, pF                        120.2       115.2                   -4.2%
 bench runs, s / workload cycles             51.4 /      54.6 /                  +6.1/+4.5%
                                             78,490      81,985
-coverage, lines / branches                  99.9 / 98.1 not measured 99.9 / 98.1
+coverage, lines / branches                  99.9 / 98.1 open row    99.9 / 98.1
 mutants caught, all / control               96.7 / 90.0 96.7 / 90.0             0
 =========================================== =========== =========== =========== ========
 

@@ -276,7 +276,7 @@ def record(dumps, period, placed=None):
     lines.append("")
     slacks = [end["slack"] for end in setup["endpoints"]["max"]]
     bins = Counter(math.floor(slack / 10) for slack in slacks)
-    rows = [[f"{10 * low} to {10 * low + 10}", bins[low], "#" * bins[low] if bins[low] <= 60 else "#" * 60 + "+"]
+    rows = [[f"{10 * low} to {10 * low + 10}", bins[low], "``" + ("#" * bins[low] if bins[low] <= 60 else "#" * 60 + "+") + "``"]
             for low in range(min(bins), max(bins) + 1)] if bins else []
     lines += table(["slack, ps", "endpoints", ""], rows) if rows else ["No setup endpoint fails.", ""]
 
