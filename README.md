@@ -16,9 +16,11 @@ at 1.1428 ns and in the four-state simulator at 1.0 ns, and coverage at
 the 875 MHz part's period is 99.9% of lines and 98.1% of branches (run
 028). The release bars (`signoff run --release`, run 027) fail on those two
 rows alone. **Release 1.3 (commit e11fce6) is the last signed-off
-release.** Later commits add the run records, this README and the release
-notes, and give the grade configuration a name of its own; none changes
-the design, its constraints or its layout flow.
+release.** Later commits add the run records, the pictures, this README
+and the release notes, the class slack report (`make class-slack`) and
+more tests, give the grade configuration a name of its own and the timing
+record's histogram a literal form; none changes the design, its
+constraints or its layout flow.
 
 At 1 GHz setup holds +48.4 ps at `SS_eol` and hold +10.7 ps at `FF`; the
 875 MHz part, on the same final database, holds +191.2 ps. On the
