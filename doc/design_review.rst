@@ -299,8 +299,9 @@ are recorded in ``runs/``.
        access, unless the value is forwarded. Simulation-only assertions in
        the context bank's stage 1, the vector bank's first update stage and
        the heap's levels 6 to 8 check it.
-     - ``tests/test_sram_read_cycle.py`` (a planted early take in the
-       context bank fires the check), ``tests/unit/run_qctx.sh``,
+     - ``tests/test_sram_read_cycle.py`` (planted early takes in the
+       context bank, the vector bank and heap level 8 each fire their
+       check), ``tests/unit/run_qctx.sh``,
        ``tests/unit/run_vstate.sh``, ``tests/unit/run_heap.sh``
    * - R24
      - The vector state unit bench had no cycle limit, so a wrong clock gate

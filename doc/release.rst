@@ -118,7 +118,11 @@ runs took 54.6 s against the advised 40 s. New ones:
   skew and hold buffers and were not taken (run 025).
 - The SRAM read checks are assertions, which the sign-off command's bench
   build does not enable. They act in the unit benches and the four-state
-  runs, and only the context bank's was seen to fire on a planted fault.
+  runs. The context bank's, the vector bank's and heap level 8's were seen
+  to fire on planted faults (levels 6 and 7's were not); each plant also
+  fails its unit bench without the check, and heap level 8's message
+  shows only with the simulator's error limit raised, since another heap
+  assertion fires first in the same cycle.
 - The heap power window was measured on the netlist in Verilator at the
   period of its run, and its figure is not a full-load one: completions
   arrive at an eighth of the full rate there.

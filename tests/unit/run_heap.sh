@@ -1,10 +1,10 @@
 #!/bin/sh
-# Usage: run_heap.sh [rtl_dir] [build_dir] [seed]
+# Usage: [RTL_DIR=dir] [BUILD_DIR=dir] run_heap.sh [rtl_dir] [build_dir] [seed]
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl=${1:-$root/rtl}
-build=${2:-$root/build/unit_heap}
+rtl=${1:-${RTL_DIR:-$root/rtl}}
+build=${2:-${BUILD_DIR:-$root/build/unit_heap}}
 seed=${3:-1}
 
 mkdir -p "$build"

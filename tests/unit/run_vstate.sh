@@ -3,20 +3,21 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit_vstate"
+rtl=${RTL_DIR:-$root/rtl}
+build=${BUILD_DIR:-$root/build/unit_vstate}
 mkdir -p "$build"
 
 sources=(
-  "$root/rtl/aim_pkg.sv"
-  "$root/rtl/aim_clock_gate.sv"
-  "$root/rtl/aim_sram_256x128.sv"
+  "$rtl/aim_pkg.sv"
+  "$rtl/aim_clock_gate.sv"
+  "$rtl/aim_sram_256x128.sv"
   "$root/tb/macros/fakeram_256x128.sv"
-  "$root/rtl/aim_timer.sv"
-  "$root/rtl/aim_fire.sv"
-  "$root/rtl/aim_profile_table.sv"
-  "$root/rtl/aim_lane.sv"
-  "$root/rtl/aim_vstate_bank.sv"
-  "$root/rtl/aim_vstate.sv"
+  "$rtl/aim_timer.sv"
+  "$rtl/aim_fire.sv"
+  "$rtl/aim_profile_table.sv"
+  "$rtl/aim_lane.sv"
+  "$rtl/aim_vstate_bank.sv"
+  "$rtl/aim_vstate.sv"
   "$root/tests/unit/aim_vstate_tb.sv"
 )
 
@@ -34,7 +35,7 @@ for lanes in 1 2; do
     }
   run_status=0
   "$out/obj/aim_vstate_tb" > "$log" 2>&1 || run_status=$?
-  grep -E "ERROR|PASS|FAIL|^latency|%Error" "$log" | head -20
+  grep -m 20 -E "ERROR|PASS|FAIL|^latency|%Error" "$log" || true
   if [ "$run_status" -ne 0 ]; then
     echo "LANES=$lanes run ended with exit status $run_status"
     status=1
