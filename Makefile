@@ -24,6 +24,7 @@ include flow/eco.mk
 include flow/power.mk
 include flow/record.mk
 include flow/grade.mk
+include flow/bench.mk
 
 # model, technology check and floorplan check, with their failing cases
 test-python:
