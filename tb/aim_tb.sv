@@ -962,12 +962,19 @@ module aim_tb;
   endfunction
 
   // wait for a window close to be swept
+  longint sweep_low_poll = -1;
+
   task automatic wait_sweep_body(input longint limit);
     logic [31:0] status;
     longint start;
+    longint poll;
     start = cycle;
+    sweep_low_poll = -1;
     do begin
+      poll = cycle;
       apb_read(A_STATUS, status);
+      if (!status[1])
+        sweep_low_poll = poll;
       if (cycle - start > limit)
         fail("no window sweep started");
     end while (!status[1]);
@@ -977,6 +984,21 @@ module aim_tb;
         fail("window sweep never ended");
     end while (status[1]);
   endtask
+
+  // Checks of window fields against one modelled close rest on no other close coming before
+  // their rows are read, and the reads take APB time. From its own cycle count and the
+  // window rule the bench keeps the earliest cycle at which the next close can start, less
+  // one tick for a WINDOW write's crossing into the core and the unit's tick lagging its own.
+  bit     close_guard = 0;
+  longint close_origin = 0;
+  longint close_window = 256;
+  longint close_earliest = 0;
+
+  function automatic void close_premise(input string span);
+    if (close_guard && cycle > close_earliest)
+      fail($sformatf("bench: %s ran to cycle %0d, past cycle %0d, where the next window close can start; the bench's own APB time broke the premise of its check",
+                     span, cycle, close_earliest));
+  endfunction
 
   // row and context comparison
   task automatic check_context_body(input int q);
@@ -1007,6 +1029,7 @@ module aim_tb;
     logic [127:0] row;
     int pending;
     read_row_body(v, row);
+    close_premise($sformatf("the read of vector row %0d", v));
     pending = (v == 0) ? 0 : unreported[v].size();
     if (int'(row[111:96]) != pending)
       fail($sformatf("vector %0d pending count %0d, expected %0d", v, row[111:96], pending));
@@ -1158,6 +1181,39 @@ module aim_tb;
     wait (!op_busy);
     op_limit = limit;
     engine_call(OP_SWEEP, 0, 0, 0);
+  endtask
+
+  // A close began after the last STATUS read that found no sweep running, and by the window
+  // rule no earlier than WINDOW ticks after the close before. With a new origin, a close
+  // whose sweep was already running at the first read is let go, since its start is unknown.
+  task automatic wait_close(input bit new_origin);
+    longint start_low;
+    forever begin
+      wait_sweep(longint'(TICK) * 20);
+      if (sweep_low_poll >= 0 || !new_origin)
+        break;
+    end
+    start_low = sweep_low_poll;
+    if (!new_origin && close_origin + close_window * TICK > start_low)
+      start_low = close_origin + close_window * TICK;
+    close_origin = start_low;
+    close_window = window_length;
+    close_earliest = close_origin + close_window * TICK - TICK;
+  endtask
+
+  // A WINDOW write lands inside its transfer: the window before it must not close first.
+  // After it, the window closes WINDOW ticks after the last close, or at the next tick when
+  // as many ticks were counted already.
+  task automatic window_write(input int value);
+    longint began;
+    began = cycle;
+    apb_write(A_WINDOW, 32'(value));
+    close_premise("the WINDOW write");
+    close_window = window_length;
+    close_earliest = close_origin + close_window * TICK;
+    if (began > close_earliest)
+      close_earliest = began;
+    close_earliest -= TICK;
   endtask
 
   // resets
@@ -2128,7 +2184,8 @@ module aim_tb;
     end
 
     // a close loads exactly the written entry: row 200 + p takes profile p and lands in band p
-    wait_sweep(longint'(TICK) * 20);
+    wait_close(1);
+    close_guard = 1;
     for (int p = 0; p < 8; p++) begin
       written = '0;
       written[55:40] = (p == 0) ? 16'd1 : 16'(3 << (2 * p));
@@ -2143,14 +2200,19 @@ module aim_tb;
       event_average[200 + p] = longint'(written[55:40]);
       row_profile[200 + p] = p;
     end
-    wait_sweep(longint'(TICK) * 20);
+    close_premise("the whole-row writes of rows 200 to 207");
+    wait_close(0);
     for (int v = 0; v < VECTORS; v++)
       model_estimate(v);
     model_close_end();
+
+    // the checks take longer than a window of 16 ticks when the core clock is fast
+    window_write(65535);
     for (int p = 0; p < 8; p++) begin
       if (band_of(event_average[200 + p]) != p)
         fail($sformatf("bench: row %0d lands in band %0d", 200 + p, band_of(event_average[200 + p])));
       read_row(200 + p, row);
+      close_premise($sformatf("the read of vector row %0d", 200 + p));
       if (int'(row[85:78]) != profile_count[p][p] || int'(row[95:86]) != profile_time[p][p])
         fail($sformatf("vector %0d loaded count %0d time %0d at the close, profile %0d band %0d holds count %0d time %0d",
                        200 + p, row[85:78], row[95:86], p, p, profile_count[p][p], profile_time[p][p]));
@@ -2158,6 +2220,12 @@ module aim_tb;
       row_time_raw[200 + p] = profile_time[p][p];
       check_row(200 + p, 1, 1);
     end
+    window_write(16);
+    close_guard = 0;
+    wait_sweep(longint'(TICK) * 20);
+    for (int v = 0; v < VECTORS; v++)
+      model_estimate(v);
+    model_close_end();
     for (int i = 0; i < 64; i++)
       apb_write(A_PROFILE + 12'(4 * i), 32'h00200001);
     apb_write(A_TARGET, 0);
@@ -2272,7 +2340,8 @@ module aim_tb;
     select_profile(40, 1);
     enable_queue(17, 40);
     model_close_begin();
-    wait_sweep(longint'(TICK) * 20);
+    wait_close(1);
+    close_guard = 1;
     model_close_end();
     for (int v = 0; v < VECTORS; v++)
       model_estimate(v);
@@ -2282,7 +2351,7 @@ module aim_tb;
       wait_fifos_empty();
       wait_cycles(20);
       check_row(40, 1, 1);
-      wait_sweep(longint'(TICK) * 20);
+      wait_close(0);
       model_estimate(40);
       band = band_of(event_average[40]);
       row_count_raw[40] = profile_count[1][band];
@@ -2293,6 +2362,7 @@ module aim_tb;
       time_hi[40] = time_lo[40];
       check_row(40, 1, 1);
     end
+    close_guard = 0;
     for (int v = 1; v < VECTORS; v++)
       if (v != 40)
         for (int b = 0; b < 1; b++) begin
