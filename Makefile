@@ -56,7 +56,7 @@ function-mutants: tech
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) --no-print-directory -j1 finish views check-floorplan check-grid check-spares clock-report slvt-share \
+	$(MAKE) --no-print-directory -j1 finish check-layout-release views check-floorplan check-grid check-spares clock-report slvt-share \
 	  scan-sim reset-sim reset-sim-random equiv check-handoff SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v \
 	  EQUIV_PLACED=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory manifest HANDOFF_RUN="make signoff, sign-off output in $(SIGNOFF_OUT)/aim"

@@ -109,6 +109,18 @@ finish: eco
 $(FLOW_BUILD)/final.def: $(FLOW_RESULTS)/6_final.def
 	cp $< $@
 
+# Release 2.0's layout is signed off under its name only as run 026 built it: the final DEF
+# and routed netlist must hash as that run's did, and the GDS merged from them must hold the
+# same records apart from the dates it was written. The router repeats only at eight threads.
+LAYOUT_HASH := runs/release-2.0-layout.sha256
+GDS_CONTENT_HASH := runs/release-2.0-gds-content.sha256
+
+.PHONY: check-layout-release
+check-layout-release:
+	@test "$(THREADS)" = 8 || { echo "release 2.0's layout was built at THREADS=8, not $(THREADS)"; exit 1; }
+	cd $(FLOW_BUILD) && sha256sum -c $(abspath $(LAYOUT_HASH))
+	python3 scripts/gds_compare.py $(FLOW_BUILD)/final.gds --expect $$(cut -d' ' -f1 $(GDS_CONTENT_HASH))
+
 $(FLOW_BUILD)/final.gds: $(FLOW_RESULTS)/6_final.gds
 	cp $< $@
 
