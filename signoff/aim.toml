@@ -98,7 +98,21 @@ reason = "the response is held while the acknowledge is high; the APB side sampl
 # testbench's error and indirect runs must see the lost error fires and the wrong DROPPED count.
 [[fault]]
 patch = "tests/faults/disabled_error_event.patch"
-fails = "bench"
+fails = "bench:run/test=error"
+
+# A close must load the profile entry of the row's own profile and new band, and an indirect
+# read must return the row's words in place: the indirect run's rows 200 to 207 show each.
+[[fault]]
+patch = "tests/faults/close_other_band.patch"
+fails = "bench:run/test=indirect"
+
+[[fault]]
+patch = "tests/faults/close_other_profile.patch"
+fails = "bench:run/test=indirect"
+
+[[fault]]
+patch = "tests/faults/row_read_swapped.patch"
+fails = "bench:run/test=indirect"
 
 # The chip's grid feeds the block through its M9 straps at the supply bumps, on a 50 um
 # grid per rail; each net is fed on every strap under a bump's 16 um pad, at three points.
