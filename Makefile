@@ -70,7 +70,7 @@ record:
 early: place
 	signoff run signoff/aim.toml --early $(FLOW_BUILD)/placed.def --out $(SIGNOFF_OUT)/early
 
-CI_STEPS := test-python unit function-mutants bench-sim reset-sim-rtl reset-sim-random bench-periods synth place check-floorplan \
+CI_STEPS := test-python unit function-mutants bench-sim bench-ratio reset-sim-rtl reset-sim-random bench-periods synth place check-floorplan \
   check-grid check-spares scan-sim equiv early
 
 # CI stops at placement, so the scan shift runs on the placed netlist

@@ -43,3 +43,12 @@ bench-trace:
 	  $(TRACE_PERIOD) -- tests/bench/window_close_probe.sv || true
 	grep -h "probe:\|BENCH" $(TRACE_DIR)/out/*.log > $(TRACE_DIR)/trace.txt
 	tail -4 $(TRACE_DIR)/trace.txt
+
+# The mutants of a sign-off run against run 026's, which drew the same mutants from the
+# same RTL: every mutant caught there must still be caught.
+MUTANTS_BEFORE ?= runs/026-mutants.csv
+MUTANTS_AFTER ?= $(SIGNOFF_OUT)/aim/mutants/mutants.csv
+
+.PHONY: mutants-compare
+mutants-compare:
+	python3 scripts/compare_mutants.py $(MUTANTS_BEFORE) $(MUTANTS_AFTER)
