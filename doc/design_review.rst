@@ -6,7 +6,7 @@ through it: traffic patterns against the bank schedule, budgets across
 boundaries and corners, and the design's own hazards. Each finding below
 gives the failing case, its severity, the fix adopted in the design
 specification and the test or run that covers it. Findings R14 to R25 are
-later cases handled in the same way, and G1 to G7 the cases of the 1 GHz
+later cases handled in the same way, and G1 to G8 the cases of the 1 GHz
 grade (release 2.0).
 
 Bench runs are named by their testbench run (``workload``, ``one_bank``,
@@ -378,3 +378,413 @@ are recorded in ``runs/``.
      - The context bank gained only simulation-only checks; the patch still
        applies and fails the bench.
      - the sign-off command's faults check (run 026)
+   * - G8
+     - At 1.0 ns the testbench's ``indirect`` run read rows 200 to 207 back
+       over about 8,900 cycles of APB transfers after the window close it
+       models, and the next close, 8,192 cycles later, changed row 207
+       before its check. The verdict rested on the ratio of the core clock
+       to the APB clock, not on the block.
+     - serious
+     - After the modelled close the run raises ``WINDOW``, writes it back
+       to 16 after the checks and takes the close that the window rule then
+       gives. The bench follows the rule from its own cycle count and fails
+       with a bench message when a span with this premise runs past the
+       earliest next close. See the section below.
+     - ``make bench-ratio`` (nine runs at 1.0, 0.997, 1.1428, 0.9 and
+       0.8 ns, run 029), ``make bench-sim``,
+       ``tests/test_bench_premise.py``, the faults check's three planted
+       faults in what the run checks (run 030)
+
+Testbench timing at 1 GHz
+-------------------------
+
+Finding G8 concerns the top-level testbench, not the block. Its runs check
+some results after a modelled event and reach them through APB transfers,
+whose length in core cycles grows as the core clock gets faster against
+the 10 ns APB clock. At 1.0 ns one transfer takes about 70 core cycles, at
+0.8 ns about 88. Every run was read for checks that rest on no window
+close, tick, time threshold or deadline falling inside such a span. The
+table lists each span with its length in core cycles, taken from the
+window probe's traces of run 029 (``make bench-ratio`` with
+``tests/bench/window_close_probe.sv``), and the event it must avoid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 14 30 18
+
+   * - Run
+     - Span and what it checks
+     - Cycles at 1.0 / 0.8 ns
+     - Event
+     - Can it fall inside?
+   * - ``workload``
+     - Profile and profile-select writes, which the first close must load
+       before the traffic starts at tick 18
+     - 2,240 / 2,800
+     - The first close (tick 16) must come after the last write
+     - No, 5,841 / 5,263 cycles spare
+   * - ``one_bank``
+     - Profile writes, loaded by the first close
+     - 630 / 787
+     - As for ``workload``
+     - No
+   * - ``latency``
+     - None: thresholds are the reset values in every band, and no window
+       field is compared
+     - n/a
+     - n/a
+     - n/a
+   * - ``resets``
+     - The write meant for initialization, 40 cycles and one transfer after
+       ``rst_n`` rises, which must end with ``pslverr``
+     - 70 / 95
+     - End of initialization, 256 cycles after ``rst_n`` rises
+     - No; the bench already fails with a bench message if it does
+   * - ``reset_min``
+     - Transfers after each core reset
+     - n/a
+     - The ``pslverr`` check applies only to a transfer that ended 80
+       cycles before initialization ends
+     - No premise
+   * - ``backpressure``
+     - Forced close: ``WINDOW`` set four ticks ahead, STATUS polled
+     - 1,689 / 1,573 to the close
+     - The close must start within 8 ticks of the wait
+     - No
+   * - ``backpressure``
+     - ``WINDOW`` raised to 65535 after the forced close, then vector 300's
+       window fields checked
+     - 1,111 / 1,139 to the raise
+     - The next close, 145 ticks (74,240 cycles) after the forced one
+     - No
+   * - ``indirect``
+     - Whole-row writes of rows 200 to 207 between two closes
+     - 4,865 / 5,861
+     - The next close, 8,192 cycles after the one before the writes
+     - No, but it rests on APB time, so the premise is now checked
+   * - ``indirect``
+     - Two reads each of rows 200 to 207 after the modelled close: window
+       counts, averages, band and loaded thresholds
+     - 8,903 / 9,719 to the failing compare
+     - The next close, 8,192 cycles after the modelled one
+     - Yes: failed at 1.0, 0.997, 0.9 and 0.8 ns. Fixed
+   * - ``indirect``
+     - Estimator rounds: completions on queue 17 and reads of row 40 before
+       and after each close
+     - 5,980 / 6,240 (round 2)
+     - The next close
+     - No, about 1,700 / 1,450 cycles spare; premise now checked
+   * - ``indirect``
+     - Vector 50 after the field-write race
+     - n/a
+     - No window field compared; thresholds equal in every band
+     - No premise
+   * - ``indirect``
+     - Whole-row writes and reads of row 33 with ``WINDOW`` at 65535
+     - 1,800 / 2,240
+     - A close (65,535 ticks away) and row 33's deadline (40 ticks, 20,480
+       cycles)
+     - No
+   * - ``error``
+     - Row 18's writes and checks with events pending, ``WINDOW`` at 65535
+       from the start
+     - 6,280 / 7,400
+     - A close, or row 18's deadline (1,000 ticks)
+     - No
+   * - ``review``
+     - Profile and select writes, then the close that the model takes
+     - 5,561 / 4,913 from the last select to that close
+     - The close must start after the last select; the wait begins after 15
+       more enables and a sweep with no traffic lasts 1,024 cycles
+     - No
+   * - ``review``
+     - Profile changes in R11 and R12
+     - n/a
+     - The model accepts the thresholds of either side of the close
+     - No premise
+   * - ``backpressure``, ``indirect``, ``review``
+     - STATUS polls while waiting for a sweep
+     - 70 / 88 per read
+     - A sweep (1,024 cycles with one lane) must be seen running by a read
+     - No
+
+Only the checks of rows 200 to 207 could be broken, and did break. The run
+now raises ``WINDOW`` to 65535 once the close it models has been swept, so
+by the interface specification's window rule no close can come before
+both reads of every row, and it writes 16 back when the checks are done.
+Two other ways were not taken. A model that accepted a row both before and
+after a second close would loosen the check, since the specification
+leaves the order of an indirect read and a sweep of one row free. Merging
+the two reads of each row would only win time, and would drop the second
+read, which shows that an indirect read leaves the row unchanged.
+
+The spans in the ``indirect`` run that rest on no close (the row writes,
+the row checks, the estimator rounds) check their premise. The bench keeps
+the earliest cycle at which the next close can start, from the start of
+the last close (after the last STATUS read that found no sweep running),
+``WINDOW`` and its writes, less one tick for a write's crossing into the
+core. A read that ends past that cycle fails with a message beginning
+``bench:`` before any field is compared. Where the rule rules a close out,
+a changed row is the design's fault and fails as a field mismatch.
+
+Changes to the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hunks below are ``git diff e3810b2 -- tb/aim_tb.sv`` (release 2.0's
+testbench against this one). Nothing else of the testbench changed.
+
+Hunk 1. ``wait_sweep`` also keeps the start cycle of the last STATUS read
+that found no sweep running. The close began after that read. The wait
+itself is unchanged, and the runs that do not use the value behave as
+before.
+
+.. code-block:: diff
+
+   @@ -962,12 +962,19 @@ module aim_tb;
+      endfunction
+
+      // wait for a window close to be swept
+   +  longint sweep_low_poll = -1;
+   +
+      task automatic wait_sweep_body(input longint limit);
+        logic [31:0] status;
+        longint start;
+   +    longint poll;
+        start = cycle;
+   +    sweep_low_poll = -1;
+        do begin
+   +      poll = cycle;
+          apb_read(A_STATUS, status);
+   +      if (!status[1])
+   +        sweep_low_poll = poll;
+          if (cycle - start > limit)
+            fail("no window sweep started");
+        end while (!status[1]);
+
+Hunk 2. The premise's state and its check. ``close_earliest`` is the
+earliest cycle at which the next close can start, less one tick of guard.
+``close_premise`` fails with a message beginning ``bench:`` when a guarded
+span has run past it.
+
+.. code-block:: diff
+
+   @@ -978,6 +985,21 @@ module aim_tb;
+        end while (status[1]);
+      endtask
+
+   +  // Checks of window fields against one modelled close rest on no other close coming before
+   +  // their rows are read, and the reads take APB time. From its own cycle count and the
+   +  // window rule the bench keeps the earliest cycle at which the next close can start, less
+   +  // one tick for a WINDOW write's crossing into the core and the unit's tick lagging its own.
+   +  bit     close_guard = 0;
+   +  longint close_origin = 0;
+   +  longint close_window = 256;
+   +  longint close_earliest = 0;
+   +
+   +  function automatic void close_premise(input string span);
+   +    if (close_guard && cycle > close_earliest)
+   +      fail($sformatf("bench: %s ran to cycle %0d, past cycle %0d, where the next window close can start; the bench's own APB time broke the premise of its check",
+   +                     span, cycle, close_earliest));
+   +  endfunction
+   +
+      // row and context comparison
+      task automatic check_context_body(input int q);
+        logic [63:0] value;
+
+Hunk 3. A row check tests the premise after its read and before it compares
+any field. It does nothing unless ``close_guard`` is set, which only the
+``indirect`` run does.
+
+.. code-block:: diff
+
+   @@ -1007,6 +1029,7 @@ module aim_tb;
+        logic [127:0] row;
+        int pending;
+        read_row_body(v, row);
+   +    close_premise($sformatf("the read of vector row %0d", v));
+        pending = (v == 0) ? 0 : unreported[v].size();
+        if (int'(row[111:96]) != pending)
+          fail($sformatf("vector %0d pending count %0d, expected %0d", v, row[111:96], pending));
+
+Hunk 4. The window rule as the bench follows it. ``wait_close`` takes a
+close's start from the STATUS reads and, for a close that follows a known
+one, from the rule (no earlier than ``WINDOW`` ticks after it). With a new
+origin, a close whose sweep was already running at the first read is let go,
+because its start is unknown. ``window_write`` checks that a WINDOW write
+ended before the old window could close, and then predicts the next close
+from the new value, or from the start of the write when the value is already
+reached.
+
+.. code-block:: diff
+
+   @@ -1160,6 +1183,39 @@ module aim_tb;
+        engine_call(OP_SWEEP, 0, 0, 0);
+      endtask
+
+   +  // A close began after the last STATUS read that found no sweep running, and by the window
+   +  // rule no earlier than WINDOW ticks after the close before. With a new origin, a close
+   +  // whose sweep was already running at the first read is let go, since its start is unknown.
+   +  task automatic wait_close(input bit new_origin);
+   +    longint start_low;
+   +    forever begin
+   +      wait_sweep(longint'(TICK) * 20);
+   +      if (sweep_low_poll >= 0 || !new_origin)
+   +        break;
+   +    end
+   +    start_low = sweep_low_poll;
+   +    if (!new_origin && close_origin + close_window * TICK > start_low)
+   +      start_low = close_origin + close_window * TICK;
+   +    close_origin = start_low;
+   +    close_window = window_length;
+   +    close_earliest = close_origin + close_window * TICK - TICK;
+   +  endtask
+   +
+   +  // A WINDOW write lands inside its transfer: the window before it must not close first.
+   +  // After it, the window closes WINDOW ticks after the last close, or at the next tick when
+   +  // as many ticks were counted already.
+   +  task automatic window_write(input int value);
+   +    longint began;
+   +    began = cycle;
+   +    apb_write(A_WINDOW, 32'(value));
+   +    close_premise("the WINDOW write");
+   +    close_window = window_length;
+   +    close_earliest = close_origin + close_window * TICK;
+   +    if (began > close_earliest)
+   +      close_earliest = began;
+   +    close_earliest -= TICK;
+   +  endtask
+   +
+      // resets
+      task automatic core_reset(input int cycles);
+        @(negedge clk);
+
+Hunk 5. Rows 200 to 207: the close before the whole-row writes becomes the
+premise's origin.
+
+.. code-block:: diff
+
+   @@ -2128,7 +2184,8 @@ module aim_tb;
+        end
+
+        // a close loads exactly the written entry: row 200 + p takes profile p and lands in band p
+   -    wait_sweep(longint'(TICK) * 20);
+   +    wait_close(1);
+   +    close_guard = 1;
+        for (int p = 0; p < 8; p++) begin
+          written = '0;
+          written[55:40] = (p == 0) ? 16'd1 : 16'(3 << (2 * p));
+
+Hunk 6. The writes must end before the next close can start. The modelled
+close is then taken with its start, and WINDOW is raised to 65535 before the
+checks, as the ``backpressure`` run does after its forced close. Both reads
+of each row stay, and each read is checked against the premise before the
+thresholds loaded at the close are compared.
+
+.. code-block:: diff
+
+   @@ -2143,14 +2200,19 @@ module aim_tb;
+          event_average[200 + p] = longint'(written[55:40]);
+          row_profile[200 + p] = p;
+        end
+   -    wait_sweep(longint'(TICK) * 20);
+   +    close_premise("the whole-row writes of rows 200 to 207");
+   +    wait_close(0);
+        for (int v = 0; v < VECTORS; v++)
+          model_estimate(v);
+        model_close_end();
+   +
+   +    // the checks take longer than a window of 16 ticks when the core clock is fast
+   +    window_write(65535);
+        for (int p = 0; p < 8; p++) begin
+          if (band_of(event_average[200 + p]) != p)
+            fail($sformatf("bench: row %0d lands in band %0d", 200 + p, band_of(event_average[200 + p])));
+          read_row(200 + p, row);
+   +      close_premise($sformatf("the read of vector row %0d", 200 + p));
+          if (int'(row[85:78]) != profile_count[p][p] || int'(row[95:86]) != profile_time[p][p])
+            fail($sformatf("vector %0d loaded count %0d time %0d at the close, profile %0d band %0d holds count %0d time %0d",
+                           200 + p, row[85:78], row[95:86], p, p, profile_count[p][p], profile_time[p][p]));
+
+Hunk 7. WINDOW goes back to 16, which the register checks after it need.
+Ticks already counted since the modelled close are usually 16 or more, so by
+the rule the window closes at the next tick (otherwise at tick 16). The
+bench waits for that close and applies it to its model of every row.
+
+.. code-block:: diff
+
+   @@ -2158,6 +2220,12 @@ module aim_tb;
+          row_time_raw[200 + p] = profile_time[p][p];
+          check_row(200 + p, 1, 1);
+        end
+   +    window_write(16);
+   +    close_guard = 0;
+   +    wait_sweep(longint'(TICK) * 20);
+   +    for (int v = 0; v < VECTORS; v++)
+   +      model_estimate(v);
+   +    model_close_end();
+        for (int i = 0; i < 64; i++)
+          apb_write(A_PROFILE + 12'(4 * i), 32'h00200001);
+        apb_write(A_TARGET, 0);
+
+Hunk 8. Estimator rounds: the close after the profile change becomes the
+origin, and the guard is set.
+
+.. code-block:: diff
+
+   @@ -2272,7 +2340,8 @@ module aim_tb;
+        select_profile(40, 1);
+        enable_queue(17, 40);
+        model_close_begin();
+   -    wait_sweep(longint'(TICK) * 20);
+   +    wait_close(1);
+   +    close_guard = 1;
+        model_close_end();
+        for (int v = 0; v < VECTORS; v++)
+          model_estimate(v);
+
+Hunk 9. Each round's close is taken with its start, so the reads of row 40
+that follow are checked against the premise.
+
+.. code-block:: diff
+
+   @@ -2282,7 +2351,7 @@ module aim_tb;
+          wait_fifos_empty();
+          wait_cycles(20);
+          check_row(40, 1, 1);
+   -      wait_sweep(longint'(TICK) * 20);
+   +      wait_close(0);
+          model_estimate(40);
+          band = band_of(event_average[40]);
+          row_count_raw[40] = profile_count[1][band];
+
+Hunk 10. The guard ends after the last round.
+
+.. code-block:: diff
+
+   @@ -2293,6 +2362,7 @@ module aim_tb;
+          time_hi[40] = time_lo[40];
+          check_row(40, 1, 1);
+        end
+   +    close_guard = 0;
+        for (int v = 1; v < VECTORS; v++)
+          if (v != 40)
+            for (int b = 0; b < 1; b++) begin
+
+
+Tests
+~~~~~
+
+* ``make bench-ratio`` runs the nine runs in Verilator at 1.0, 0.997 and
+  1.1428 ns and again at 0.9 and 0.8 ns, where the block is not timed. All
+  pass (run 029). Release 2.0's testbench failed the ``indirect`` run at
+  1.0, 0.997, 0.9 and 0.8 ns.
+* ``make bench-sim`` runs the nine runs in the four-state simulator at
+  1.0 ns. All pass.
+* ``tests/test_bench_premise.py`` takes the ``WINDOW`` raise out
+  (``tests/cases/indirect_no_window_raise.patch``) and runs ``indirect`` at
+  1.0 ns. The premise fires at the read of a row between 200 and 207,
+  before any comparison.
+* Three planted faults in what the run checks are entries of the
+  configuration's faults (``tests/faults/close_other_band.patch``,
+  ``close_other_profile.patch``, ``row_read_swapped.patch``), each failing
+  the ``indirect`` run. Release 1.2's reverted change still fails the
+  ``error`` run.
