@@ -127,6 +127,23 @@ runs took 54.6 s against the advised 40 s. New ones:
   period of its run, and its figure is not a full-load one: completions
   arrive at an eighth of the full rate there.
 
+After release 2.0
+~~~~~~~~~~~~~~~~~
+
+The testbench was then fixed at the cause of the two open rows (review
+finding G8, run 029): the ``indirect`` run raises ``WINDOW`` once the close
+it models has been swept, writes 16 back after its checks and takes the
+close that the window rule then gives, and its spans that rest on no close
+check that premise. Its nine runs pass at 1.0, 0.997, 1.1428, 0.9 and
+0.8 ns, and three planted faults in what the run checks join the faults
+check. A development sign-off of the same design and layout with the fixed
+testbench (run 030, commit bf0f8cd) ended SIGNOFF PASS with 30 checks
+passed, coverage at 1.0 ns of 99.86% of lines and 98.31% of branches, the
+record check equal to run 026's figures, and the final DEF and routed
+netlist equal to release 2.0's. Release 2.0 itself stays as it was: not
+signed off. The 1 GHz grade is released from a recorded run once the fixed
+testbench is locked again.
+
 Release 1.3
 -----------
 

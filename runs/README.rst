@@ -39,6 +39,8 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 026   e3810b2    sign-off     +48.4       0.0        +10.7     0        0     14,765 um2 026-release-2.0-signoff.rst
 027   e3810b2    release      +48.4       0.0        +10.7     0        0     14,765 um2 027-release-2.0-bars.rst
 028   e3810b2    875 MHz      +191.2      0.0        +10.7                    14,765 um2 028-875-mhz-grade-and-heap-power.rst
+029   9276998    bench        not run                                                    029-testbench-clock-ratio.rst
+030   bf0f8cd    sign-off     +48.4       0.0        +10.7     0        0     14,765 um2 030-development-signoff-fixed-testbench.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -132,4 +134,10 @@ ended SIGNOFF OPEN with 27 passes, the testbench's indirect run and the
 coverage check open, and wrote ``signoff.csv`` afresh. Run 027 is the
 sign-off command with ``--release`` on run 026's build, and run 028 the
 875 MHz part's timing, power and coverage and the heap power window on
-the same build.
+the same build. Run 029 shows why release 2.0's testbench failed its ``indirect``
+run at 1.0 ns and runs the fixed testbench at five core periods, and run
+030 is ``make signoff`` on a clean checkout of commit bf0f8cd with the
+fixed testbench and the lock beside it: SIGNOFF PASS with 30 passes, the
+record check passing against run 026 with every figure equal, and the
+final DEF and routed netlist release 2.0's byte for byte. It is a
+development run and signs off no release.

@@ -5,22 +5,32 @@ signed off.** It is a new base layout of the same block closed at 1.0 GHz
 (1000 ps) on the same long-life corner, with the same function, outline,
 pins and abstract; the same layout serves the 875 MHz part. `make signoff`
 on a clean checkout of that commit with the specification's lock beside it
-(run 026) ended SIGNOFF OPEN: every check passed except two rows that stand
-in `signoff/pending`, both from one run of the locked testbench. Its
-`indirect` run writes rows 200 to 207 and reads them back after one window
-close, but at 1.0 ns its reads take about 8,500 core cycles while the
-window is 8,192, so the block's next close, on time, lowers row 207's
-average before the bench reads it. The bench item of that run and the
-coverage check, whose runs include it, are therefore open. The run passes
-at 1.1428 ns and in the four-state simulator at 1.0 ns, and coverage at
-the 875 MHz part's period is 99.9% of lines and 98.1% of branches (run
-028). The release bars (`signoff run --release`, run 027) fail on those two
-rows alone. **Release 1.3 (commit e11fce6) is the last signed-off
-release.** Later commits add the run records, the pictures, this README
-and the release notes, the class slack report (`make class-slack`) and
-more tests, give the grade configuration a name of its own and the timing
-record's histogram a literal form; none changes the design, its
-constraints or its layout flow.
+(run 026) ended SIGNOFF OPEN, with two rows of `signoff/pending` open, both
+from the testbench's `indirect` run, which was locked for that release. At
+1.0 ns its reads of rows 200 to 207 after a window close outlasted the
+next 16-tick window in core cycles, so the run's verdict rested on the
+ratio of the core clock to the APB clock, not on the block, and the
+coverage check, whose runs include it, measured nothing. The release bars
+(run 027) failed on those two rows alone. **Release 1.3 (commit e11fce6)
+is the last signed-off release.**
+
+The testbench is now fixed at that cause (review finding G8, run 029).
+After the close it models, the `indirect` run raises `WINDOW`, so that by
+the window rule no close can come before its checks, writes 16 back when
+they are done and takes the close that the rule then gives, and every
+span with that premise checks it from the bench's own cycle count. The
+nine runs pass at 1.0, 0.997, 1.1428, 0.9 and 0.8 ns. A development
+sign-off on commit bf0f8cd with the lock beside the checkout (run 030)
+ended **SIGNOFF PASS** with 30 checks passed and nothing pending: coverage
+measured at 1.0 ns (99.86% of lines, 98.31% of branches), the three new
+planted faults and release 1.2's reverted change caught, the mutants as in
+run 026, and the record check passing with every figure equal to run 026's.
+It rebuilt release 2.0's layout: the final DEF and routed netlist hash as
+run 026's, which `make signoff` now checks, and the GDS differs only in
+its dates. The release of the 1 GHz grade comes from a recorded run once
+the fixed testbench is locked again; run 030 signs off no release. None of
+the commits after release 2.0 changes the design, its constraints or its
+layout flow.
 
 At 1 GHz setup holds +48.4 ps at `SS_eol` and hold +10.7 ps at `FF`; the
 875 MHz part, on the same final database, holds +191.2 ps. On the
@@ -70,10 +80,12 @@ level, on M6 (blue) and M7 (red). The placed design is in
 |---|---|---|
 | sign-off at the aged corner that the technology script writes, at 1 GHz | SIGNOFF OPEN with the lock beside the checkout: 27 checks passed (lock, goals and faults among them), `bench` and `coverage` open on the locked testbench's `indirect` run at 1.0 ns, the rest not applicable (record, since the run wrote it); setup +48.4 ps at `SS_eol`, hold +10.7 ps at `FF` | run 026, e3810b2 |
 | release bars | fail on the two open rows only | run 027, e3810b2 |
+| development sign-off with the fixed testbench, same layout | SIGNOFF PASS, 30 checks passed, nothing pending; coverage 99.86% / 98.31% at 1.0 ns; record equal to run 026's; final DEF and routed netlist hash as run 026's | run 030, bf0f8cd |
+| testbench verdicts independent of the core-to-APB clock ratio | nine runs pass at 1.0, 0.997, 1.1428, 0.9 and 0.8 ns (Verilator) and at 1.0 ns (four-state simulator) | `make bench-ratio`, `make bench-sim`, run 029 |
 | core period | 1000 ps, goal `period_ns` at most 1.0 | the goals check, run 026 |
 | the 875 MHz part on the same layout | setup +191.2 ps at `SS_eol`, 9.31 mW outside the SRAMs, coverage 99.9% / 98.1% | `make grade-875`, run 028 |
 | power outside the SRAMs on the 1 GHz traffic window | at most 17.620 mW: 10.506 mW | the goals check, run 026 |
-| same function | the locked testbench's runs (eight pass at 1.0 ns, all nine at 1.1428 ns), the unit benches, the reference model, equivalence from the RTL to the synthesized and routed netlists | run 026, `make equiv`, `make bench-sim` |
+| same function | the testbench's nine runs at 1.0 ns (eight with release 2.0's testbench in run 026, nine with the fixed one in run 030), the unit benches, the reference model, equivalence from the RTL to the synthesized and routed netlists | runs 026 and 030, `make equiv`, `make bench-sim` |
 | same outline, pins and abstract | die and macros from the frozen floorplan, every pin from release 1.2's final DEF, abstract LEF equal to release 1.2's (SHA-256 in `runs/release-1.2-abstract-lef.sha256`) | `make check-floorplan`, `make check-abstract-release`, run 026 |
 | spare groups for metal-only ECOs | 92 fresh groups of 18 cells, all whole, none in use; every logic cell within 23.73 um of one (bound 25 um) | `make check-spares`, run 026 |
 | clock net report: every clock net above the leaf level with its wire per layer | 257 nets, none with wire on M1 to M5 beyond vias and pin access | `make clock-report`, run 026 |
@@ -123,10 +135,11 @@ window, from the bench's `workload_start_ns` to its `workload_end_ns`.
 | reset from random starts, assertions on | every start passes | 16 of 16 reset-bench starts, 6 of 6 testbench reset runs | `make reset-sim-random` |
 | own crossing, reset and register benches at 1.0, 0.997 and 1.1428 ns | every run passes at its period | 24 of 24 | `make bench-periods` |
 | hand-off views against the layout | abstract, models within 10 ps, GDS; abstract equal to release 1.2's | passed | `make check-handoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | run 026 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90.0% (the same mutants caught in run 030) | runs 026, 030 |
 | the fault that reverts release 1.2's RTL change | caught | caught by the bench's `error` run | run 026 |
-| line and branch coverage | 90% | not measured at 1.0 ns (open row); 99.9%, 98.1% at 1.1428 ns | runs 026, 028 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (bench, coverage) | `make signoff` on a clean checkout, run 026 |
+| planted faults in what the `indirect` run checks: another band's profile entry, another profile's entry, two row words swapped | caught by `indirect` | caught at 1.0 ns | runs 029, 030 |
+| line and branch coverage | 90% | 99.86%, 98.31% at 1.0 ns with the fixed testbench; 99.9%, 98.1% at 1.1428 ns | runs 030, 028 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (bench, coverage) with release 2.0's testbench; SIGNOFF PASS with the fixed one (development run) | `make signoff` on a clean checkout, runs 026 and 030 |
 | release bars | SIGNOFF PASS with `--release` | fails on the two open rows | run 027, e3810b2 |
 
 Rows without a run were made by the project's own scripts in the same
@@ -144,7 +157,8 @@ Closed: the specification (`doc/spec.rst`), the interface
 (`doc/design_review.rst`), the integration notes (`doc/integration.rst`,
 with both grades' timing and power), the reference model (`model/`), the
 whole RTL at full size with its twelve macros and its clock gates, the
-testbench (nine runs, locked for this release), the unit benches, the
+testbench (nine runs, fixed after release 2.0 so that its verdicts do not
+depend on the core-to-APB clock ratio), the unit benches, the
 reset bench from random starts, the benches at three periods, the
 technology script for the aged corner, the constraints of both modes with
 the core period set once, synthesis, the flow through placement with the
@@ -157,13 +171,13 @@ of a layout at a new period, the metal-only ECO stage that made release 1.2
 
 Open:
 
-- Release 2.0 is not signed off. The locked testbench's `indirect` run
-  fails at 1.0 ns in the sign-off command's simulator, because its reads of
-  rows 200 to 207 after a window close outlast the next 16-tick window in
-  core cycles, and the coverage check, which runs it, measures nothing.
-  Both stand in `signoff/pending`. The same run passes at 1.1428 ns and in
-  the four-state simulator at 1.0 ns; the bench is locked, so it was not
-  changed. Release 1.3 is the last signed-off release.
+- Release 2.0 is not signed off, and release 1.3 is the last signed-off
+  release. The testbench is fixed and a development sign-off with it
+  passed (run 030), but the 1 GHz grade is released only from a recorded
+  run with the fixed testbench locked again.
+- Only the `indirect` run reads a profile entry of profiles 4 to 7, or of
+  bands 1, 3, 4 or 6, after a close, so a wrong band or profile address
+  into the profile table is caught by that run alone (run 029).
 - The clock insertion is 347.1 ps against the limit of 350 ps. Two tree
   changes aimed at what sets it were laid out and not taken (run 025).
 - Three mutants survive the sign-off command's mutant check, which passes
@@ -179,8 +193,8 @@ Open:
   accessed, and the logic reads an SRAM only in the cycle after a read,
   so no output depends on it. The term stands because every gate's enable
   includes the reset.
-- The testbench's nine runs take 54.6 s together in run 026 against the
-  40 s that the sign-off command advises, because the backpressure run's
+- The testbench's nine runs take 52 s together in run 030 (54.6 s in run
+  026) against the 40 s that the sign-off command advises, because the backpressure run's
   stall past 1,023 ticks alone is about 560,000 cycles, and the gated
   clocks add events to the simulation.
 - The SRAM read checks (review finding R23) are assertions, which the
@@ -220,9 +234,9 @@ the reset runs in the four-state simulator (from unknowns and from random
 starts), synthesis, the flow through detailed placement with its placement
 gate, the floorplan, grid and spare checks, the scan shift on the placed netlist,
 the equivalence checks, the own benches at three core periods and the
-sign-off command's early check on the placed DEF. With the `indirect`
-run's pending row, the command's `bench` check reads OPEN there, which CI
-takes as a pass.
+sign-off command's early check on the placed DEF, and the testbench's
+nine runs in Verilator at 1.0, 0.997 and 1.1428 ns with the `indirect` run
+also at 0.9 and 0.8 ns (`make bench-ratio`).
 
 `make` builds the release's layout to GDS and the hand-off views in
 `build/views/` (GDS, abstract LEF, Liberty at SS_eol, TT and FF, netlist,
@@ -233,7 +247,9 @@ frozen floorplan with every pin from `flow/pins_release_1_2.tcl`, which
 `make check-handoff` compares the views with the layout and with each
 other, and with release 1.2's abstract through its recorded SHA-256, and
 `make manifest` writes `build/views/MANIFEST`. `make signoff` rebuilds
-everything from a clean checkout, runs the project's own checks
+everything from a clean checkout, stops unless the final DEF and routed
+netlist hash as release 2.0's and its GDS holds the same records apart from
+the dates (`make check-layout-release`), runs the project's own checks
 (floorplan, grid, spare groups, clock report, SLVT share, scan shift,
 reset runs, equivalence, hand-off views and manifest) and then the whole
 sign-off command; `SIGNOFF_FLAGS=--record` also writes
