@@ -471,7 +471,7 @@ window probe's traces of run 029 (``make bench-ratio`` with
    * - ``indirect``
      - Estimator rounds: completions on queue 17 and reads of row 40 before
        and after each close
-     - 5,980 / 6,240 (round 2)
+     - about 5,980 / 6,240 (round 2, to the end of the last read)
      - The next close
      - No, about 1,700 / 1,450 cycles spare; premise now checked
    * - ``indirect``
@@ -488,7 +488,7 @@ window probe's traces of run 029 (``make bench-ratio`` with
    * - ``error``
      - Row 18's writes and checks with events pending, ``WINDOW`` at 65535
        from the start
-     - 6,280 / 7,400
+     - about 6,280 / 7,400
      - A close, or row 18's deadline (1,000 ticks)
      - No
    * - ``review``
