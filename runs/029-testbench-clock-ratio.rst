@@ -109,3 +109,13 @@ The draw is the same mutant by mutant and no verdict moved: 96.7% and
 1.1428 ns (99.86% lines, 98.14% branches). The nine runs took 60 s in the
 bench check against run 026's 54.6 s, in which ``indirect`` stopped at its
 failure after about 2 s; the advised 40 s is still exceeded.
+
+Weaknesses
+----------
+
+The premise takes a close's start from the last STATUS read that found no
+sweep running and, for a close that follows a known one, from the window
+rule itself, so a design that closed early would show as a field mismatch
+and not as a premise failure. The tick of guard is the bench's own margin.
+The trace probe reaches inside the design for ``window_close`` and is a
+diagnostic only; the testbench reaches nothing inside it.

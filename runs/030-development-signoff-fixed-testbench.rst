@@ -106,3 +106,13 @@ again. ``make formal``, the drop at 875 MHz and power at corners other
 than TT were not run, as in run 026. CI (``.ci/run`` with an empty home)
 passed on commit d596630, the same sources with one more line in the tools
 notes: 16 passed, 0 failed, in 22 minutes.
+
+Weaknesses
+----------
+
+``scripts/gds_compare.py`` ignores bytes after ENDLIB, checks the order of
+records only at the start of the stream, and does not check each record's
+data type against its record type; two streams that share such a fault
+compare equal. ``scripts/compare_mutants.py`` matches mutants by their draw
+and change text, so a redrawn mutant with the same text is taken as the
+same one.
