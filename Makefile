@@ -62,6 +62,16 @@ signoff:
 	$(MAKE) --no-print-directory manifest HANDOFF_RUN="make signoff, sign-off output in $(SIGNOFF_OUT)/aim"
 	signoff run signoff/aim.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aim
 
+# The lock that a release's sign-off compared, written from the release's own commit and
+# checked against runs/release-locks.csv: make release-lock RELEASE=2.0 LOCK_OUT=folder.
+# Put the folder where the sign-off command looks for its lock beside the checkout.
+RELEASE ?=
+LOCK_OUT ?=
+.PHONY: release-lock
+release-lock:
+	@test -n "$(RELEASE)" -a -n "$(LOCK_OUT)" || { echo "release-lock: give RELEASE and LOCK_OUT"; exit 1; }
+	python3 scripts/release_lock.py $(RELEASE) --out $(LOCK_OUT)
+
 # the same whole run, writing its main figures into runs/signoff.csv
 record:
 	signoff run signoff/aim.toml -j 4 --record --out $(SIGNOFF_OUT)/aim
