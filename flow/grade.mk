@@ -12,3 +12,12 @@ grade-875:
 	python3 scripts/grade_config.py --period-ns $(GRADE_PERIOD_NS) --out $(GRADE_DIR)
 	signoff run $(GRADE_DIR)/grade.toml --only timing,power,coverage -j $(GRADE_THREADS) --out $(SIGNOFF_OUT)/grade \
 	  > $(GRADE_DIR)/signoff.log 2>&1; status=$$?; tail -n 3 $(GRADE_DIR)/signoff.log; exit $$status
+
+# The static drop at the grade's power: the sign-off command's drop check on the configuration
+# that grade-875 wrote, in an output folder of its own so that grade-875's reports stay.
+.PHONY: grade-875-drop
+
+grade-875-drop:
+	@test -f $(GRADE_DIR)/grade.toml || { echo "grade-875-drop: no $(GRADE_DIR)/grade.toml; run make grade-875 first"; exit 1; }
+	signoff run $(GRADE_DIR)/grade.toml --only ir -j $(GRADE_THREADS) --out $(SIGNOFF_OUT)/grade-ir \
+	  > $(GRADE_DIR)/drop.log 2>&1; status=$$?; tail -n 3 $(GRADE_DIR)/drop.log; exit $$status
