@@ -393,7 +393,8 @@ are recorded in ``runs/``.
      - ``make bench-ratio`` (nine runs at 1.0, 0.997, 1.1428, 0.9 and
        0.8 ns, run 029), ``make bench-sim``,
        ``tests/test_bench_premise.py``, the faults check's three planted
-       faults in what the run checks (run 030)
+       faults in what the run checks (run 030); locked and signed off in
+       release 2.1 (run 031)
 
 Testbench timing at 1 GHz
 -------------------------

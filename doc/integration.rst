@@ -294,6 +294,17 @@ driver sets them for the part it runs on (interface specification, Time):
 the 875 MHz part's settings on the 1 GHz part give windows and thresholds
 12.5% shorter.
 
+Release 2.1: release 2.0's layout, signed off
+---------------------------------------------
+
+Release 2.1 signs off release 2.0's layout for both grades (runs 031 to
+033); its figures equal release 2.0's. Of the 68 views in the manifest, 65
+are release 2.0's byte for byte. The GDS holds the same records apart from
+the dates it was written, and the technology script's ``libs.mk`` (with its
+hash in ``tech/manifest.json``) differs only in the build folder that it
+names. A chip team that holds release 2.0's views keeps them all; it
+takes again only the manifest, which names release 2.1's commit.
+
 Delivered views
 ---------------
 

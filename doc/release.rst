@@ -1,6 +1,224 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 of ``aim`` is commit 17cda93. It signs off the 1 GHz grade,
+and the 875 MHz part on the same final database, on release 2.0's layout:
+the final DEF and routed netlist hash as release 2.0's, and the GDS holds
+the same records apart from its dates. Its sign-off locked the fixed
+testbench (review finding G8). ``make signoff THREADS=8`` on a clean
+checkout of that commit with the specification's lock beside it and an
+empty build folder (run 031) rebuilt everything from the sources and
+ended::
+
+   SIGNOFF PASS aim: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``signoff run signoff/aim.toml --release`` on the same build (run 032)
+passed with nothing open, the lock and the record check among its 30
+passes. ``make grade-875`` on the same build (run 033) timed the 875 MHz part
+at 1.1428 ns (setup +191.2 ps at ``SS_eol``), measured its power (9.307
+mW outside the SRAMs) and coverage (99.86% of lines, 98.14% of branches),
+and the sign-off command's drop check at that power (the command that
+``make grade-875-drop`` now runs) measured its drop for the first time
+(0.77% on VDD, 0.70% on VSS).
+
+Release 2.0 is the same layout and was not signed off; release 1.3 is the
+previous signed-off release. The release commit differs from release
+2.0's in the testbench, the sign-off configuration's faults and pending
+list, make targets, scripts, tests, documents and run records. No file of
+the RTL or the constraints changed, and the layout flow changed only by
+the check that stops ``make signoff`` on a layout other than release
+2.0's.
+
+What changed since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The testbench (review finding G8, runs 029 and 030). After the window
+  close that it models, the ``indirect`` run raises ``WINDOW`` to 65535, so
+  that no close can come before its checks of rows 200 to 207, writes 16
+  back when they are done and takes the close that the window rule then
+  gives into its model. Each span of the bench that rests on no close
+  falling inside it checks that premise from its own cycle count and fails
+  with a message beginning ``bench:`` when it breaks. The nine runs pass
+  at 1.0, 0.997, 1.1428, 0.9 and 0.8 ns. The lock holds this testbench.
+- Faults. Three planted faults in what the ``indirect`` run checks (another
+  band's profile entry, another profile's entry, two row words swapped,
+  ``tests/faults/``) join the faults check, each held to
+  ``bench:run/test=indirect``; release 1.2's reverted change is held to the
+  run that catches it, ``bench:run/test=error``.
+- ``signoff/pending`` is removed: nothing is pending.
+- ``make signoff`` stops after the flow unless the final DEF and routed
+  netlist hash as release 2.0's (``runs/release-2.0-layout.sha256``) and
+  the GDS holds release 2.0's records apart from the dates
+  (``runs/release-2.0-gds-content.sha256``, ``scripts/gds_compare.py``):
+  ``make check-layout-release``, at eight threads.
+- New targets: ``make bench-ratio`` (the nine runs at five core periods in
+  Verilator, in CI), ``make bench-trace`` (the ``indirect`` run of any
+  commit with a probe of the window closes) and ``make mutants-compare``
+  (a sign-off run's mutants against run 026's, mutant by mutant).
+- ``make grade-875`` writes its configuration as ``grade.toml``, ``make
+  class-slack`` gives the worst path into each register group, and the
+  SRAM read checks of the vector bank and heap level 8 were seen to fire
+  on planted early reads.
+
+After the release commit, ``runs/release-locks.csv`` and ``make
+release-lock`` were added (commit db721b5) to write the lock of any
+release from its own commit (below), and ``make grade-875-drop`` (commit
+3bd34a9) to run the drop at the 875 MHz part's power as run 033 did.
+
+Figures
+~~~~~~~
+
+Release 2.0's figures are runs 026 and 028 on the same layout; release
+2.1's are runs 031 and 033. Every recorded figure is equal; power and drop
+are taken over the workload's traffic window and rest on the SRAMs'
+typical views (estimates).
+
+======================================= ======================== ======================== ========================
+Figure                                  Release 2.0, 1 GHz       Release 2.1, 1 GHz       Release 2.1, 875 MHz
+                                        (run 026)                (run 031)                (run 033)
+======================================= ======================== ======================== ========================
+sign-off                                SIGNOFF OPEN (bench,     SIGNOFF PASS, 30 passed  timing, power, coverage
+                                        coverage)                                         and drop checks passed
+release bars                            failed on the two open   passed (run 032)                 (the same layout)
+                                        rows (run 027)
+setup, func, SS_eol / TT / FF           +48.4 / +169.4 / +217.8  +48.4 / +169.4 / +217.8  +191.2 / +312.2 / +360.6
+                                        ps                       ps                       ps
+setup, shift, SS_eol                    +387.7 ps                +387.7 ps                +530.5 ps
+hold, FF / TT / SS_eol                  +10.7 / +17.8 / +27.4 ps +10.7 / +17.8 / +27.4 ps +10.7 / +17.8 / +27.4 ps
+power outside the SRAMs                 10.506 mW                10.506 mW (goal 17.620)  9.307 mW
+power in all, in the SRAM views         35.756, 25.250 mW        35.756, 25.250 mW        33.211, 23.904 mW
+static drop, VDD / VSS                  0.85% / 0.78%            0.85% / 0.78%            0.77% / 0.70%
+clock insertion, skew, slew (SS_eol)    347.1, 28.5, 53.2 ps     347.1, 28.5, 53.2 ps     the same tree
+placed cells, SLVT share                107,873, 5.2%            107,873, 5.2%            the same layout
+cell area, wire length                  14,765 um2, 728,027 um   14,765 um2, 728,027 um   the same layout
+coverage, lines / branches              not measured (open row)  99.86% / 98.31%          99.86% / 98.14%
+mutants caught, all / control           96.7% of 30, 90.0% of 20 96.7% of 30, 90.0% of 20 not run
+planted faults caught                   1 of 1                   4 of 4                   not run
+the nine runs in the bench check        54.6 s (indirect         49.2 s                   not run
+                                        stopped at its failure)
+======================================= ======================== ======================== ========================
+
+What was run
+~~~~~~~~~~~~
+
+- The whole sign-off command, every check, with the lock beside the
+  checkout, in run 031 (without ``--record``: the record check compared
+  every figure with run 026's), and with ``--release`` in run 032 on the
+  same build.
+- In the same ``make signoff``: the layout check against release 2.0's
+  hashes and the project's own checks, all passing (floorplan, grid, spare
+  groups, clock report, SLVT share, scan shift through all 16 chains, the
+  reset runs from random starts, equivalence, the hand-off checks with
+  release 1.2's abstract hash, and the manifest naming commit 17cda93,
+  clean).
+- ``make mutants-compare`` on run 031's table against run 026's: the same
+  draw, no verdict moved.
+- On run 031's build: ``make grade-875`` and the drop at the 875 MHz
+  part's power (run 033).
+- ``signoff lock`` on clean checkouts of releases 2.0, 1.3 and 2.1 against
+  today's lock and against a lock made from release 2.0's own copies (run
+  034).
+- CI (``.ci/run``, ``make ci``) on a clean clone of 17cda93 with an empty
+  home: 16 passed, 0 failed, in 22 minutes.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- Power at any corner but TT, glitch power, and SRAM views other than the
+  typical one.
+- ``make formal`` (the heap's logic is release 1.3's) and ``make
+  power-heap`` (run 028 measured it on the same layout).
+- Everything that release 1.0 lists below as not run stays not run.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Release 2.0's misses carry over, except the failing ``indirect`` run and
+the coverage that it stopped, which the fixed testbench closes:
+
+- The clock insertion is 347.1 ps, 2.9 ps under the limit of 350 ps (own
+  clock report, ``SS_eol``). Two changes aimed at its cause moved it but
+  cost setup, skew and hold buffers and were not taken (run 025).
+- Three mutants survive: the reset term of heap level 8's SRAM gate stuck
+  at 0, the insert request turn's increment, and bit 4 of the heap queue's
+  read pointer inverted at the register's output. The sign-off bars of 85%
+  and 70% are met.
+- The SRAMs have typical-only views and the layout one extraction, so
+  every power, drop and SRAM timing figure is an estimate; power is at TT
+  only.
+- ``make formal`` was not rerun.
+- The nine runs took 49 s in run 031 (52 s in run 030) against the 40 s
+  that the sign-off command advises.
+- The SRAM read checks are assertions, which the sign-off command's bench
+  build does not enable.
+- Only the ``indirect`` run reads a profile entry of profiles 4 to 7, or of
+  bands 1, 3, 4 or 6, after a close, so only it catches a wrong band or
+  profile address into the profile table.
+- The bench's premise check takes the start of the next close partly from
+  the window rule, so a close that the design makes early shows as a field
+  mismatch, not as a broken premise.
+- ``scripts/gds_compare.py`` ignores bytes after the stream's end record
+  and checks the order of records only from the stream's start;
+  ``scripts/compare_mutants.py`` matches mutants by draw and change text,
+  so a mutant whose text changed counts as missing.
+- The lock's pending list at release 1.3's and 2.0's sign-offs is not on
+  record; ``runs/release-locks.csv`` gives the row that the lock holds
+  today.
+
+Locks of each release
+~~~~~~~~~~~~~~~~~~~~~
+
+A release's sign-off compares the project's copies of the locked paths with
+the lock that stands beside the checkout, and the lock moves on: since
+release 2.1 it holds the fixed testbench, so a clean checkout of release
+2.0 or 1.3 fails today's lock on ``tb/aim_tb.sv`` alone (run 034).
+``runs/release-locks.csv`` lists, for each release, the files that its
+sign-off locked with their SHA-256, taken from the release's own commit:
+
+======= ======= ====================================================================
+Release Commit  Locked in its sign-off
+======= ======= ====================================================================
+1.0     85fedd1 nothing: run 011 had no lock beside the checkout, no testbench locked
+1.1     39bb5f6 nothing: run 013 had no lock beside the checkout, no testbench locked
+1.2     275aa07 nothing: run 017 had no lock beside the checkout, no testbench locked
+1.3     e11fce6 the six files below with testbench 32cee31a..., pending row ``*``
+2.0     e3810b2 the six files below with testbench 32cee31a..., pending row ``*``
+2.1     17cda93 the six files below with testbench a233dc65..., pending row ``*``
+======= ======= ====================================================================
+
+================================ ================================================================
+Locked file                      SHA-256
+================================ ================================================================
+``signoff/aim.limits.toml``      19e866cd152f7edd3b75f7cf3070bae66466798beeb32c0f38a819dc0747e5e0
+``tb/aim_tb.sv``, 1.3 and 2.0    32cee31a7e8af809df7d16744fa97e33c6fd83c9981127a305161c0b7eddc78d
+``tb/aim_tb.sv``, 2.1            a233dc650140c37a6353c9d8b72e69d6d4faa7054ae443e201b5733c67088a72
+``tb/macros/fakeram7_128x64.sv`` f76aa9d6c2413952a46e32eff06a2519535b0e241c397822b0dffee157e3997b
+``tb/macros/fakeram7_64x28.sv``  1d3538df47b5d8a69fcca237f53c1360475585c85cdb62e5243069dcebbbfdc1
+``tb/macros/fakeram_256x128.sv`` 566e3c884052c94e00628ab6d2cebedd60a5696ab45b7b09b011248355f63397
+``tb/macros/fakeram_256x64.sv``  9b2b7572b43fa465bb424716d58b448ccc4874105dcddee7661346b080338455
+the pending list, row ``*``      b64f7873dd18a229a7383a563aed60a54150296d10e2023bbaeaf6094ecf77d8
+================================ ================================================================
+
+The limits file and the SRAM models have the same SHA-256 in every
+release from 1.0 to 2.1. Releases 1.0 to 1.2 were signed off with no
+testbench locked.
+
+To run a release's sign-off again: check out its commit in a clean folder
+with an empty build folder. For releases 1.3, 2.0 and 2.1, write the lock
+of its time with ``make release-lock RELEASE=2.0 LOCK_OUT=...`` from any
+later checkout (it takes each file from the release's commit and checks its
+SHA-256 against the table) and put it where the sign-off command looks for
+its lock beside the checkout (``signoff help``); ``signoff lock`` must then
+pass. For releases 1.0 to 1.2, run with no lock beside the checkout, as
+their runs did. Then run ``make signoff THREADS=8``; the release's run
+record gives the flags it used. Release 2.0's sign-off ends SIGNOFF
+OPEN on its testbench's ``indirect`` run, as run 026 did; release 1.2's
+``make signoff`` rebuilds release 1.1 from its own commit first (``make
+start``).
+
 Release 2.0
 -----------
 

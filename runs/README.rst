@@ -41,6 +41,10 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 028   e3810b2    875 MHz      +191.2      0.0        +10.7                    14,765 um2 028-875-mhz-grade-and-heap-power.rst
 029   9276998    bench        not run                                                    029-testbench-clock-ratio.rst
 030   bf0f8cd    sign-off     +48.4       0.0        +10.7     0        0     14,765 um2 030-development-signoff-fixed-testbench.rst
+031   17cda93    sign-off     +48.4       0.0        +10.7     0        0     14,765 um2 031-release-2.1-signoff.rst
+032   17cda93    release      +48.4       0.0        +10.7     0        0     14,765 um2 032-release-2.1-bars.rst
+033   17cda93    875 MHz      +191.2      0.0        +10.7                    14,765 um2 033-release-2.1-875-mhz.rst
+034   e3810b2    lock         not run                                                    034-release-locks.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -141,3 +145,13 @@ fixed testbench and the lock beside it: SIGNOFF PASS with 30 passes, the
 record check passing against run 026 with every figure equal, and the
 final DEF and routed netlist release 2.0's byte for byte. It is a
 development run and signs off no release.
+
+Run 031 is ``make signoff THREADS=8`` on a clean checkout of the release
+2.1 commit 17cda93 with the lock beside it, the lock now holding the fixed
+testbench: SIGNOFF PASS with 30 passes, without ``--record``, the record
+check passing against run 026 with every figure equal, and the layout
+check passing on release 2.0's hashes. Run 032 is the sign-off command
+with ``--release`` on run 031's build, and run 033 the 875 MHz part's
+timing, power, coverage and drop on the same build. Run 034 tries the
+lock check on clean checkouts of releases 2.0, 1.3 and 2.1 against
+today's lock and against release 2.0's own; it times nothing.

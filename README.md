@@ -1,51 +1,39 @@
 # galibier-aim: adaptive interrupt moderation unit
 
-**Release 2.0 is commit e3810b2, the 1 GHz speed grade, and it is not
-signed off.** It is a new base layout of the same block closed at 1.0 GHz
-(1000 ps) on the same long-life corner, with the same function, outline,
-pins and abstract; the same layout serves the 875 MHz part. `make signoff`
-on a clean checkout of that commit with the specification's lock beside it
-(run 026) ended SIGNOFF OPEN, with two rows of `signoff/pending` open, both
-from the testbench's `indirect` run, which was locked for that release. At
-1.0 ns its reads of rows 200 to 207 after a window close outlasted the
-next 16-tick window in core cycles, so the run's verdict rested on the
-ratio of the core clock to the APB clock, not on the block, and the
-coverage check, whose runs include it, measured nothing. The release bars
-(run 027) failed on those two rows alone. **Release 1.3 (commit e11fce6)
-is the last signed-off release.**
-
-The testbench is now fixed at that cause (review finding G8, run 029).
-After the close it models, the `indirect` run raises `WINDOW`, so that by
-the window rule no close can come before its checks, writes 16 back when
-they are done and takes the close that the rule then gives, and every
-span with that premise checks it from the bench's own cycle count. The
-nine runs pass at 1.0, 0.997, 1.1428, 0.9 and 0.8 ns. A development
-sign-off on commit bf0f8cd with the lock beside the checkout (run 030)
-ended **SIGNOFF PASS** with 30 checks passed and nothing pending: coverage
-measured at 1.0 ns (99.86% of lines, 98.31% of branches), the three new
-planted faults and release 1.2's reverted change caught, the mutants as in
-run 026, and the record check passing with every figure equal to run 026's.
-It rebuilt release 2.0's layout: the final DEF and routed netlist hash as
-run 026's, which `make signoff` now checks, and the GDS differs only in
-its dates. The release of the 1 GHz grade comes from a recorded run once
-the fixed testbench is locked again; run 030 signs off no release. None of
-the commits after release 2.0 changes the design, its constraints or its
-layout flow.
+**Release 2.1 is commit 17cda93, signed off at 1 GHz, with the 875 MHz
+part on the same layout.** It is release 2.0's layout, whose final DEF and
+routed netlist it rebuilt byte for byte and whose GDS it rebuilt with the
+same records apart from the dates, signed off with the fixed testbench
+locked (review finding G8). `make signoff THREADS=8` on a clean checkout
+of that commit with the specification's lock beside it (run 031) ended
+**SIGNOFF PASS** with 30 checks passed and nothing pending, every recorded
+figure equal to release 2.0's; the release bars passed on the same build
+(run 032), and the 875 MHz part was timed and measured on the same final
+database (run 033).
 
 At 1 GHz setup holds +48.4 ps at `SS_eol` and hold +10.7 ps at `FF`; the
-875 MHz part, on the same final database, holds +191.2 ps. On the
-workload's traffic window the block draws 10.51 mW outside the SRAMs at
-1 GHz (goal at most 17.620 mW) and 9.31 mW at 875 MHz, 35.76 and 33.21 mW
-in all (estimates on the SRAMs' typical views).
+875 MHz part holds +191.2 ps of setup. On the workload's traffic
+window the block draws 10.51 mW outside the SRAMs at 1 GHz (goal at most
+17.620 mW) and 9.31 mW at 875 MHz, 35.76 and 33.21 mW in all
+(estimates on the SRAMs' typical views).
 
-Release 1.3 is commit e11fce6 (runs 021 and 022), the base layout with
-clock gates for power. Release 1.2 is commit 275aa07 (runs 017 and 018), a
+Release 2.0 (commit e3810b2) is the same layout and was not signed off:
+its locked testbench's `indirect` run outlasted a window close at 1.0 ns,
+so its verdict rested on the ratio of the core clock to the APB clock
+(runs 026 and 027). The testbench was fixed at that cause (run 029) and is
+the one that release 2.1 locked. **Release 1.3 (commit e11fce6) is the
+previous signed-off release.**
+
+Release 2.0 is commit e3810b2 (runs 026 to 028), the 1 GHz base layout,
+not signed off. Release 1.3 is commit e11fce6 (runs 021 and 022), the base
+layout with clock gates for power. Release 1.2 is commit 275aa07 (runs 017 and 018), a
 metal-only ECO of release 1.1 that changed how error completions on a
 disabled queue are reported. Release 1.1 is commit 39bb5f6 (runs 013 and
 014), which added the spare groups, and release 1.0 is commit 85fedd1
 (runs 011 and 012). All build from their own commits. The contents of the
-releases, what was run and what was not, and the listed misses are in
-[doc/release.rst](doc/release.rst).
+releases, what was run and what was not, the listed misses, and the files
+that each release's sign-off locked with how to run it again (`make
+release-lock`) are in [doc/release.rst](doc/release.rst).
 
 `aim` decides when an 800 Gb/s RDMA NIC raises an interrupt. Completion
 events are counted against their queue (2,048 queue contexts) and the
@@ -59,7 +47,8 @@ by 1.05).
 
 ![floorplan by unit](doc/images/floorplan.png)
 
-The floorplan of run 026's layout, drawn from the final DEF by
+The floorplan of release 2.1's layout (run 026's, which run 031 rebuilt
+byte for byte), drawn from the final DEF by
 `scripts/floorplan_picture.py` (`make floorplan-picture`): standard cells
 coloured by top-level unit, the spare groups in yellow (drawn a little
 taller than their row so that they show), the twelve SRAM macros named,
@@ -70,7 +59,7 @@ stand beside the vector banks.
 
 ![routed layout with clock wires](doc/images/clock.png)
 
-The routed design of run 026's layout with the clock wires above the leaf
+The routed design of the same layout with the clock wires above the leaf
 level, on M6 (blue) and M7 (red). The placed design is in
 `doc/images/placed.png`.
 
@@ -78,28 +67,33 @@ level, on M6 (blue) and M7 (red). The placed design is in
 
 | Criterion | Figure | Run, commit |
 |---|---|---|
-| sign-off at the aged corner that the technology script writes, at 1 GHz | SIGNOFF OPEN with the lock beside the checkout: 27 checks passed (lock, goals and faults among them), `bench` and `coverage` open on the locked testbench's `indirect` run at 1.0 ns, the rest not applicable (record, since the run wrote it); setup +48.4 ps at `SS_eol`, hold +10.7 ps at `FF` | run 026, e3810b2 |
-| release bars | fail on the two open rows only | run 027, e3810b2 |
-| development sign-off with the fixed testbench, same layout | SIGNOFF PASS, 30 checks passed, nothing pending; coverage 99.86% / 98.31% at 1.0 ns; record equal to run 026's; final DEF and routed netlist hash as run 026's | run 030, bf0f8cd |
-| testbench verdicts independent of the core-to-APB clock ratio | nine runs pass at 1.0, 0.997, 1.1428, 0.9 and 0.8 ns (Verilator) and at 1.0 ns (four-state simulator) | `make bench-ratio`, `make bench-sim`, run 029 |
-| core period | 1000 ps, goal `period_ns` at most 1.0 | the goals check, run 026 |
-| the 875 MHz part on the same layout | setup +191.2 ps at `SS_eol`, 9.31 mW outside the SRAMs, coverage 99.9% / 98.1% | `make grade-875`, run 028 |
-| power outside the SRAMs on the 1 GHz traffic window | at most 17.620 mW: 10.506 mW | the goals check, run 026 |
-| same function | the testbench's nine runs at 1.0 ns (eight with release 2.0's testbench in run 026, nine with the fixed one in run 030), the unit benches, the reference model, equivalence from the RTL to the synthesized and routed netlists | runs 026 and 030, `make equiv`, `make bench-sim` |
-| same outline, pins and abstract | die and macros from the frozen floorplan, every pin from release 1.2's final DEF, abstract LEF equal to release 1.2's (SHA-256 in `runs/release-1.2-abstract-lef.sha256`) | `make check-floorplan`, `make check-abstract-release`, run 026 |
-| spare groups for metal-only ECOs | 92 fresh groups of 18 cells, all whole, none in use; every logic cell within 23.73 um of one (bound 25 um) | `make check-spares`, run 026 |
-| clock net report: every clock net above the leaf level with its wire per layer | 257 nets, none with wire on M1 to M5 beyond vias and pin access | `make clock-report`, run 026 |
-| sustained workload, spread queues | 1000 completions per kcycle (one a cycle) | bench `workload`, run 026 |
-| worst uncontended latency, completion to fire request | 8 cycles (at most 10) | bench `latency`, run 026 |
-| hand-off from one clean run | GDS, LEF (release 1.2's), Liberty at `SS_eol`, `TT` and `FF`, netlist, SPEF, SDCs, technology script and its output, with `MANIFEST` (68 files); `make check-handoff` passed | run 026, e3810b2 |
+| sign-off at the aged corner that the technology script writes, at 1 GHz | SIGNOFF PASS with the lock beside the checkout (the fixed testbench locked): 30 checks passed, nothing pending, not applicable: frozen, antenna, rebuilt, levels; setup +48.4 ps at `SS_eol`, hold +10.7 ps at `FF` | run 031, 17cda93 |
+| release bars | SIGNOFF PASS with `--release`, 30 checks passed, nothing open | run 032, 17cda93 |
+| the layout is release 2.0's | final DEF and routed netlist hash as release 2.0's (`runs/release-2.0-layout.sha256`); GDS content without dates as release 2.0's | `make check-layout-release` in run 031 |
+| figures equal to release 2.0's | record check 23 of 23 against `runs/signoff.csv` as run 026 wrote it, every figure equal | run 031 |
+| testbench verdicts independent of the core-to-APB clock ratio | nine runs pass at 1.0 ns in the sign-off command (run 031); at 1.0, 0.997, 1.1428, 0.9 and 0.8 ns in Verilator and at 1.0 ns in the four-state simulator | run 031, `make bench-ratio`, `make bench-sim` |
+| core period | 1000 ps, goal `period_ns` at most 1.0 | the goals check, run 031 |
+| the 875 MHz part on the same layout | setup +191.2 ps at `SS_eol`, hold +10.7 ps at `FF`, 9.31 mW outside the SRAMs, drop 0.77% VDD and 0.70% VSS, coverage 99.86% / 98.14% at 1.1428 ns | `make grade-875`, `make grade-875-drop`, run 033 |
+| power outside the SRAMs on the 1 GHz traffic window | at most 17.620 mW: 10.506 mW | the goals check, run 031 |
+| same function | the testbench's nine runs at 1.0 ns, the unit benches, the reference model, equivalence from the RTL to the synthesized and routed netlists; the four planted faults caught | run 031, `make equiv`, `make bench-sim` |
+| coverage at 1 GHz | 99.86% of lines (1,429 of 1,431), 98.31% of branches (581 of 591), bars 90% | run 031 |
+| mutants | 96.7% of 30, 90.0% of 20 in control (bars 85% and 70%), the same mutants caught as in run 026 | run 031, `make mutants-compare` |
+| same outline, pins and abstract | die and macros from the frozen floorplan, every pin from release 1.2's final DEF, abstract LEF equal to release 1.2's (SHA-256 in `runs/release-1.2-abstract-lef.sha256`) | `make check-floorplan`, `make check-abstract-release`, run 031 |
+| spare groups for metal-only ECOs | 92 groups of 18 cells, all whole, none in use; every logic cell within 23.73 um of one (bound 25 um) | `make check-spares`, run 031 |
+| clock net report: every clock net above the leaf level with its wire per layer | 254 nets, none with wire on M1 to M5 beyond vias and pin access | `make clock-report`, run 031 |
+| sustained workload, spread queues | 1000 completions per kcycle (one a cycle) | bench `workload`, run 031 |
+| worst uncontended latency, completion to fire request | 8 cycles (at most 10) | bench `latency`, run 031 |
+| hand-off from one clean run | GDS, LEF (release 1.2's), Liberty at `SS_eol`, `TT` and `FF`, netlist, SPEF, SDCs, technology script and its output, with `MANIFEST` (68 files, commit 17cda93, clean); `make check-handoff` passed; 65 files equal to release 2.0's | run 031, 17cda93 |
+| the lock of each release | the files each sign-off locked, with their SHA-256; release 2.0 fails today's lock on `tb/aim_tb.sv` alone and passes its own | `runs/release-locks.csv`, `make release-lock`, run 034 |
 
 ## Targets and results
 
-Figures are from run 026, `make signoff` on a clean checkout of commit
-e3810b2 with the lock beside it (extracted parasitics, propagated clocks),
-unless the row names another source. Run 026 wrote its main figures into
-`runs/signoff.csv`, and the run 026 record compares them with release 1.3
-figure by figure. Power and drop are taken over the workload's traffic
+Figures are from run 031, `make signoff` on a clean checkout of commit
+17cda93 with the lock beside it (extracted parasitics, propagated clocks),
+unless the row names another source. Run 026 (release 2.0, the same
+layout) wrote the main figures into `runs/signoff.csv`, and run 031's
+record check found every one equal; the run 026 record compares them with
+release 1.3 figure by figure. Power and drop are taken over the workload's traffic
 window, from the bench's `workload_start_ns` to its `workload_end_ns`.
 
 | Target | Specification | Result | Run, commit |
@@ -107,40 +101,40 @@ window, from the bench's `workload_start_ns` to its `workload_end_ns`.
 | sustained completions, spread queues | at least 1000 per kcycle | 1000 | bench `workload` |
 | completions, one context bank | at least 500 per kcycle | 956 | bench `one_bank` |
 | completion to fire request | at most 10 cycles | 8 | bench `latency` |
-| core period | 1000 ps (the project's target; the locked limit is 1142.8 ps) | 1000 ps | run 026 |
-| setup, both modes, SS_eol / TT / FF | slack at least 0 | +48.4 / +169.4 / +217.8 ps (func), +387.7 ps (shift, SS_eol) | run 026 |
-| hold, both modes, FF / TT / SS_eol | slack at least 0 | +10.7 / +17.8 / +27.4 ps | run 026 |
-| setup at 875 MHz, SS_eol / TT / FF | slack at least 0 | +191.2 / +312.2 / +360.6 ps | run 028 |
-| clock gate enables at SS_eol | slack at least 0 | met (in the setup figure) | run 026 |
+| core period | 1000 ps (the project's target; the locked limit is 1142.8 ps) | 1000 ps | run 031 |
+| setup, both modes, SS_eol / TT / FF | slack at least 0 | +48.4 / +169.4 / +217.8 ps (func), +387.7 ps (shift, SS_eol) | run 031 |
+| hold, both modes, FF / TT / SS_eol | slack at least 0 | +10.7 / +17.8 / +27.4 ps | run 031 |
+| setup at 875 MHz, SS_eol / TT / FF | slack at least 0 | +191.2 / +312.2 / +360.6 ps | run 033 |
+| clock gate enables at SS_eol | slack at least 0 | met (in the setup figure) | run 031 |
 | setup at SS_eol, the flow's own extraction | slack at least 0 | +47.1 ps | `make finish` |
 | clock insertion at SS_eol | at most 350 ps | 347.1 ps latest | `make clock-report` |
 | clock skew at SS_eol | at most 80 ps | 28.5 ps | `make clock-report` |
 | clock slew, every tree pin, both modes, three corners | at most 60 ps | 53.2 ps worst (the tree's first branch, SS_eol) | `make clock-report` |
 | clock nets above the leaf level | M6 and M7 only | none on M1 to M5 beyond pin access | `make clock-report` |
 | spare groups | about 1% of the cell area, a whole group within about 25 um of every logic cell | 92 groups, 1,656 cells, 198.5 um2 (1.3%); 23.73 um worst (Manhattan), none in use | `make check-spares` |
-| die area | at most 47,800 um2 | 47,769 um2 (229.18 x 208.44 um), frozen since release 1.0 | run 026 |
-| cells | at most 100,000 (planned 50,000) | synthesized: 78,929 in all (the sign-off command's `synth_cells`) and 77,962 without buffers and ties (its `logic_cells`, which its size check judges); placed: 107,873 with the tree, repair, hold and port buffers and 1,656 spare cells | run 026 |
+| die area | at most 47,800 um2 | 47,769 um2 (229.18 x 208.44 um), frozen since release 1.0 | run 031 |
+| cells | at most 100,000 (planned 50,000) | synthesized: 78,929 in all (the sign-off command's `synth_cells`) and 77,962 without buffers and ties (its `logic_cells`, which its size check judges); placed: 107,873 with the tree, repair, hold and port buffers and 1,656 spare cells | run 031 |
 | SLVT share | at most 25% | 5.2% | `make slvt-share` |
 | starting utilization, aspect | 52%, 1:1 to 1.2:1 | 52.5%, 1.10 | `make check-floorplan` |
 | keep-out, pin sides, macros, 16 chains | as planned | all held | `make check-floorplan` |
 | power grid: M1 and M2 rails, M8 and M9 straps | every strap across the core | held | `make check-grid` |
-| static IR drop on the 1 GHz traffic window | under 2% per rail | 0.85% VDD, 0.78% VSS (estimate: typical-only SRAM power) | run 026 |
-| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 026 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met | run 026 |
-| power outside the SRAMs, traffic window, TT | at most 17.620 mW | 10.506 mW at 1 GHz, 9.307 mW at 875 MHz (estimates) | runs 026, 028 |
-| power in all, traffic window, TT | reported, not judged | 35.76 mW at 1 GHz, 25.25 mW of it in the SRAM views; 33.21 mW at 875 MHz (estimates) | runs 026, 028 |
+| static IR drop on the traffic window | under 2% per rail | 0.85% VDD, 0.78% VSS at 1 GHz; 0.77% VDD, 0.70% VSS at 875 MHz (estimates: typical-only SRAM power) | runs 031, 033 |
+| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 031 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met | run 031 |
+| power outside the SRAMs, traffic window, TT | at most 17.620 mW | 10.506 mW at 1 GHz, 9.307 mW at 875 MHz (estimates) | runs 031, 033 |
+| power in all, traffic window, TT | reported, not judged | 35.76 mW at 1 GHz, 25.25 mW of it in the SRAM views; 33.21 mW at 875 MHz (estimates) | runs 031, 033 |
 | power with the heap's SRAM levels in use | reported, not judged | see run 028 | `make power-heap` |
-| equivalence of the RTL with the synthesized and the routed netlist (scan enable at 0) | proved | proved | `make equiv`; the command's equiv and rtl checks, run 026 |
+| equivalence of the RTL with the synthesized and the routed netlist (scan enable at 0) | proved | proved | `make equiv`; the command's equiv and rtl checks, run 031 |
 | scan shift through all 16 chains | every bit back | passed on the routed netlist | `make scan-sim` |
 | reset from random starts, assertions on | every start passes | 16 of 16 reset-bench starts, 6 of 6 testbench reset runs | `make reset-sim-random` |
 | own crossing, reset and register benches at 1.0, 0.997 and 1.1428 ns | every run passes at its period | 24 of 24 | `make bench-periods` |
 | hand-off views against the layout | abstract, models within 10 ps, GDS; abstract equal to release 1.2's | passed | `make check-handoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90.0% (the same mutants caught in run 030) | runs 026, 030 |
-| the fault that reverts release 1.2's RTL change | caught | caught by the bench's `error` run | run 026 |
-| planted faults in what the `indirect` run checks: another band's profile entry, another profile's entry, two row words swapped | caught by `indirect` | caught at 1.0 ns | runs 029, 030 |
-| line and branch coverage | 90% | 99.86%, 98.31% at 1.0 ns with the fixed testbench; 99.9%, 98.1% at 1.1428 ns | runs 030, 028 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (bench, coverage) with release 2.0's testbench; SIGNOFF PASS with the fixed one (development run) | `make signoff` on a clean checkout, runs 026 and 030 |
-| release bars | SIGNOFF PASS with `--release` | fails on the two open rows | run 027, e3810b2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90.0% (the same mutants caught as in run 026) | run 031 |
+| the fault that reverts release 1.2's RTL change | caught | caught by the bench's `error` run | run 031 |
+| planted faults in what the `indirect` run checks: another band's profile entry, another profile's entry, two row words swapped | caught by `indirect` | caught at 1.0 ns | runs 029, 031 |
+| line and branch coverage | 90% | 99.86%, 98.31% at 1.0 ns; 99.86%, 98.14% at 1.1428 ns | runs 031, 033 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `make signoff` on a clean checkout, run 031 |
+| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks passed, nothing open | run 032, 17cda93 |
 
 Rows without a run were made by the project's own scripts in the same
 `make signoff`. The throughput and latency figures come from the
@@ -167,14 +161,11 @@ their check and list (`doc/spare_groups.csv`), clock tree, routing, the ECO
 stage on the routed database and GDS, the hand-off views with their checks
 and manifest, the power breakdown and heap power window, the timing record
 of a layout at a new period, the metal-only ECO stage that made release 1.2
-(`flow/eco.mk`), and releases 1.0 to 2.0 (`doc/release.rst`).
+(`flow/eco.mk`), releases 1.0 to 2.1 (`doc/release.rst`) and the lock of
+each release's sign-off (`runs/release-locks.csv`).
 
 Open:
 
-- Release 2.0 is not signed off, and release 1.3 is the last signed-off
-  release. The testbench is fixed and a development sign-off with it
-  passed (run 030), but the 1 GHz grade is released only from a recorded
-  run with the fixed testbench locked again.
 - Only the `indirect` run reads a profile entry of profiles 4 to 7, or of
   bands 1, 3, 4 or 6, after a close, so a wrong band or profile address
   into the profile table is caught by that run alone (run 029).
@@ -193,8 +184,8 @@ Open:
   accessed, and the logic reads an SRAM only in the cycle after a read,
   so no output depends on it. The term stands because every gate's enable
   includes the reset.
-- The testbench's nine runs take 52 s together in run 030 (54.6 s in run
-  026) against the 40 s that the sign-off command advises, because the backpressure run's
+- The testbench's nine runs take 49 s together in run 031 (52 s in run
+  030) against the 40 s that the sign-off command advises, because the backpressure run's
   stall past 1,023 ticks alone is about 560,000 cycles, and the gated
   clocks add events to the simulation.
 - The SRAM read checks (review finding R23) are assertions, which the
@@ -204,6 +195,8 @@ Open:
   every corner, and the SRAMs have typical views only, so every power,
   drop and SRAM timing figure is an estimate.
 - The DRC deck runs on the windows that the sign-off command draws.
+- Power is taken at TT only, and `make formal` was last run on release
+  1.3's heap, whose logic is unchanged since.
 
 `doc/release.rst` lists these with the weaker points found by probes.
 
@@ -220,7 +213,7 @@ power without a change of function, with the power breakdown of run 019
 as its reason and run 020 as the measurement of each step. Release 2.0
 adds simulation-only checks of the SRAM read cycle (review finding R23),
 with the synthesized netlist unchanged, and no stage. Release 1.1
-changes no RTL.
+changes no RTL, and neither does release 2.1.
 
 ## Building and testing
 
@@ -248,8 +241,9 @@ frozen floorplan with every pin from `flow/pins_release_1_2.tcl`, which
 other, and with release 1.2's abstract through its recorded SHA-256, and
 `make manifest` writes `build/views/MANIFEST`. `make signoff` rebuilds
 everything from a clean checkout, stops unless the final DEF and routed
-netlist hash as release 2.0's and its GDS holds the same records apart from
-the dates (`make check-layout-release`), runs the project's own checks
+netlist hash as release 2.0's (the layout that release 2.1 signs off) and
+its GDS holds the same records apart from the dates (`make
+check-layout-release`), runs the project's own checks
 (floorplan, grid, spare groups, clock report, SLVT share, scan shift,
 reset runs, equivalence, hand-off views and manifest) and then the whole
 sign-off command; `SIGNOFF_FLAGS=--record` also writes
@@ -263,7 +257,11 @@ times a signed-off layout (by default release 1.3's, rebuilt by `make
 release-1.3-build`) at the present constraints, and `make class-slack`
 gives the worst path into each register group. `make bench-periods` runs
 the own crossing, reset and register benches at 1.0, 0.997 and 1.1428 ns.
-`make spare-list`
+`make grade-875-drop` runs the command's drop check at the 875 MHz part's
+power, on the configuration that `make grade-875` wrote. `make
+release-lock RELEASE=2.0 LOCK_OUT=folder` writes the lock that a
+release's sign-off compared, from the release's own commit, checked
+against `runs/release-locks.csv`. `make spare-list`
 writes `doc/spare_groups.csv` from the final DEF. The metal-only ECO stage
 that made release 1.2 (`make start`, `make patch`, `make spare-use-list`
 in `flow/eco.mk`) is kept for the next such change; it starts from
