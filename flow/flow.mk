@@ -343,3 +343,28 @@ IR_LOGIC_MW ?= 50
 ir-drop: $(FLOW_RESULTS)/6_final.odb flow/scripts/ir_drop.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop \
 	  IR_REPORTS=$(FLOW_REPORTS)/ir IR_LOGIC_MW=$(IR_LOGIC_MW) IR_LIMITS=$(CURDIR)/signoff/aim.limits.toml
+
+# Clock insertion stage by stage for the latest, median and earliest clock pin, and every
+# clock gate's cell and leaf load (scripts/clock_stages.tcl), at the slow corner. STAGE
+# picks the database and its parasitics: tree (placement estimates), route (global
+# routing estimates) or final (extraction).
+CLOCK_STAGES_DB_tree := 4_cts.odb
+CLOCK_STAGES_DB_route := 5_1_grt.odb
+CLOCK_STAGES_DB_final := 6_final.odb
+CLOCK_STAGES_RC_tree := placement
+CLOCK_STAGES_RC_route := global_routing
+CLOCK_STAGES_RC_final := $(FLOW_RESULTS)/6_final.spef
+STAGE ?= final
+
+.PHONY: clock-stages
+clock-stages:
+	@test -n "$(CLOCK_STAGES_DB_$(STAGE))" || { echo "STAGE is tree, route or final, not $(STAGE)"; exit 1; }
+	mkdir -p $(FLOW_REPORTS)
+	rm -f $(FLOW_REPORTS)/clock_stages_$(STAGE).rpt $(FLOW_REPORTS)/clock_gates_$(STAGE).csv
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_stages.tcl RUN_LOG_NAME_STEM=clock_stages_$(STAGE) \
+	  CORNERS=SS_eol CLOCK_CORNER=SS_eol CLOCK_MODE=func CLOCK_NAME=clk CLOCK_SDC=$(abspath constraints/func.sdc) \
+	  CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGES_DB_$(STAGE)) CLOCK_PARASITICS=$(CLOCK_STAGES_RC_$(STAGE)) \
+	  CLOCK_STAGES_REPORT=$(FLOW_REPORTS)/clock_stages_$(STAGE).rpt \
+	  CLOCK_GATES_CSV=$(FLOW_REPORTS)/clock_gates_$(STAGE).csv > /dev/null \
+	  || { tail -20 $(FLOW_BUILD)/logs/clock_stages_$(STAGE).log; exit 1; }
+	cat $(FLOW_REPORTS)/clock_stages_$(STAGE).rpt
