@@ -52,11 +52,16 @@ export SPARE_PITCH = 36
 export SPARE_REACH = 23
 
 # clock tree
-# One SLVT size builds the whole tree. Its nets get no non-default rule, because timing
-# repair after the tree stops on ruled nets. CTS_TREE_ARGS carries the router's own
-# options from tools/tools.mk, which bound the skew.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST) -sink_clustering_enable \
+# The tree is built of SLVT buffers of three sizes, the root of the smallest, whose input
+# the chip's driver on the clock port sees. With BUFx12 alone the upper levels drove
+# three loads or fewer each, and the path from the pin to a clock pin took nine cells;
+# the larger sizes let a level drive more and take one level off (run 035). The tree's
+# nets get no non-default rule, because timing repair after the tree stops on ruled
+# nets. CTS_TREE_ARGS carries the router's own options from tools/tools.mk, which bound
+# the skew.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none $(CTS_TREE_ARGS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
@@ -73,6 +78,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
 
 # ECO on the routed database
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_SL
+export ECO_PORT_SLEW = 50
 
 # finishing
 # The kit's deck has no density rule, so no metal fill is drawn; the platform's filler

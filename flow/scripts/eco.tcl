@@ -26,14 +26,32 @@ proc root_slews { tag } {
 # port buffers
 # Each clock port carries the chip's driver and 4 fF of the chip's wire, so the slew at
 # the root buffer's input is set by what the port net adds to that load. A small buffer
-# placed at the port takes the wire and the root buffer's input off the port net.
-set ::eco_clock_ports {clk pclk}
+# placed at the port takes the wire and the root buffer's input off the port net, and
+# adds its own delay to every clock pin behind it. A port gets one only where its root
+# input's slew, estimated at the slow corner, is over ECO_PORT_SLEW: 10 ps under the
+# 60 ps limit of clock nets, for the wire that routing adds and for the other corners.
+# In run 035 pclk's root input read 62.9 ps and gets a buffer; clk's read 45.8 ps, and
+# its buffer had cost every clk pin 13.6 ps of insertion.
 set port_buffer [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 if { $port_buffer eq "NULL" } {
   utl::error FLW 401 "no master $::env(ECO_PORT_BUFFER)"
 }
 estimate_parasitics -placement
+set ::eco_clock_ports {clk pclk}
 root_slews before
+set ::eco_clock_ports {}
+foreach port {clk pclk} {
+  set load [lindex [get_pins -of_objects [get_nets $port] -filter "direction == input"] 0]
+  set slew [get_property $load slew_max]
+  if { $slew > $::env(ECO_PORT_SLEW) } {
+    lappend ::eco_clock_ports $port
+  } else {
+    set line [format "kept    %-5s root input slew %.1f ps is within %s ps: no port buffer" $port $slew \
+      $::env(ECO_PORT_SLEW)]
+    puts "eco: $line"
+    puts $::eco_report $line
+  }
+}
 
 remove_fillers
 global_route -start_incremental
