@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import hashlib
 import struct
 import sys
@@ -163,8 +164,13 @@ def main():
     parser.add_argument("first", metavar="A.gds")
     parser.add_argument("second", metavar="B.gds", nargs="?")
     parser.add_argument("--expect", metavar="SHA256", help="compare A's digest without dates with this one")
+    parser.add_argument("--digest", action="store_true",
+                        help="print A's digest without dates as a line of sha256sum, for a hash file")
     args = parser.parse_args()
-    if (args.second is None) == (args.expect is None):
+    if args.digest:
+        if args.second is not None or args.expect is not None:
+            parser.error("--digest takes A.gds alone")
+    elif (args.second is None) == (args.expect is None):
         parser.error("give B.gds or --expect, not both")
 
     try:
@@ -173,6 +179,10 @@ def main():
     except GdsError as error:
         print(f"GDS ERROR: {error}")
         sys.exit(2)
+
+    if args.digest:
+        print(f"{digest(first)}  {os.path.basename(args.first)}")
+        sys.exit(0)
 
     if second is None:
         found = digest(first)

@@ -216,3 +216,21 @@ def test_digest_ignores_dates_only(tmp_path):
     moved = with_record(9, (0x10, 3, longs(0, 0, 0, 1200, 800, 1201, 800, 0, 0, 0)))
     code, verdict = digest_of(tmp_path, moved, found)
     assert code == 1 and verdict.endswith(f", expected {found}"), verdict
+
+
+def test_digest_line_is_what_expect_compares(tmp_path):
+    path = tmp_path / "final.gds"
+    path.write_bytes(stream(library()))
+    script = str(ROOT / "scripts" / "gds_compare.py")
+    line = subprocess.run([sys.executable, script, str(path), "--digest"], capture_output=True, text=True)
+    assert line.returncode == 0, line.stderr
+    found, name = line.stdout.split()
+    assert name == "final.gds" and len(found) == 64
+    code, verdict = digest_of(tmp_path, redated(library()), found)
+    assert code == 0, verdict
+    moved = with_record(9, (0x10, 3, longs(0, 0, 0, 1200, 800, 1201, 800, 0, 0, 0)))
+    code, verdict = digest_of(tmp_path, moved, found)
+    assert code == 1, verdict
+    both = subprocess.run([sys.executable, script, str(path), "--digest", "--expect", found],
+                          capture_output=True, text=True)
+    assert both.returncode == 2 and "--digest takes A.gds alone" in both.stderr
