@@ -109,17 +109,29 @@ finish: eco
 $(FLOW_BUILD)/final.def: $(FLOW_RESULTS)/6_final.def
 	cp $< $@
 
-# Release 2.0's layout is signed off under its name only as run 026 built it: the final DEF
-# and routed netlist must hash as that run's did, and the GDS merged from them must hold the
-# same records apart from the dates it was written. The router repeats only at eight threads.
-LAYOUT_HASH := runs/release-2.0-layout.sha256
-GDS_CONTENT_HASH := runs/release-2.0-gds-content.sha256
+# Release 2.2's layout is signed off under its name only as a build of its sources at
+# THREADS=8 made it: the final DEF and routed netlist must hash as that build's did, and
+# the GDS merged from them must hold the same records apart from the dates it was written.
+# The router repeats only at eight threads. Release 2.0's hash files stay in runs/ for
+# its own commit's check.
+LAYOUT_RELEASE := 2.2
+LAYOUT_HASH := runs/release-$(LAYOUT_RELEASE)-layout.sha256
+GDS_CONTENT_HASH := runs/release-$(LAYOUT_RELEASE)-gds-content.sha256
 
-.PHONY: check-layout-release
+.PHONY: check-layout-release layout-release-hashes
 check-layout-release:
-	@test "$(THREADS)" = 8 || { echo "release 2.0's layout was built at THREADS=8, not $(THREADS)"; exit 1; }
+	@test "$(THREADS)" = 8 || { echo "release $(LAYOUT_RELEASE)'s layout was built at THREADS=8, not $(THREADS)"; exit 1; }
+	@echo "layout check against release $(LAYOUT_RELEASE)'s hashes ($(LAYOUT_HASH), $(GDS_CONTENT_HASH))"
 	cd $(FLOW_BUILD) && sha256sum -c $(abspath $(LAYOUT_HASH))
 	python3 scripts/gds_compare.py $(FLOW_BUILD)/final.gds --expect $$(cut -d' ' -f1 $(GDS_CONTENT_HASH))
+
+# writes the hash files of release $(LAYOUT_RELEASE) from the build in hand, which must be
+# a THREADS=8 build of the release's sources; they are committed before its sign-off
+layout-release-hashes:
+	@test "$(THREADS)" = 8 || { echo "hash files come from a THREADS=8 build, not $(THREADS)"; exit 1; }
+	cd $(FLOW_BUILD) && sha256sum final.def results/6_final.v > $(abspath $(LAYOUT_HASH))
+	python3 scripts/gds_compare.py $(FLOW_BUILD)/final.gds --digest > $(GDS_CONTENT_HASH)
+	cat $(LAYOUT_HASH) $(GDS_CONTENT_HASH)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_RESULTS)/6_final.gds
 	cp $< $@
