@@ -1,5 +1,5 @@
 Run 035: clock insertion stage by stage, and the layouts of release 2.2
-======================================================================
+=======================================================================
 
 Release 2.1's layout meets the clock insertion limit of 350 ps with 2.9 ps
 of room (347.1 ps at ``SS_eol``, own clock report, run 031). This run
@@ -105,9 +105,10 @@ leaf                    43.7       about 5 ps with the DC gates' load off it
 gate                    40.0       the gate's own delay; its size is the builder's
 ======================= ========== ========================================================
 
-The tree has only one buffer size. With BUFx12 alone a level drives three
-loads or fewer over most of the upper tree, so the tree needs five levels
-above the leaves and a wire-length buffer (level 3, fan-out 1).
+The tree has only one buffer size. With BUFx12 alone the five levels on
+the latest pin's path drive 3, 2, 1, 4 and 9 loads, and level 3 is a
+buffer for wire length alone; the tree step's log gives a depth of 8 to 9
+levels from the root and 788 buffers for ``clk``.
 
 Layouts tried
 -------------
@@ -116,19 +117,21 @@ Tree-step trials on release 2.1's placed database, tree stage, placement
 estimates (insertion is the latest clock pin; "depth" the cells from the
 port):
 
-===================================================== ========== ======= ========== ======= =========================================
-Tree options (all with -sink_clustering_enable,        Insertion  Median  Earliest   Depth   Verdict
--repair_clock_nets -apply_ndr none -max_skew 50)      (ps)       (ps)    (ps)
-===================================================== ========== ======= ========== ======= =========================================
-release 2.1: BUFx12 root and levels                   334.6      324.6   314.6      8-9     reference
-same, post-tree repair left out                       334.1      324.6   314.9      8-9     gates sized as with repair: the builder
-                                                                                          sizes them
-BUFx12, -distance_between_buffers 100                 337.9      329.3   320.2      8-9     later; dropped
-BUFx12, DC gate cells barred from the tree            350.8      338.5   325.4      7-9     later; dropped
-BUFx12/16f/24 levels, BUFx24 root                     321.6      310.6   297.2      7-9     root input slew 64.7 ps, over 60; dropped
-BUFx12/16f/24 levels, BUFx12 root                     316.0      301.0   287.8      7-8     laid out as A
-BUFx12/16f/24 levels, BUFx12 root, DC gates barred    314.1      304.0   293.2      7-9     laid out as B
-===================================================== ========== ======= ========== ======= =========================================
+=================================================== ========= ======= ======== ===== ==================================================
+Tree options                                        Insertion Median  Earliest Depth Verdict
+                                                    (ps)      (ps)    (ps)
+=================================================== ========= ======= ======== ===== ==================================================
+release 2.1: BUFx12 root and levels                 334.6     324.6   314.6    8-9   reference
+the same, post-tree repair left out                 334.1     324.6   314.9    8-9   the same gate cells: the builder sizes the gates
+BUFx12, -distance_between_buffers 100               337.9     329.3   320.2    8-9   later; dropped
+BUFx12, DC gate cells barred from the tree          350.8     338.5   325.4    7-9   later; dropped
+BUFx12/16f/24 levels, BUFx24 root                   321.6     310.6   297.2    7-9   root input slew 64.7 ps, over 60; dropped
+BUFx12/16f/24 levels, BUFx12 root                   316.0     301.0   287.8    7-8   laid out as A
+BUFx12/16f/24 levels, BUFx12 root, DC gates barred  314.1     304.0   293.2    7-9   laid out as B
+=================================================== ========= ======= ======== ===== ==================================================
+
+Every trial kept the flow's other options: ``-sink_clustering_enable
+-repair_clock_nets -apply_ndr none -max_skew 50``.
 
 Whole layouts, measured by the same script at each stage and, on the final
 database, by the own clock report and the sign-off command (setup at
@@ -136,18 +139,19 @@ database, by the own clock report and the sign-off command (setup at
 ``TT`` on the traffic window; cells and SLVT by ``make slvt-share``; hold
 buffers are the ``hold*`` cells of the final DEF):
 
-=============== ========= ========= ========= ====== ========= ========= ======== ======= ======== ====== ===========
-Layout          Tree      Global    Final     Skew   Worst     Setup     Hold FF  Hold    Cells    SLVT   Outside
-                (ps)      route     insertion (ps)   clock     SS_eol    (ps)     bufs                     SRAMs (mW)
-                          (ps)      (ps)             slew (ps) (ps)
-=============== ========= ========= ========= ====== ========= ========= ======== ======= ======== ====== ===========
-release 2.1     334.6     342.7     347.1     28.5   53.2      +48.4     +10.7    4,345   107,873  5.2%   10.506
-A: three sizes, 316.0     322.2     309.8     36.1   49.1      +29.9     +10.1    4,788   108,357  4.1%   10.472
-no clk pin
-buffer
-B: A with DC    314.1     323.3     320.8     25.6   58.3      +29.4     +11.4    4,325   107,952  5.2%   9.769
-gates barred
-=============== ========= ========= ========= ====== ========= ========= ======== ======= ======== ====== ===========
+============ ======= ======= ========= ===== ======== ======= ======= ====== ======== ===== =========
+Layout       Tree    Global  Final     Skew  Worst    Setup   Hold FF Hold   Cells    SLVT  Outside
+             (ps)    route   insertion (ps)  clock    SS_eol  (ps)    bufs                  SRAMs
+                     (ps)    (ps)            slew     (ps)                                  (mW)
+                                             (ps)
+============ ======= ======= ========= ===== ======== ======= ======= ====== ======== ===== =========
+release 2.1  334.6   342.7   347.1     28.5  53.2     +48.4   +10.7   4,345  107,873  5.2%  10.506
+A            316.0   322.2   309.8     36.1  49.1     +29.9   +10.1   4,788  108,357  4.1%  10.472
+B            314.1   323.3   320.8     25.6  58.3     +29.4   +11.4   4,325  107,952  5.2%  9.769
+============ ======= ======= ========= ===== ======== ======= ======= ====== ======== ===== =========
+
+A: three buffer sizes, BUFx12 root, no ``clk`` pin buffer. B: A with the
+DC gate cells barred from the tree.
 
 Release 2.1's row is run 031's sign-off (setup, hold, cells, SLVT, power)
 and this run's script (insertion at each stage). A is commit 72d1f98's

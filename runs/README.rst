@@ -45,6 +45,10 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 032   17cda93    release      +48.4       0.0        +10.7     0        0     14,765 um2 032-release-2.1-bars.rst
 033   17cda93    875 MHz      +191.2      0.0        +10.7                    14,765 um2 033-release-2.1-875-mhz.rst
 034   e3810b2    lock         not run                                                    034-release-locks.rst
+035   72d1f98    final        +26.3       0.0        +10.5     0        0     not read   035-clock-insertion.rst
+036   045c1ad    sign-off     +29.9       0.0        +10.1     0        0     14,807 um2 036-release-2.2-signoff.rst
+037   045c1ad    release      +29.9       0.0        +10.1     0        0     14,807 um2 037-release-2.2-bars.rst
+038   045c1ad    875 MHz      +172.7      0.0        +10.1                    14,807 um2 038-release-2.2-875-mhz.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -155,3 +159,14 @@ with ``--release`` on run 031's build, and run 033 the 875 MHz part's
 timing, power, coverage and drop on the same build. Run 034 tries the
 lock check on clean checkouts of releases 2.0, 1.3 and 2.1 against
 today's lock and against release 2.0's own; it times nothing.
+
+Run 035 measures release 2.1's clock insertion stage by stage (``make
+clock-stages``), tries tree options at the tree step on its placed
+database, and lays out two layouts to GDS; its row is layout A, the one
+taken, at the flow's final report. Run 036 is ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean checkout of the release 2.2 commit
+045c1ad with the lock beside it: SIGNOFF PASS with 29 passes, the record
+check not applicable in a run that writes the record, and the layout check
+passing on the hashes committed before the run. Run 037 is the sign-off
+command with ``--release`` on run 036's build, and run 038 the 875 MHz
+part's timing, power, coverage and drop on the same build.
