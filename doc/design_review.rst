@@ -6,8 +6,8 @@ through it: traffic patterns against the bank schedule, budgets across
 boundaries and corners, and the design's own hazards. Each finding below
 gives the failing case, its severity, the fix adopted in the design
 specification and the test or run that covers it. Findings R14 to R25 are
-later cases handled in the same way, and G1 to G8 the cases of the 1 GHz
-grade (release 2.0).
+later cases handled in the same way, G1 to G8 the cases of the 1 GHz
+grade (release 2.0), and G9 the clock tree of release 2.2.
 
 Bench runs are named by their testbench run (``workload``, ``one_bank``,
 ``latency``, ``resets``, ``reset_min``, ``backpressure``, ``indirect``,
@@ -395,6 +395,24 @@ are recorded in ``runs/``.
        ``tests/test_bench_premise.py``, the faults check's three planted
        faults in what the run checks (run 030); locked and signed off in
        release 2.1 (run 031)
+   * - G9
+     - Release 2.0's clock tree met the insertion limit of 350 ps with
+       2.9 ps of room (347.1 ps at ``SS_eol``), leaving the chip, which
+       balances its own tree against the block's insertion, nothing for a
+       later change of the block's tree. Every clock pin lay 9 or 10 cells
+       from the port: a BUFx2 that the ECO stage put at the ``clk`` pin
+       after the tree (13.6 ps), a root at the pin with a 115 um wire to
+       the first branch, and five levels of one buffer size driving three
+       loads or fewer each.
+     - medium
+     - The tree is built of BUFx12, BUFx16f and BUFx24 (SLVT), the root
+       a BUFx12, so that the upper levels drive more loads and most pins
+       lie 8 cells from the port. A clock port gets a buffer only where
+       its root input's slew is over 50 ps at the slow corner (``clk``
+       45.8 ps, none; ``pclk`` 62.9 ps, kept). Insertion 309.8 ps, skew
+       36.1 ps; setup fell to +29.9 ps on the doorbell port budget.
+     - ``make clock-stages`` at the tree, global route and final stages
+       (run 035), the own clock report and the clocks check (run 036)
 
 Testbench timing at 1 GHz
 -------------------------

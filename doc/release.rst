@@ -1,6 +1,188 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 of ``aim`` is commit 045c1ad. It is a new base layout of the
+same block, for the 1 GHz grade and the 875 MHz part on the same final
+database, whose clock tree leaves room under the insertion limit: 309.8 ps
+at ``SS_eol`` on the own clock report, against the limit of 350 ps, the
+project's target of 325 ps and release 2.1's 347.1 ps (review finding G9).
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+that commit with the specification's lock beside it and an empty build
+folder (run 036) rebuilt the layout whose hashes were committed before the
+run, and ended::
+
+   SIGNOFF PASS aim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The record check is not applicable in a run that writes the record.
+``signoff run signoff/aim.toml --release`` on the same build, with its own
+output folder (run 037), passed with
+nothing open, the lock and the record check (23 of 23 against run 036)
+among its 30 passes. ``make grade-875`` and ``make
+grade-875-drop`` on the same build (run 038) timed the
+875 MHz part at 1.1428 ns (setup +172.7 ps at ``SS_eol``), measured its
+power (9.274 mW outside the SRAMs), its coverage (99.86% of lines, 98.14%
+of branches) and its drop (0.77% on VDD, 0.86% on VSS).
+
+Release 2.1 (commit 17cda93) is the previous signed-off release. The
+release commit differs from release 2.1's in the flow's tree options and
+ECO stage, the layout's hash files, a script, make targets, tests,
+documents and run records. No file of the RTL, the constraints or the
+testbench changed; the lock is release 2.1's.
+
+What changed since release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clock tree (``flow/config.mk``): the builder takes BUFx12, BUFx16f
+  and BUFx24 (SLVT) for its levels and a BUFx12 for the root, where
+  release 2.1 had BUFx12 alone. The tree's other options, its skew bound
+  of 50 ps and the slew it aims at are unchanged.
+- The ECO stage (``flow/scripts/eco.tcl``) puts a buffer at a clock pin
+  only where the root's input slew, estimated at ``SS_eol``, is over
+  ``ECO_PORT_SLEW`` (50 ps): ``pclk`` (62.9 ps) keeps its buffer, ``clk``
+  (45.8 ps) has none.
+- ``make clock-stages`` (``scripts/clock_stages.tcl``) gives the core
+  clock's insertion pin by pin at the tree, global route and final
+  stages; run 035 measured release 2.1 with it and compared the layouts.
+- ``make check-layout-release`` checks release 2.2's hash files
+  (``runs/release-2.2-layout.sha256``, ``runs/release-2.2-gds-content.sha256``)
+  and names release 2.2; ``make layout-release-hashes`` writes them from a
+  THREADS=8 build, and ``scripts/gds_compare.py --digest`` prints the GDS
+  digest for them. Release 2.0's hash files stay for its own commit.
+
+Two layouts were made and compared at the tree, global route and final
+stages (run 035): A, the change above, and B, A with the DC clock-gate
+cells barred from the tree. B ended at 320.8 ps with its worst clock slew
+1.7 ps under the limit and the ``clk`` pin buffer back; A was taken.
+
+Figures
+~~~~~~~
+
+Release 2.1's figures are runs 031 and 033; release 2.2's are runs 036 and
+038. Power and drop are taken over the workload's traffic window and rest
+on the SRAMs' typical views (estimates).
+
+======================================= ======================== ======================== ========================
+Figure                                  Release 2.1, 1 GHz       Release 2.2, 1 GHz       Release 2.2, 875 MHz
+                                        (run 031)                (run 036)                (run 038)
+======================================= ======================== ======================== ========================
+sign-off                                SIGNOFF PASS, 30 passed  SIGNOFF PASS, 29 passed  timing, power, coverage
+                                                                 (record: --record)       and drop checks
+release bars                            passed (run 032)         passed (run 037)         (the same layout)
+clock insertion, latest (SS_eol)        347.1 ps                 309.8 ps                 the same tree
+earliest, skew (SS_eol)                 318.6, 28.5 ps           273.7, 36.1 ps           the same tree
+worst clock slew                        53.2 ps                  49.1 ps                  the same tree
+clock buffers                           795 BUFx12, 2 BUFx2      623 BUFx12, 78 BUFx16f,  the same tree
+                                                                 3 BUFx24, 1 BUFx2
+cells from the port to a clock pin      9 or 10                  7 or 8                   the same tree
+setup, func, SS_eol / TT / FF           +48.4 / +169.4 / +217.8  +29.9 / +153.2 / +204.8  +172.7 / +296.0 / +347.6
+                                        ps                       ps
+setup, shift, SS_eol                    +387.7 ps                +426.1 ps                +568.9 ps
+hold, FF / TT / SS_eol                  +10.7 / +17.8 / +27.4 ps +10.1 / +19.6 / +30.1 ps +10.1 / +19.6 / +30.1 ps
+power outside the SRAMs                 10.506 mW                10.472 mW (goal 17.620)  9.274 mW
+power in all, in the SRAM views         35.756, 25.250 mW        35.723, 25.252 mW        33.179, 23.905 mW
+static drop, VDD / VSS                  0.85% / 0.78%            0.87% / 0.96%            0.77% / 0.86%
+placed cells, SLVT share                107,873, 5.2%            108,357, 4.1%            the same layout
+hold buffers                            4,345                    4,788                    the same layout
+cell area, wire length                  14,765 um2, 728,027 um   14,807 um2, 727,993 um   the same layout
+coverage, lines / branches              99.86% / 98.31%          99.86% / 98.31%          99.86% / 98.14%
+mutants caught, all / control           96.7% of 30, 90.0% of 20 96.7% of 30, 90.0% of 20 not run
+planted faults caught                   4 of 4                   4 of 4                   not run
+the nine runs in the bench check        49.2 s                   42 s                     not run
+======================================= ======================== ======================== ========================
+
+What was run
+~~~~~~~~~~~~
+
+- Release 2.1's clock stage by stage (``make clock-stages`` on its build,
+  run 035), tree-step trials on its placed database, and layouts A and B
+  to GDS, each measured at the tree, global route and final stages and by
+  partial runs of the sign-off command (run 035).
+- Two THREADS=8 builds of the release's flow from empty build folders,
+  whose final DEF, routed netlist and GDS content agreed; the second wrote
+  the hash files.
+- The whole sign-off command, every check, with the lock beside the
+  checkout and ``--record`` in run 036, and with ``--release`` in run 037
+  on the same build.
+- In the same ``make signoff``: the layout check against release 2.2's
+  hashes and the project's own checks, all passing (floorplan, grid, spare
+  groups, clock report, SLVT share, scan shift through all 16 chains, the
+  reset runs from random starts, equivalence, the hand-off checks with
+  release 1.2's abstract hash, and the manifest naming commit 045c1ad,
+  clean).
+- ``make mutants-compare`` on run 036's table against run 026's: the same
+  draw, no verdict moved.
+- On run 036's build: ``make grade-875`` and ``make grade-875-drop`` (run
+  038).
+- ``make release-lock RELEASE=2.2`` wrote release 2.2's lock, equal to
+  the lock that run 036 compared.
+- CI (``.ci/run``, ``make ci``) on a clean clone of 0bad436 (the release
+  commit's sources and flow, with the records and documents of runs 036 to
+  038 before this text) with an empty home: 16 passed, 0 failed, in 29
+  minutes.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- Power at any corner but TT, glitch power, and SRAM views other than the
+  typical one.
+- ``make formal`` (the heap's logic is release 1.3's) and ``make
+  power-heap`` on the new layout (run 028 measured it on release 2.0's).
+- A layout with the gate sizes fixed before the tree, an own trunk on M7
+  and moving the root toward the first branch: the measurement showed the
+  tree builder choosing the gate sizes itself, and the target was met
+  without the others, so they were not laid out.
+- Everything that release 1.0 lists below as not run stays not run.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Release 2.1's misses carry over, except the clock insertion, which now
+has 40.2 ps of room under its limit and meets the target of 325 ps:
+
+- The new tree costs setup margin: +29.9 ps at ``SS_eol`` against
+  +48.4 ps, on the doorbell port budget; 7.2 ps of it is the ingress
+  registers' clock against the mean arrival, the rest the path as repair
+  rebuilt it. Why the shift-mode setup rose by 38.4 ps was not traced.
+- Skew rose from 28.5 to 36.1 ps and hold repair added 443 buffers; the
+  VSS drop rose from 0.78% to 0.96%, its worst point now at a leaf buffer
+  of the tree.
+- Three mutants survive: the reset term of heap level 8's SRAM gate stuck
+  at 0, the insert request turn's increment, and bit 4 of the heap queue's
+  read pointer inverted at the register's output. The sign-off bars of 85%
+  and 70% are met.
+- The SRAMs have typical-only views and the layout one extraction, so
+  every power, drop and SRAM timing figure is an estimate; power is at TT
+  only.
+- ``make formal`` was not rerun, nor ``make power-heap``.
+- The nine runs took 42 s in run 036 against the 40 s that the sign-off
+  command advises.
+- The SRAM read checks are assertions, which the sign-off command's bench
+  build does not enable.
+- Only the ``indirect`` run reads a profile entry of profiles 4 to 7, or of
+  bands 1, 3, 4 or 6, after a close, so only it catches a wrong band or
+  profile address into the profile table.
+- The bench's premise check takes the start of the next close partly from
+  the window rule, so a close that the design makes early shows as a field
+  mismatch, not as a broken premise.
+- ``scripts/gds_compare.py`` ignores bytes after the stream's end record
+  and checks the order of records only from the stream's start;
+  ``scripts/compare_mutants.py`` matches mutants by draw and change text,
+  so a mutant whose text changed counts as missing.
+- ``scripts/clock_stages.tcl`` follows the path of a clock pin back
+  through buffers, inverters and clock gates, and stops with an error on
+  any other cell; it labels the first cell as the root unless its name is
+  ``clkbuf_port_*``, so a pin buffer by another name would be reported as
+  the root.
+- The lock's pending list at release 1.3's and 2.0's sign-offs is not on
+  record; ``runs/release-locks.csv`` gives the row that the lock holds
+  today.
+
+The locks of each release are given under release 2.1; release 2.2's lock
+is release 2.1's, file for file (``runs/release-locks.csv``).
+
 Release 2.1
 -----------
 
@@ -187,6 +369,7 @@ Release Commit  Locked in its sign-off
 1.3     e11fce6 the six files below with testbench 32cee31a..., pending row ``*``
 2.0     e3810b2 the six files below with testbench 32cee31a..., pending row ``*``
 2.1     17cda93 the six files below with testbench a233dc65..., pending row ``*``
+2.2     045c1ad the six files below with testbench a233dc65..., pending row ``*``
 ======= ======= ====================================================================
 
 ================================ ================================================================
@@ -194,7 +377,7 @@ Locked file                      SHA-256
 ================================ ================================================================
 ``signoff/aim.limits.toml``      19e866cd152f7edd3b75f7cf3070bae66466798beeb32c0f38a819dc0747e5e0
 ``tb/aim_tb.sv``, 1.3 and 2.0    32cee31a7e8af809df7d16744fa97e33c6fd83c9981127a305161c0b7eddc78d
-``tb/aim_tb.sv``, 2.1            a233dc650140c37a6353c9d8b72e69d6d4faa7054ae443e201b5733c67088a72
+``tb/aim_tb.sv``, 2.1 and 2.2    a233dc650140c37a6353c9d8b72e69d6d4faa7054ae443e201b5733c67088a72
 ``tb/macros/fakeram7_128x64.sv`` f76aa9d6c2413952a46e32eff06a2519535b0e241c397822b0dffee157e3997b
 ``tb/macros/fakeram7_64x28.sv``  1d3538df47b5d8a69fcca237f53c1360475585c85cdb62e5243069dcebbbfdc1
 ``tb/macros/fakeram_256x128.sv`` 566e3c884052c94e00628ab6d2cebedd60a5696ab45b7b09b011248355f63397
@@ -203,11 +386,11 @@ the pending list, row ``*``      b64f7873dd18a229a7383a563aed60a54150296d10e2023
 ================================ ================================================================
 
 The limits file and the SRAM models have the same SHA-256 in every
-release from 1.0 to 2.1. Releases 1.0 to 1.2 were signed off with no
+release from 1.0 to 2.2. Releases 1.0 to 1.2 were signed off with no
 testbench locked.
 
 To run a release's sign-off again: check out its commit in a clean folder
-with an empty build folder. For releases 1.3, 2.0 and 2.1, write the lock
+with an empty build folder. For releases 1.3, 2.0, 2.1 and 2.2, write the lock
 of its time with ``make release-lock RELEASE=2.0 LOCK_OUT=...`` from any
 later checkout (it takes each file from the release's commit and checks its
 SHA-256 against the table) and put it where the sign-off command looks for

@@ -609,8 +609,13 @@ spreads as a trunk on M6 and M7 to each macro column and channel. Every
 clock net above the leaf level routes on M6 and M7 only, and the trunk
 tracks are reserved before signal routing, away from the wide buses. The
 macros are clocked through their own gates, balanced with the register
-tree. Clock buffers are SLVT, flops
-LVT, and logic LVT and RVT, with SLVT at most 25% of cells.
+tree. Clock buffers are SLVT in three sizes (BUFx12 for the root, BUFx12,
+BUFx16f and BUFx24 for the levels), flops LVT, and logic LVT and RVT, with
+SLVT at most 25% of cells. A clock pin gets a small buffer ahead of the
+root only where the root's input slew would be over 50 ps at the slow
+corner; in release 2.2 only ``pclk`` has one. The project aims at an
+insertion of at most 325 ps, 25 ps under the limit, so that a later change
+of the block's tree does not reach it.
 
 =========================== ==========
 Clock target (slow corner)  Value

@@ -220,6 +220,25 @@ The floorplan, pins, spare groups and scan stitching come from the same
 placement steps and are checked by release 2.2's sign-off (run 036), with
 the drop, the abstract LEF and the rest.
 
+Ideas not laid out
+------------------
+
+- Gate sizes chosen before the tree from each gate's fan-out and kept after
+  it. The builder sizes every gate itself as it balances the tree, and no
+  later step resizes one, so a size set before the tree holds only if the
+  other sizes are barred from the builder; run 025 laid that out (every
+  gate ``ICGx4`` SLVT) and B bars the DC cells. Neither was needed once A
+  met the target.
+- A trunk of larger buffers on M7 from the pin to the first branches.
+  Every net above the leaf already routes on M6 and M7, and in A the first
+  branch wire takes 11.6 ps at a 42.2 ps slew (release 2.1: 15.5 ps at
+  53.2 ps); an own trunk would also leave the gated branches unbalanced
+  unless each were listed.
+- The root moved toward the first branch. The root stands at the pin so
+  that the chip's driver sees a short port net; moving it up the die would
+  lengthen the port net whose slew A keeps at 45.6 ps without a pin
+  buffer.
+
 Not run here: the whole sign-off of A (run 036), B's clocks and electrical
 checks, and any useful skew (none is applied: the clocks check holds the
 port registers within 50 ps of the mean arrival, and the tree is balanced

@@ -1,32 +1,34 @@
 # galibier-aim: adaptive interrupt moderation unit
 
-**Release 2.1 is commit 17cda93, signed off at 1 GHz, with the 875 MHz
-part on the same layout.** It is release 2.0's layout, whose final DEF and
-routed netlist it rebuilt byte for byte and whose GDS it rebuilt with the
-same records apart from the dates, signed off with the fixed testbench
-locked (review finding G8). `make signoff THREADS=8` on a clean checkout
-of that commit with the specification's lock beside it (run 031) ended
-**SIGNOFF PASS** with 30 checks passed and nothing pending, every recorded
-figure equal to release 2.0's; the release bars passed on the same build
-(run 032), and the 875 MHz part was timed and measured on the same final
-database (run 033).
+**Release 2.2 is commit 045c1ad, signed off at 1 GHz, with the 875 MHz
+part on the same layout.** It is a new base layout of the same block whose
+clock tree leaves room under the insertion limit: 309.8 ps at `SS_eol`
+against the limit of 350 ps and the target of 325 ps (release 2.1: 347.1
+ps). The tree is built of three SLVT buffer sizes, which takes a cell off
+most paths from the pin, and the `clk` pin drives the root directly
+(review finding G9, run 035). RTL, constraints and testbench are release
+2.1's; outline, pins and abstract LEF are release 1.2's. `make signoff
+THREADS=8` on a clean checkout of that commit with the specification's
+lock beside it (run 036) rebuilt the layout whose hashes were committed
+before the run and ended **SIGNOFF PASS** with 29 checks passed and nothing
+pending (the record check not applicable: the run wrote the record); the
+release bars passed on the same build (run 037), and the 875 MHz part was
+timed and measured on the same final database (run 038).
 
-At 1 GHz setup holds +48.4 ps at `SS_eol` and hold +10.7 ps at `FF`; the
-875 MHz part holds +191.2 ps of setup. On the workload's traffic
-window the block draws 10.51 mW outside the SRAMs at 1 GHz (goal at most
-17.620 mW) and 9.31 mW at 875 MHz, 35.76 and 33.21 mW in all
-(estimates on the SRAMs' typical views).
+At 1 GHz setup holds +29.9 ps at `SS_eol` (release 2.1: +48.4) and hold
++10.1 ps at `FF` (+10.7); the 875 MHz part holds +172.7 ps of setup. On
+the workload's traffic window the block draws 10.47 mW outside the SRAMs
+at 1 GHz (goal at most 17.620 mW) and 9.27 mW at 875 MHz, 35.72 and
+33.18 mW in all (estimates on the SRAMs' typical views).
 
-Release 2.0 (commit e3810b2) is the same layout and was not signed off:
-its locked testbench's `indirect` run outlasted a window close at 1.0 ns,
-so its verdict rested on the ratio of the core clock to the APB clock
-(runs 026 and 027). The testbench was fixed at that cause (run 029) and is
-the one that release 2.1 locked. **Release 1.3 (commit e11fce6) is the
-previous signed-off release.**
+**Release 2.1 (commit 17cda93) is the previous signed-off release**, on
+release 2.0's layout (runs 031 to 033). Release 2.0 (commit e3810b2) is
+that layout, not signed off: its locked testbench's `indirect` run
+outlasted a window close at 1.0 ns (runs 026 and 027), which the testbench
+that release 2.1 locked fixed (run 029).
 
-Release 2.0 is commit e3810b2 (runs 026 to 028), the 1 GHz base layout,
-not signed off. Release 1.3 is commit e11fce6 (runs 021 and 022), the base
-layout with clock gates for power. Release 1.2 is commit 275aa07 (runs 017 and 018), a
+Release 1.3 is commit e11fce6 (runs 021 and 022), the base layout with
+clock gates for power. Release 1.2 is commit 275aa07 (runs 017 and 018), a
 metal-only ECO of release 1.1 that changed how error completions on a
 disabled queue are reported. Release 1.1 is commit 39bb5f6 (runs 013 and
 014), which added the spare groups, and release 1.0 is commit 85fedd1
@@ -47,8 +49,7 @@ by 1.05).
 
 ![floorplan by unit](doc/images/floorplan.png)
 
-The floorplan of release 2.1's layout (run 026's, which run 031 rebuilt
-byte for byte), drawn from the final DEF by
+The floorplan of release 2.2's layout (run 036), drawn from the final DEF by
 `scripts/floorplan_picture.py` (`make floorplan-picture`): standard cells
 coloured by top-level unit, the spare groups in yellow (drawn a little
 taller than their row so that they show), the twelve SRAM macros named,
@@ -61,39 +62,40 @@ stand beside the vector banks.
 
 The routed design of the same layout with the clock wires above the leaf
 level, on M6 (blue) and M7 (red). The placed design is in
-`doc/images/placed.png`.
+`doc/images/placed.png`; placement is release 2.1's, so that picture is
+unchanged.
 
 ## Exit criteria
 
 | Criterion | Figure | Run, commit |
 |---|---|---|
-| sign-off at the aged corner that the technology script writes, at 1 GHz | SIGNOFF PASS with the lock beside the checkout (the fixed testbench locked): 30 checks passed, nothing pending, not applicable: frozen, antenna, rebuilt, levels; setup +48.4 ps at `SS_eol`, hold +10.7 ps at `FF` | run 031, 17cda93 |
-| release bars | SIGNOFF PASS with `--release`, 30 checks passed, nothing open | run 032, 17cda93 |
-| the layout is release 2.0's | final DEF and routed netlist hash as release 2.0's (`runs/release-2.0-layout.sha256`); GDS content without dates as release 2.0's | `make check-layout-release` in run 031 |
-| figures equal to release 2.0's | record check 23 of 23 against `runs/signoff.csv` as run 026 wrote it, every figure equal | run 031 |
-| testbench verdicts independent of the core-to-APB clock ratio | nine runs pass at 1.0 ns in the sign-off command (run 031); at 1.0, 0.997, 1.1428, 0.9 and 0.8 ns in Verilator and at 1.0 ns in the four-state simulator | run 031, `make bench-ratio`, `make bench-sim` |
-| core period | 1000 ps, goal `period_ns` at most 1.0 | the goals check, run 031 |
-| the 875 MHz part on the same layout | setup +191.2 ps at `SS_eol`, hold +10.7 ps at `FF`, 9.31 mW outside the SRAMs, drop 0.77% VDD and 0.70% VSS, coverage 99.86% / 98.14% at 1.1428 ns | `make grade-875`, `make grade-875-drop`, run 033 |
-| power outside the SRAMs on the 1 GHz traffic window | at most 17.620 mW: 10.506 mW | the goals check, run 031 |
-| same function | the testbench's nine runs at 1.0 ns, the unit benches, the reference model, equivalence from the RTL to the synthesized and routed netlists; the four planted faults caught | run 031, `make equiv`, `make bench-sim` |
-| coverage at 1 GHz | 99.86% of lines (1,429 of 1,431), 98.31% of branches (581 of 591), bars 90% | run 031 |
-| mutants | 96.7% of 30, 90.0% of 20 in control (bars 85% and 70%), the same mutants caught as in run 026 | run 031, `make mutants-compare` |
-| same outline, pins and abstract | die and macros from the frozen floorplan, every pin from release 1.2's final DEF, abstract LEF equal to release 1.2's (SHA-256 in `runs/release-1.2-abstract-lef.sha256`) | `make check-floorplan`, `make check-abstract-release`, run 031 |
-| spare groups for metal-only ECOs | 92 groups of 18 cells, all whole, none in use; every logic cell within 23.73 um of one (bound 25 um) | `make check-spares`, run 031 |
-| clock net report: every clock net above the leaf level with its wire per layer | 254 nets, none with wire on M1 to M5 beyond vias and pin access | `make clock-report`, run 031 |
-| sustained workload, spread queues | 1000 completions per kcycle (one a cycle) | bench `workload`, run 031 |
-| worst uncontended latency, completion to fire request | 8 cycles (at most 10) | bench `latency`, run 031 |
-| hand-off from one clean run | GDS, LEF (release 1.2's), Liberty at `SS_eol`, `TT` and `FF`, netlist, SPEF, SDCs, technology script and its output, with `MANIFEST` (68 files, commit 17cda93, clean); `make check-handoff` passed; 65 files equal to release 2.0's | run 031, 17cda93 |
-| the lock of each release | the files each sign-off locked, with their SHA-256; release 2.0 fails today's lock on `tb/aim_tb.sv` alone and passes its own | `runs/release-locks.csv`, `make release-lock`, run 034 |
+| sign-off at the aged corner that the technology script writes, at 1 GHz | SIGNOFF PASS with the lock beside the checkout: 29 checks passed, nothing pending, not applicable: frozen, antenna, rebuilt, levels, record (the run wrote the record); setup +29.9 ps at `SS_eol`, hold +10.1 ps at `FF` | run 036, 045c1ad |
+| release bars | SIGNOFF PASS with `--release`, 30 checks passed, nothing open, record check 23 of 23 against run 036 | run 037, 045c1ad |
+| clock insertion with room under its limit | at most 325 ps at `SS_eol` on the own clock report (the project's target; the limit is 350 ps): 309.8 ps, 37.3 ps below release 2.1 | `make clock-report`, run 036; causes and layouts in run 035 |
+| the layout is release 2.2's | final DEF and routed netlist hash as the THREADS=8 build that made `runs/release-2.2-layout.sha256`; GDS content without dates as `runs/release-2.2-gds-content.sha256`; both committed before the sign-off | `make check-layout-release` in run 036 |
+| figures recorded | `runs/signoff.csv` written by run 036 with `--record`; against release 2.1 the setup and hold slack, power, cell area and wire length moved (run 036 lists each with its cause) | runs 036, 037 |
+| testbench verdicts independent of the core-to-APB clock ratio | nine runs pass at 1.0 ns in the sign-off command (run 036); at 1.0, 0.997, 1.1428, 0.9 and 0.8 ns in Verilator and at 1.0 ns in the four-state simulator | run 036, `make bench-ratio`, `make bench-sim` |
+| core period | 1000 ps, goal `period_ns` at most 1.0 | the goals check, run 036 |
+| the 875 MHz part on the same layout | setup +172.7 ps at `SS_eol`, hold +10.1 ps at `FF`, 9.27 mW outside the SRAMs, drop 0.77% VDD and 0.86% VSS, coverage 99.86% / 98.14% at 1.1428 ns | `make grade-875`, `make grade-875-drop`, run 038 |
+| power outside the SRAMs on the 1 GHz traffic window | at most 17.620 mW: 10.472 mW | the goals check, run 036 |
+| same function | the testbench's nine runs at 1.0 ns, the unit benches, the reference model, equivalence from the RTL to the synthesized and routed netlists; the four planted faults caught | run 036, `make equiv`, `make bench-sim` |
+| coverage at 1 GHz | 99.86% of lines (1,429 of 1,431), 98.31% of branches (581 of 591), bars 90% | run 036 |
+| mutants | 96.7% of 30, 90.0% of 20 in control (bars 85% and 70%), the same mutants caught as in run 026 | run 036, `make mutants-compare` |
+| same outline, pins and abstract | die and macros from the frozen floorplan, every pin from release 1.2's final DEF, abstract LEF equal to release 1.2's (SHA-256 in `runs/release-1.2-abstract-lef.sha256`) | `make check-floorplan`, `make check-abstract-release`, run 036 |
+| spare groups for metal-only ECOs | 92 groups of 18 cells, all whole, none in use, each where release 2.1 had it; every logic cell within 23.71 um of one (bound 25 um) | `make check-spares`, run 036 |
+| clock net report: every clock net above the leaf level with its wire per layer | 273 nets (270 of `clk`, 3 of `pclk`), none with wire on M1 to M5 beyond vias and pin access | `make clock-report`, run 036 |
+| sustained workload, spread queues | 1000 completions per kcycle (one a cycle) | bench `workload`, run 036 |
+| worst uncontended latency, completion to fire request | 8 cycles (at most 10) | bench `latency`, run 036 |
+| hand-off from one clean run | GDS, LEF (release 1.2's), Liberty at `SS_eol`, `TT` and `FF`, netlist, SPEF, SDCs, technology script and its output, with `MANIFEST` (68 files, commit 045c1ad, clean); `make check-handoff` passed; 54 files equal to release 2.1's | run 036, 045c1ad |
+| the lock of each release | the files each sign-off locked, with their SHA-256; release 2.2 locked release 2.1's lock unchanged | `runs/release-locks.csv`, `make release-lock`, runs 034, 036 |
 
 ## Targets and results
 
-Figures are from run 031, `make signoff` on a clean checkout of commit
-17cda93 with the lock beside it (extracted parasitics, propagated clocks),
-unless the row names another source. Run 026 (release 2.0, the same
-layout) wrote the main figures into `runs/signoff.csv`, and run 031's
-record check found every one equal; the run 026 record compares them with
-release 1.3 figure by figure. Power and drop are taken over the workload's traffic
+Figures are from run 036, `make signoff` on a clean checkout of commit
+045c1ad with the lock beside it (extracted parasitics, propagated clocks),
+unless the row names another source. Run 036 wrote the main figures into
+`runs/signoff.csv`, and its record compares them with release 2.1's
+figure by figure. Power and drop are taken over the workload's traffic
 window, from the bench's `workload_start_ns` to its `workload_end_ns`.
 
 | Target | Specification | Result | Run, commit |
@@ -101,40 +103,40 @@ window, from the bench's `workload_start_ns` to its `workload_end_ns`.
 | sustained completions, spread queues | at least 1000 per kcycle | 1000 | bench `workload` |
 | completions, one context bank | at least 500 per kcycle | 956 | bench `one_bank` |
 | completion to fire request | at most 10 cycles | 8 | bench `latency` |
-| core period | 1000 ps (the project's target; the locked limit is 1142.8 ps) | 1000 ps | run 031 |
-| setup, both modes, SS_eol / TT / FF | slack at least 0 | +48.4 / +169.4 / +217.8 ps (func), +387.7 ps (shift, SS_eol) | run 031 |
-| hold, both modes, FF / TT / SS_eol | slack at least 0 | +10.7 / +17.8 / +27.4 ps | run 031 |
-| setup at 875 MHz, SS_eol / TT / FF | slack at least 0 | +191.2 / +312.2 / +360.6 ps | run 033 |
-| clock gate enables at SS_eol | slack at least 0 | met (in the setup figure) | run 031 |
-| setup at SS_eol, the flow's own extraction | slack at least 0 | +47.1 ps | `make finish` |
-| clock insertion at SS_eol | at most 350 ps | 347.1 ps latest | `make clock-report` |
-| clock skew at SS_eol | at most 80 ps | 28.5 ps | `make clock-report` |
-| clock slew, every tree pin, both modes, three corners | at most 60 ps | 53.2 ps worst (the tree's first branch, SS_eol) | `make clock-report` |
+| core period | 1000 ps (the project's target; the locked limit is 1142.8 ps) | 1000 ps | run 036 |
+| setup, both modes, SS_eol / TT / FF | slack at least 0 | +29.9 / +153.2 / +204.8 ps (func), +426.1 ps (shift, SS_eol) | run 036 |
+| hold, both modes, FF / TT / SS_eol | slack at least 0 | +10.1 / +19.6 / +30.1 ps | run 036 |
+| setup at 875 MHz, SS_eol / TT / FF | slack at least 0 | +172.7 / +296.0 / +347.6 ps | run 038 |
+| clock gate enables at SS_eol | slack at least 0 | met (in the setup figure) | run 036 |
+| setup at SS_eol, the flow's own extraction | slack at least 0 | +26.3 ps | `make finish` |
+| clock insertion at SS_eol | at most 350 ps (target 325 ps) | 309.8 ps latest (an SRAM clock pin of context bank 3) | `make clock-report` |
+| clock skew at SS_eol | at most 80 ps | 36.1 ps | `make clock-report` |
+| clock slew, every tree pin, both modes, three corners | at most 60 ps | 49.1 ps worst (a leaf buffer's input, SS_eol) | `make clock-report` |
 | clock nets above the leaf level | M6 and M7 only | none on M1 to M5 beyond pin access | `make clock-report` |
-| spare groups | about 1% of the cell area, a whole group within about 25 um of every logic cell | 92 groups, 1,656 cells, 198.5 um2 (1.3%); 23.73 um worst (Manhattan), none in use | `make check-spares` |
-| die area | at most 47,800 um2 | 47,769 um2 (229.18 x 208.44 um), frozen since release 1.0 | run 031 |
-| cells | at most 100,000 (planned 50,000) | synthesized: 78,929 in all (the sign-off command's `synth_cells`) and 77,962 without buffers and ties (its `logic_cells`, which its size check judges); placed: 107,873 with the tree, repair, hold and port buffers and 1,656 spare cells | run 031 |
-| SLVT share | at most 25% | 5.2% | `make slvt-share` |
+| spare groups | about 1% of the cell area, a whole group within about 25 um of every logic cell | 92 groups, 1,656 cells, 198.5 um2 (1.3%); 23.71 um worst (Manhattan), none in use | `make check-spares` |
+| die area | at most 47,800 um2 | 47,769 um2 (229.18 x 208.44 um), frozen since release 1.0 | run 036 |
+| cells | at most 100,000 (planned 50,000) | synthesized: 78,929 in all (the sign-off command's `synth_cells`) and 77,962 without buffers and ties (its `logic_cells`, which its size check judges); placed: 108,357 with the tree, repair, hold and port buffers and 1,656 spare cells | run 036 |
+| SLVT share | at most 25% | 4.1% | `make slvt-share` |
 | starting utilization, aspect | 52%, 1:1 to 1.2:1 | 52.5%, 1.10 | `make check-floorplan` |
 | keep-out, pin sides, macros, 16 chains | as planned | all held | `make check-floorplan` |
 | power grid: M1 and M2 rails, M8 and M9 straps | every strap across the core | held | `make check-grid` |
-| static IR drop on the traffic window | under 2% per rail | 0.85% VDD, 0.78% VSS at 1 GHz; 0.77% VDD, 0.70% VSS at 875 MHz (estimates: typical-only SRAM power) | runs 031, 033 |
-| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 031 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met | run 031 |
-| power outside the SRAMs, traffic window, TT | at most 17.620 mW | 10.506 mW at 1 GHz, 9.307 mW at 875 MHz (estimates) | runs 031, 033 |
-| power in all, traffic window, TT | reported, not judged | 35.76 mW at 1 GHz, 25.25 mW of it in the SRAM views; 33.21 mW at 875 MHz (estimates) | runs 031, 033 |
-| power with the heap's SRAM levels in use | reported, not judged | see run 028 | `make power-heap` |
-| equivalence of the RTL with the synthesized and the routed netlist (scan enable at 0) | proved | proved | `make equiv`; the command's equiv and rtl checks, run 031 |
+| static IR drop on the traffic window | under 2% per rail | 0.87% VDD, 0.96% VSS at 1 GHz; 0.77% VDD, 0.86% VSS at 875 MHz (estimates: typical-only SRAM power) | runs 036, 038 |
+| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 036 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met | run 036 |
+| power outside the SRAMs, traffic window, TT | at most 17.620 mW | 10.472 mW at 1 GHz, 9.274 mW at 875 MHz (estimates) | runs 036, 038 |
+| power in all, traffic window, TT | reported, not judged | 35.72 mW at 1 GHz, 25.25 mW of it in the SRAM views; 33.18 mW at 875 MHz (estimates) | runs 036, 038 |
+| power with the heap's SRAM levels in use | reported, not judged | see run 028 (release 2.0's layout; not run on release 2.2's) | `make power-heap` |
+| equivalence of the RTL with the synthesized and the routed netlist (scan enable at 0) | proved | proved | `make equiv`; the command's equiv and rtl checks, run 036 |
 | scan shift through all 16 chains | every bit back | passed on the routed netlist | `make scan-sim` |
 | reset from random starts, assertions on | every start passes | 16 of 16 reset-bench starts, 6 of 6 testbench reset runs | `make reset-sim-random` |
 | own crossing, reset and register benches at 1.0, 0.997 and 1.1428 ns | every run passes at its period | 24 of 24 | `make bench-periods` |
 | hand-off views against the layout | abstract, models within 10 ps, GDS; abstract equal to release 1.2's | passed | `make check-handoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90.0% (the same mutants caught as in run 026) | run 031 |
-| the fault that reverts release 1.2's RTL change | caught | caught by the bench's `error` run | run 031 |
-| planted faults in what the `indirect` run checks: another band's profile entry, another profile's entry, two row words swapped | caught by `indirect` | caught at 1.0 ns | runs 029, 031 |
-| line and branch coverage | 90% | 99.86%, 98.31% at 1.0 ns; 99.86%, 98.14% at 1.1428 ns | runs 031, 033 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `make signoff` on a clean checkout, run 031 |
-| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks passed, nothing open | run 032, 17cda93 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90.0% (the same mutants caught as in run 026) | run 036 |
+| the fault that reverts release 1.2's RTL change | caught | caught by the bench's `error` run | run 036 |
+| planted faults in what the `indirect` run checks: another band's profile entry, another profile's entry, two row words swapped | caught by `indirect` | caught at 1.0 ns | runs 029, 036 |
+| line and branch coverage | 90% | 99.86%, 98.31% at 1.0 ns; 99.86%, 98.14% at 1.1428 ns | runs 036, 038 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the record check not applicable (`--record`) | `make signoff` on a clean checkout, run 036 |
+| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks passed, nothing open | run 037, 045c1ad |
 
 Rows without a run were made by the project's own scripts in the same
 `make signoff`. The throughput and latency figures come from the
@@ -161,16 +163,18 @@ their check and list (`doc/spare_groups.csv`), clock tree, routing, the ECO
 stage on the routed database and GDS, the hand-off views with their checks
 and manifest, the power breakdown and heap power window, the timing record
 of a layout at a new period, the metal-only ECO stage that made release 1.2
-(`flow/eco.mk`), releases 1.0 to 2.1 (`doc/release.rst`) and the lock of
-each release's sign-off (`runs/release-locks.csv`).
+(`flow/eco.mk`), releases 1.0 to 2.2 (`doc/release.rst`), the lock of
+each release's sign-off (`runs/release-locks.csv`) and the clock tree's
+stage-by-stage measurement (`make clock-stages`).
 
 Open:
 
 - Only the `indirect` run reads a profile entry of profiles 4 to 7, or of
   bands 1, 3, 4 or 6, after a close, so a wrong band or profile address
   into the profile table is caught by that run alone (run 029).
-- The clock insertion is 347.1 ps against the limit of 350 ps. Two tree
-  changes aimed at what sets it were laid out and not taken (run 025).
+- The new tree cost setup margin: +29.9 ps at `SS_eol` against release
+  2.1's +48.4 ps, on the doorbell port budget, and 443 hold buffers more
+  with 7.6 ps more skew (run 036). Every limit holds.
 - Three mutants survive the sign-off command's mutant check, which passes
   at 96.7% of 30 and 90.0% of 20 in control logic against its bars of 85%
   and 70%. Bit 4 of the heap queue's read pointer inverted at the
@@ -184,8 +188,8 @@ Open:
   accessed, and the logic reads an SRAM only in the cycle after a read,
   so no output depends on it. The term stands because every gate's enable
   includes the reset.
-- The testbench's nine runs take 49 s together in run 031 (52 s in run
-  030) against the 40 s that the sign-off command advises, because the backpressure run's
+- The testbench's nine runs take 42 s together in run 036 (49 s in run
+  031) against the 40 s that the sign-off command advises, because the backpressure run's
   stall past 1,023 ticks alone is about 560,000 cycles, and the gated
   clocks add events to the simulation.
 - The SRAM read checks (review finding R23) are assertions, which the
@@ -195,8 +199,9 @@ Open:
   every corner, and the SRAMs have typical views only, so every power,
   drop and SRAM timing figure is an estimate.
 - The DRC deck runs on the windows that the sign-off command draws.
-- Power is taken at TT only, and `make formal` was last run on release
-  1.3's heap, whose logic is unchanged since.
+- Power is taken at TT only, `make formal` was last run on release
+  1.3's heap, whose logic is unchanged since, and `make power-heap` on
+  release 2.0's layout (run 028), not on release 2.2's.
 
 `doc/release.rst` lists these with the weaker points found by probes.
 
@@ -213,7 +218,7 @@ power without a change of function, with the power breakdown of run 019
 as its reason and run 020 as the measurement of each step. Release 2.0
 adds simulation-only checks of the SRAM read cycle (review finding R23),
 with the synthesized netlist unchanged, and no stage. Release 1.1
-changes no RTL, and neither does release 2.1.
+changes no RTL, and neither do releases 2.1 and 2.2.
 
 ## Building and testing
 
@@ -241,9 +246,10 @@ frozen floorplan with every pin from `flow/pins_release_1_2.tcl`, which
 other, and with release 1.2's abstract through its recorded SHA-256, and
 `make manifest` writes `build/views/MANIFEST`. `make signoff` rebuilds
 everything from a clean checkout, stops unless the final DEF and routed
-netlist hash as release 2.0's (the layout that release 2.1 signs off) and
-its GDS holds the same records apart from the dates (`make
-check-layout-release`), runs the project's own checks
+netlist hash as release 2.2's and its GDS holds the same records apart
+from the dates (`make check-layout-release`; `make
+layout-release-hashes` wrote the hash files from a THREADS=8 build before
+the release run), runs the project's own checks
 (floorplan, grid, spare groups, clock report, SLVT share, scan shift,
 reset runs, equivalence, hand-off views and manifest) and then the whole
 sign-off command; `SIGNOFF_FLAGS=--record` also writes
@@ -262,7 +268,10 @@ power, on the configuration that `make grade-875` wrote. `make
 release-lock RELEASE=2.0 LOCK_OUT=folder` writes the lock that a
 release's sign-off compared, from the release's own commit, checked
 against `runs/release-locks.csv`. `make spare-list`
-writes `doc/spare_groups.csv` from the final DEF. The metal-only ECO stage
+writes `doc/spare_groups.csv` from the final DEF. `make clock-stages
+STAGE=tree|route|final` gives the core clock's insertion pin by pin for
+the latest, median and earliest clock pin and every clock gate's cell and
+leaf load, at the tree, global route or final database (run 035). The metal-only ECO stage
 that made release 1.2 (`make start`, `make patch`, `make spare-use-list`
 in `flow/eco.mk`) is kept for the next such change; it starts from
 release 1.1's commit as it did then.
