@@ -22,6 +22,7 @@ include flow/pictures.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/power.mk
+include flow/census.mk
 include flow/record.mk
 include flow/grade.mk
 include flow/bench.mk
