@@ -22,5 +22,5 @@ census:
 	  --lef "$(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef" "$(ASAP7_LEF)/fakeram*.lef" \
 	  $(foreach stage,$(CENSUS_STAGES),--stage $(stage)=$(CENSUS_DIR)/$(stage).tsv) \
 	  $(if $(CENSUS_TREES),--trees $(CENSUS_TREES)) $(if $(CENSUS_BASE),--base $(CENSUS_BASE)) \
-	  --csv $(CENSUS_DIR)/census.csv --out $(CENSUS_DIR)/census.rst
+	  --csv $(CENSUS_DIR)/census.csv --instances $(CENSUS_DIR)/instances.tsv --out $(CENSUS_DIR)/census.rst
 	@grep "^Repair at" $(CENSUS_DIR)/census.rst

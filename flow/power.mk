@@ -1,6 +1,6 @@
 # Power of the workload run over three windows of the final layout, broken down by unit,
-# cell class and SRAM. Each window is a run of the sign-off command's power check alone,
-# and the three run side by side.
+# cell class, the repair census's class and SRAM. Each window is a run of the sign-off
+# command's power check alone, and the three run side by side.
 POWER_DIR := $(abspath $(BUILD))/power
 POWER_CONFIG ?= signoff/aim.toml
 POWER_WINDOWS := whole traffic idle
@@ -8,7 +8,7 @@ POWER_THREADS ?= 4
 
 .PHONY: power-breakdown
 
-power-breakdown:
+power-breakdown: census
 	mkdir -p $(POWER_DIR)
 	python3 scripts/power_windows.py --config $(POWER_CONFIG) --out $(POWER_DIR)
 	@status=0; jobs=""; \
@@ -23,7 +23,7 @@ power-breakdown:
 	python3 scripts/power_breakdown.py $(foreach window,$(POWER_WINDOWS),--window $(window)=$(POWER_DIR)/$(window)) \
 	  --def $(POWER_DIR)/traffic/layout/final.def \
 	  --lef "$(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef" "$(ASAP7_LEF)/fakeram*.lef" \
-	  --limits signoff/aim.limits.toml \
+	  --limits signoff/aim.limits.toml --census $(CENSUS_DIR)/instances.tsv \
 	  --out $(POWER_DIR)/breakdown.rst
 
 # Power of a run that reaches the heap's SRAM levels, beside the traffic window, which

@@ -525,6 +525,7 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--csv")
     parser.add_argument("--base", help="a census table to compare the last stage with")
+    parser.add_argument("--instances", help="writes each instance of the last stage with its class, prefix and step")
     args = parser.parse_args()
 
     stages = []
@@ -540,11 +541,23 @@ def main():
         lines = report(census, args)
     except CensusError as error:
         sys.exit(f"census: {error}")
+    if args.instances:
+        write_instances(census, args.instances)
     text = "\n".join(lines) + "\n"
     if args.out:
         open(args.out, "w").write(text)
     else:
         sys.stdout.write(text)
+
+
+def write_instances(census, path):
+    last = census.stage_names[-1]
+    with open(path, "w") as handle:
+        handle.write("instance\tclass\tprefix\tstep\n")
+        for name, inst in sorted(census.dumps[last][0].items()):
+            cls, prefix = census.classify(name, inst["master"], last)
+            step = census.first[name] if name not in census.synth else "synthesis"
+            handle.write(f"{name}\t{cls}\t{prefix or '-'}\t{step}\n")
 
 
 def synth_table(census):

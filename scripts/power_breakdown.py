@@ -183,12 +183,14 @@ def window(folder, macro_mw, units):
     by_flop_flavour = collections.defaultdict(float)
     count_flop_flavour = collections.Counter()
     srams = []
+    instance_power = []
     total = 0.0
     for name, master, internal, switching, leakage, power in rows[1:]:
         power = float(power) * 1e3
         total += power
         if power == 0.0 and master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
+        instance_power.append((name, master, power))
         kind = cell_class(name, master, activity, clock_density)
         by_class[kind] += power
         count_class[kind] += 1
@@ -214,7 +216,42 @@ def window(folder, macro_mw, units):
              f"{fixed_total:.3f}, against power_mw {figures['power_mw']:.3f}")
     by_class["SRAM views"] += fixed_total
     return {"figures": figures, "units": by_unit, "classes": by_class, "class_counts": count_class,
-            "flops": by_flop_flavour, "flop_counts": count_flop_flavour, "srams": srams}
+            "flops": by_flop_flavour, "flop_counts": count_flop_flavour, "srams": srams,
+            "instance_power": instance_power}
+
+
+def census_table(path, windows, names, mw):
+    """Power by the repair census's class of each instance; fillers, decaps and taps draw none."""
+    classes = {}
+    rows = list(csv.reader(open(path), delimiter="\t"))
+    if not rows or rows[0] != ["instance", "class", "prefix", "step"]:
+        fail(f"{path}: not a census instance list")
+    for name, kind, _, _ in rows[1:]:
+        classes[name.replace("\\", "")] = kind
+    order = []
+    power = []
+    counts = collections.Counter()
+    for _, data in windows:
+        by_kind = collections.defaultdict(float)
+        for name, master, value in data["instance_power"]:
+            kind = classes.get(name.replace("\\", ""))
+            if kind is None:
+                fail(f"{path}: no census class for instance {name}")
+            by_kind[kind] += value
+            if data is windows[0][1]:
+                counts[kind] += 1
+            if kind not in order:
+                order.append(kind)
+        power.append(by_kind)
+    repair = [kind for kind in order if kind in CENSUS_REPAIR]
+    rows = [[kind, counts[kind]] + [mw(by_kind.get(kind, 0.0)) for by_kind in power] for kind in order]
+    rows.append(["repair in all", sum(counts[k] for k in repair)] +
+                [mw(sum(by_kind.get(k, 0.0) for k in repair)) for by_kind in power])
+    return table("By the repair census's class (mW; the SRAMs' fixed figures not included)",
+                 ["class", "cells"] + names, rows)
+
+
+CENSUS_REPAIR = {"synth_buffer", "synth_inverter_pair", "port_buffer", "buffer", "inverter", "clone", "rebuilt"}
 
 
 def table(title, header, rows):
@@ -232,6 +269,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", required=True, help="the limits file with [power.macro_mw]")
+    parser.add_argument("--census", help="the repair census's classes of the final instances (census.py --instances)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     with open(args.limits, "rb") as limits:
@@ -262,6 +300,9 @@ def main():
     rows = [[kind, windows[0][1]["class_counts"][kind]] + [mw(data["classes"].get(kind, 0.0)) for _, data in windows]
             for kind in CLASSES]
     text.append(table("By cell class (mW; cells counted on the first window)", ["class", "cells"] + names, rows))
+
+    if args.census:
+        text.append(census_table(args.census, windows, names, mw))
 
     keys = sorted(set(key for _, data in windows for key in data["flops"]))
     rows = [[kind, flav, windows[0][1]["flop_counts"][(kind, flav)]] +

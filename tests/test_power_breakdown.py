@@ -30,13 +30,14 @@ def window(folder, instances=INSTANCES, activity=ACTIVITY, figures=FIGURES):
     (folder / "activity" / "activity.tcl").write_text("\n".join(text) + "\n")
 
 
-def run(tmp_path, def_path=CASES / "power_window.def"):
+def run(tmp_path, def_path=CASES / "power_window.def", census=None):
     limits = tmp_path / "limits.toml"
     limits.write_text("[power.macro_mw]\nfakeram_256x128 = 1.2\n")
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "power_breakdown.py"), "--window", f"traffic={tmp_path / 'w'}",
          "--def", str(def_path), "--lef", str(CASES / "power_cells.lef"), "--limits", str(limits),
-         "--out", str(tmp_path / "out.rst")], capture_output=True, text=True)
+         "--out", str(tmp_path / "out.rst")] + (["--census", str(census)] if census else []),
+        capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -85,3 +86,29 @@ def test_undriven_net_fails(tmp_path):
     broken.write_text((CASES / "power_window.def").read_text().replace("( _1_ Y ) ", ""))
     code, log = run(tmp_path, broken)
     assert code != 0 and "1 nets with no driver or more than one" in log
+
+
+CENSUS = [("u_qctx.r_reg", "flop"), ("u_heap.s_reg", "flop"), ("_1_", "inverter"), ("clkbuf_1", "clock_tree"),
+          ("u_qctx.u_ram.u_macro", "macro")]
+
+
+def census_file(path, entries):
+    lines = ["instance\tclass\tprefix\tstep"] + [f"{name}\t{kind}\t-\t6_final" for name, kind in entries]
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def test_census_classes(tmp_path):
+    window(tmp_path / "w")
+    code, log = run(tmp_path, census=census_file(tmp_path / "census.tsv", CENSUS))
+    assert code == 0, log
+    assert row(log, "inverter")[-2:] == ["1", "0.010"]
+    assert row(log, "flop")[-2:] == ["2", "0.006"]
+    assert row(log, "repair in all")[-2:] == ["1", "0.010"]
+
+
+def test_census_without_an_instance_fails(tmp_path):
+    window(tmp_path / "w")
+    code, log = run(tmp_path, census=census_file(tmp_path / "census.tsv", CENSUS[:2]))
+    assert code != 0
+    assert "no census class for instance _1_" in log
