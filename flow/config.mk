@@ -41,7 +41,22 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PIN_FILE = $(PROJECT_DIR)/flow/pins_release_1_2.tcl
-export PLACE_DENSITY = 0.55
+# At 0.55 the placer spread the cells over the whole core: 674,214 um of half-perimeter
+# after global placement, and repair buffered 1,522 nets of over 16 loads (37 um each)
+# and 1,261 of 60 um or more (run 039). At 0.70, 492,114 um and a fifth fewer repair
+# buffers, with no overflow left after global routing and no router marker.
+export PLACE_DENSITY = 0.70
+
+# Timing-driven placement weights nets by timing but keeps none of the buffers and sizes
+# of its trial repairs, which release 2.2 kept from a placement at an overflow of 0.3
+# (23,134 cells before the tree; run 039). The placement's repair then starts from the
+# final places, with drivers sized up from the sources before any net is buffered. The
+# sizing aims the margin in percent under the SDC's data slew limit, as the repair keeps
+# room for the wires that routing adds.
+export GPL_KEEP_OVERFLOW = 0
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/place_resize_pre.tcl
+export DATA_SLEW_LIMIT = 100
+export SIZE_DRIVERS_MARGIN = 15
 
 # Spare groups for metal-only ECOs, inserted after global placement (specification, Spare
 # cells): a staggered grid of this pitch in um, then more groups until every row point
@@ -66,6 +81,10 @@ export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) -sink_cl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Setup repair after the tree without its buffering moves: with them, the repair's
+# buffering rows added 8,400 to 9,400 buffers on five of seven placements to gain a few
+# ps. Without them, at 0.70, 47.6 um2 less cell area and 3.5 ps more setup (run 039).
+export CTS_SETUP_REPAIR_ARGS = -skip_buffering
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 

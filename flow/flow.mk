@@ -23,7 +23,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 FLOORPLAN_INPUTS := flow/config.mk flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
   flow/scripts/layer_rc.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl \
   flow/scripts/pdn_pitch.tcl flow/scripts/pdn_straps.tcl $(FLOW_BUILD)/floorplan.mk
-PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/pins_release_1_2.tcl flow/scripts/spares.tcl flow/spare_group.txt
+PLACE_INPUTS := flow/scripts/scan_stitch.tcl flow/scripts/scan_enable.tcl flow/scripts/size_drivers.tcl \
+  flow/scripts/place_resize_pre.tcl flow/scripts/pins.tcl flow/pins_release_1_2.tcl flow/scripts/spares.tcl flow/spare_group.txt
 CTS_INPUTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 ROUTE_INPUTS := flow/scripts/route_pre.tcl flow/scripts/route_post.tcl $(BUILD)/tech/clock_layers.tcl $(CLOCK_TRUNK_TCL)
 

@@ -36,7 +36,8 @@ set ::timing_corner SS_eol
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# setup repair with the moves that flow/config.mk allows, and hold repair
+repair_timing_helper {*}$::env(CTS_SETUP_REPAIR_ARGS)
 
 # The scan enable tree is repaired again with its case analysis lifted, with a margin
 # for the wires that routing adds, since repair passes constant nets by.

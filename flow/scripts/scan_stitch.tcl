@@ -173,10 +173,10 @@ puts "scan stitch: $stitched flops on $chain chains"
 
 # scan enable tree
 # Both modes hold scan_en constant by case analysis, and repair passes constant nets by,
-# so the net gets its buffers here with the case analysis lifted for the repair.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
+# so the net gets its buffers here, alone, with the case analysis lifted for the repair
+# (flow/scripts/scan_enable.tcl). This step reads no dont_use list of its own.
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] scan_enable.tcl]
+repair_scan_enable -slew_margin 30 -cap_margin 20
 set scan_enable_loads [llength [get_pins -of_objects [get_nets scan_en]]]
 puts "scan enable: port net drives $scan_enable_loads pins after repair"
