@@ -81,9 +81,10 @@ export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) -sink_cl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Setup repair after the tree without its buffering moves: with them, the repair's
-# buffering rows added 8,400 to 9,400 buffers on five of seven placements to gain a few
-# ps. Without them, at 0.70, 47.6 um2 less cell area and 3.5 ps more setup (run 039).
+# Setup repair after the tree with -skip_buffering, taken by its result: on the same
+# placement at 0.70 it ended with 47.6 um2 less cell area and 3.5 ps more setup than
+# without it (run 039). The option does not stop the repair's buffering row, which added
+# 4,847 buffers there; the repair then sized 130 um2 less.
 export CTS_SETUP_REPAIR_ARGS = -skip_buffering
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
