@@ -27,7 +27,7 @@ UNITS = [
 CLASSES = [
     ("clock tree", "#3c3c3c", re.compile(r"clkbuf_\w+")),
     ("repair and port buffers", "#a8a8a8",
-     re.compile(r"(rebuffer|hold|load_slew|input|output)\d+")),
+     re.compile(r"(rebuffer|hold|load_slew|wire|max_cap|max_length|fanout|split|input|output)\d+")),
     ("spare groups", "#ffd600", re.compile(r"spare_\w+")),
     ("tap and edge cells", "#cdcdcd", re.compile(r"(TAP|PHY_EDGE)_\w+")),
     ("fill and decap cells", "#ececec", re.compile(r"FILLER_\w+")),
