@@ -7,7 +7,8 @@ boundaries and corners, and the design's own hazards. Each finding below
 gives the failing case, its severity, the fix adopted in the design
 specification and the test or run that covers it. Findings R14 to R25 are
 later cases handled in the same way, G1 to G8 the cases of the 1 GHz
-grade (release 2.0), and G9 the clock tree of release 2.2.
+grade (release 2.0), G9 the clock tree of release 2.2, and G10 to G14 the
+repair cells of the layout after release 2.2, which was not released.
 
 Bench runs are named by their testbench run (``workload``, ``one_bank``,
 ``latency``, ``resets``, ``reset_min``, ``backpressure``, ``indirect``,
@@ -413,6 +414,63 @@ are recorded in ``runs/``.
        36.1 ps; setup fell to +29.9 ps on the doorbell port budget.
      - ``make clock-stages`` at the tree, global route and final stages
        (run 035), the own clock report and the clocks check (run 036)
+   * - G10
+     - Release 2.2's netlist grew by a third between synthesis and routing:
+       26,029 repair cells (1,960.8 um2 net) for 78,929 synthesized ones.
+       Timing-driven placement kept 23,134 buffers and inverters from
+       trial repairs at an overflow of 0.3; the first scan-enable repair
+       resized every net's driver at the enable's margins without the
+       dont_use list (171 barred sizes in the final netlist); the repair
+       buffered nets whose cure lay on the net before, behind weak drivers
+       that a larger size cures; at a density of 0.55 the cells spread
+       over the whole core.
+     - medium
+     - Placement keeps none of its trial repairs; the scan-enable repair
+       reads the dont_use list and repairs the enable's tree alone; drivers
+       are sized up from the sources before the placement's repair, which
+       buffers only where no size cures a net; placement density 0.70;
+       setup repair after the tree with ``-skip_buffering``; the port
+       buffers of placement stand at their pins. Run 041's layout: 14,279
+       repair cells, 1,470.5 um2 (half of release 2.2's is missed), cell
+       area 14,266.2 um2, 3.7% under release 2.2. Not released: its hand-off
+       model misses one hold arc by 14.6 ps (tolerance 10 ps).
+     - ``make census`` on every stage (run 039), the first candidate's
+       sign-off (run 040) and run 041
+   * - G11
+     - A synthesis change that adds drive or buffers grows the starting
+       utilization, which the frozen core bounds at 53.0% (52.5% used), or
+       is undone when global placement takes every buffer out.
+     - minor
+     - No synthesis change: the sizing is done on placed loads. The
+       census counts buffers and inverter pairs of synthesis as repair.
+     - ``make floorplan`` (52.5%) and the census of the synthesized
+       netlist: global placement took out all 966 buffers of synthesis in
+       release 2.2 (run 039)
+   * - G12
+     - A count can fall by relabelling: inverter pairs traded for
+       buffers, or clones and resized cells left out.
+     - minor
+     - The target is judged on area, net of resize growth and of the
+       synthesized cells that repair takes out, with counts beside it.
+     - the census's area by class on release 2.2's and each layout's final
+       database (run 039): the count fell by 55%, the area by 29%
+   * - G13
+     - A lower repair can be paid with the setup margin that the 1 GHz part
+       rests on, where the flow reads setup lower than sign-off.
+     - medium
+     - Setup at ``SS_eol`` held at +15 ps or more at sign-off; the flow's
+       margin stays at 10 ps.
+     - flow and sign-off slack side by side on the layouts taken, C2 +26.4
+       and +36.2 ps (run 039) and run 041's; the layouts dropped have the
+       flow's figure alone
+   * - G14
+     - A changed repair can leave the scan enable or another net of many
+       loads over its slew or capacitance limit.
+     - medium
+     - The enable keeps its three repairs and their margins; only the first
+       is narrowed to the enable's own tree.
+     - the sign-off command's electrical check and ``make scan-sim`` on C2
+       (run 039) and on run 041's layout
 
 Testbench timing at 1 GHz
 -------------------------

@@ -1,6 +1,37 @@
 Releases
 ========
 
+Release 2.3 (not made)
+----------------------
+
+A new base layout with half of release 2.2's repair area and at most 97%
+of its cell area was to be release 2.3. No release was made; release 2.2
+(commit 045c1ad) stands. Runs 039 to 041 record the work:
+
+- Run 039: ``make census`` (new) on every stage of release 2.2's build
+  found its 26,029 repair cells (1,960.8 um2 net), their steps and their
+  causes; fifteen layouts tried the changes. The flow now keeps none of
+  timing-driven placement's trial repairs, repairs the scan enable alone
+  with the dont_use list read (171 barred cell sizes had reached release
+  2.2's netlist), sizes drivers from the sources on before it buffers,
+  places at a density of 0.70 and repairs setup after the tree with
+  ``-skip_buffering``. Layout C2 reached 1,396.0 um2 of repair and
+  14,149.7 um2 of cells, setup +36.2 ps at ``SS_eol`` and 10.200 mW
+  outside the SRAMs by partial runs of the sign-off command.
+- Run 040: ``make signoff`` of C2's flow with its hash files (commit
+  bba8162) rebuilt the layout and passed the layout check, then stopped at
+  the hand-off models check: 16 clock-to-output arcs of the APB read data
+  and one hold arc off the block's timing by up to 15.2 ps (tolerance
+  10 ps). At density 0.70 the port buffers had moved into the logic and
+  58 port nets were over 20 um.
+- Run 041: with the port buffers placed at their pins (commit 480398d)
+  the clock-to-output arcs agree within 1.3 ps, but ``db_data[7]``'s hold
+  model is 14.6 ps pessimistic at ``SS_eol`` and 10.2 ps at ``TT``, so
+  the same check fails. The repair target is missed in every layout.
+
+The release 2.3 hash files were removed and the layout check names release
+2.2 again; ``make signoff`` on the main branch stops there.
+
 Release 2.2
 -----------
 

@@ -601,6 +601,26 @@ registers lie on the east edge below the keep-out, where the fire pins
 are. The 30 x 30 um keep-out at the northeast corner holds no cell and no
 block wire on M1 to M7.
 
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+Cells are placed at a target density of 0.70 within the frozen core, so
+that nets stay short; the core's free area stays as room for later ECOs.
+Timing-driven placement weights nets by timing and keeps none of its trial
+repairs. Before the placement's repair, drivers are sized up from the
+sources on, the smallest larger size of the same function and threshold
+voltage that brings every pin of a net under the data slew limit with a
+15% margin; only nets that no size cures are buffered. The scan enable is
+repaired three times with its case analysis lifted (after the first
+global placement, after the tree and after global routing), the first on
+its own tree alone. Before that repair the port buffers of placement are
+moved to their pins, so that no port net is long. Setup is repaired after
+the tree and after global routing with a 10 ps margin, hold with 10 ps.
+These rules hold from run 039 on and are not in a release yet: run 041's
+layout carries 14,279 repair cells (1,470.5 um2) for 78,929 synthesized
+ones, and 14,266 um2 of standard cells; release 2.2 was placed at a
+density of 0.55 with timing-driven placement's trial repairs kept.
+
 Clock tree
 ~~~~~~~~~~
 

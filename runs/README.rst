@@ -49,6 +49,9 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 036   045c1ad    sign-off     +29.9       0.0        +10.1     0        0     14,807 um2 036-release-2.2-signoff.rst
 037   045c1ad    release      +29.9       0.0        +10.1     0        0     14,807 um2 037-release-2.2-bars.rst
 038   045c1ad    875 MHz      +172.7      0.0        +10.1                    14,807 um2 038-release-2.2-875-mhz.rst
+039   d4da034    final        +26.4       0.0        +11.3     0        0     14,150 um2 039-repair-census.rst
+040   bba8162    sign-off     not run                                                    040-first-release-2.3-signoff.rst
+041   480398d    final        +32.8       0.0        +11.6     0        0     14,266 um2 041-port-buffers-at-pins.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -170,3 +173,15 @@ check not applicable in a run that writes the record, and the layout check
 passing on the hashes committed before the run. Run 037 is the sign-off
 command with ``--release`` on run 036's build, and run 038 the 875 MHz
 part's timing, power, coverage and drop on the same build.
+
+Run 039 counts release 2.2's repair cells stage by stage (``make census``)
+and lays out fifteen layouts; its row is layout C2, the one taken, at the
+flow's final report, and its cell area is the census's, counted as the
+sign-off command counts it. Run 040 is ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean checkout of bba8162 with the lock beside
+it: it rebuilt the layout and passed the layout check, then stopped at the
+hand-off models check, so the sign-off command did not run. Run 041 lays out
+the flow with the port buffers at their pins; its row gives the sign-off
+command's setup and hold from a partial run (clocks, slack, electrical,
+power, timing), and the models check still fails on one hold arc. No
+release was made.

@@ -1,0 +1,98 @@
+Run 041: port buffers at their pins, and the hold model that still misses
+=========================================================================
+
+Run 040 stopped at the hand-off models check because the port buffers of
+placement had moved into the logic. This run lays out the flow with those
+buffers moved to the core point nearest their pins before the placement's
+repair (``flow/scripts/port_buffers.tcl``, commit 480398d; the flow is
+otherwise commit 03975eb's) and checks it.
+
+What was run
+------------
+
+- ``make finish THREADS=8`` from an empty build folder, with the
+  synthesized netlist of the same sources, 2026-12-27; then ``make
+  views check-handoff``, ``make census``, ``make scan-sim`` on the final
+  netlist and ``make power-breakdown POWER_THREADS=2`` (with the census's
+  classes).
+- The sign-off command's ``--only clocks,slack,electrical,power,timing -j
+  4`` on the final database: no sign-off, since ``make signoff`` stops
+  at the layout check, which names release 2.2.
+- The failing arc's paths in sta on the block (``scripts/port_timing.tcl``
+  with path reports added, in a scratch copy), and the arc's tables in the
+  written model.
+
+Results
+-------
+
+=============================================== =================== ===================
+Figure                                          Release 2.2         Run 041
+                                                (runs 036, 039)
+=============================================== =================== ===================
+repair cells / area (census, net)               26,029 / 1,960.8    14,279 / 1,470.5
+cell area (census, the sign-off command's       14,807.2 um2        14,266.2 um2
+measure)                                                            (96.3%)
+placed cells                                    108,357             98,771
+hold buffers                                    4,788               4,337
+setup, func, SS_eol / TT / FF (sign-off)        +29.9 / +153.2 /    +32.8 / +159.1 /
+                                                +204.8 ps           +209.8 ps
+setup, shift, SS_eol                            +426.1 ps           +431.2 ps
+setup at SS_eol, the flow's final report        +26.3 ps            +29.3 ps
+hold, FF / TT / SS_eol                          +10.1 / +19.6 /     +11.6 / +19.2 /
+                                                +30.1 ps            +29.9 ps
+power outside the SRAMs, traffic window, TT     10.472 mW           10.051 mW
+repair's power, traffic window                  2.268 mW            1.527 mW
+clock insertion, skew, clock slew (SS_eol)      309.8, 36.1, 49.1   319.3, 47.9, 54.8
+                                                ps                  ps
+SLVT share                                      4.1%                4.8%
+wire length, router markers                     727,993 um, 0       620,132 um, 0
+port nets over 20 um, longest                   11, 27.6 um         0, 18.6 um
+hand-off models at SS_eol, largest gaps         +7.22 ps hold,      +14.62 ps hold
+                                                -7.45 ps output     (``db_data[7]``),
+                                                                    -1.27 ps output
+=============================================== =================== ===================
+
+The partial run passed electrical, parasitics, slack, corners, power,
+clocks, constraints, exceptions and SDC (9 of 9). ``make scan-sim``: all 16
+chains shift, no mismatch. The starting utilization is 52.5%, as before.
+Power rests on the SRAMs' typical views (estimates).
+
+The models check
+----------------
+
+The views check, the abstract checks and the GDS check pass; the models
+check passes at ``FF`` (largest gap +7.34 ps) and fails at ``SS_eol``
+(``db_data[7]`` hold: model 166.48 ps, block 151.86 ps) and at ``TT``
+(134.65 against 124.42 ps). Every clock-to-output arc now agrees within
+1.3 ps.
+
+In the block, ``db_data[7]`` passes two hold buffers and its port buffer,
+then drives two inputs of one AO32 gate (A2 and A3) on its way to
+``u_ingress.spare_pair[25]``. The block's hold requirement is 151.86 ps
+for the rising input and 125.21 ps for the falling one (data at the
+register 142.58 ps after the edge, clock at 262.79 ps, hold 5 ps). The
+model's falling hold at zero slews is 166.48 ps, as if the data arrived at
+the port buffer's output (100.67 ps) and the AO32 stage were left out: 41 ps
+over the block. In release 2.2 the same port drove A1 and A3 of that gate,
+and its gap was +7.22 ps. The model is pessimistic here, so a chip timed on
+it would pad this input more than it needs; but the check's tolerance is
+10 ps either way, and it stays. The first candidate's failing hold arc
+(``cpl_data[29]``, run 040) has no such gate; its cause was not traced.
+
+Verdict
+-------
+
+The layout meets the cell area target (96.3% of release 2.2's) and misses
+the repair target (75%), and holds setup, hold, power, the electrical and
+clock checks and scan. It fails the hand-off models check, which release
+2.2 passed, so it is no release, and release 2.2 stands. The main branch
+keeps this flow.
+
+Weaknesses
+----------
+
+- The model's error was found on one arc of each layout; which port it
+  hits moved between layouts, so a later layout of the same flow may pass
+  or fail.
+- The repair fell by 490 um2 where run 039's C2 had 565: with the port
+  buffers at their pins, global routing's setup repair added 3,468 cells.

@@ -21,6 +21,25 @@ the workload's traffic window the block draws 10.47 mW outside the SRAMs
 at 1 GHz (goal at most 17.620 mW) and 9.27 mW at 875 MHz, 35.72 and
 33.18 mW in all (estimates on the SRAMs' typical views).
 
+**Release 2.3 was not made.** A new base layout with less repair was to
+follow release 2.2: a census of every stage's database against the
+synthesized netlist (`make census`, run 039) found release 2.2's 26,029
+repair cells (1,960.8 um2 net) kept mostly from trial repairs of
+timing-driven placement, a scan-enable repair that resized every net
+without the dont_use list, nets buffered where a larger driver or the net
+before was the cure, and cells spread over the whole core. The flow of the
+present main branch keeps no trial repair, repairs the scan enable on its
+own tree, sizes drivers before buffering, places at a density of 0.70,
+puts the port buffers at their pins and repairs setup after the tree with
+`-skip_buffering` (review finding G10). Its layout has 14,279 repair cells
+(1,470.5 um2; the half that was asked is missed) and 14,266.2 um2 of cells
+(96.3% of release 2.2's, target 97%), but the hand-off timing model of
+`db_data[7]` misses the block's own hold by 14.6 ps at `SS_eol` against
+the project's tolerance of 10 ps (run 041), so `make signoff` cannot pass
+and no release was made. The first candidate's sign-off (run 040) stopped
+at the same check on 17 arcs. Release 2.2 stands, and `make signoff` on
+the main branch stops at the layout check, which names release 2.2.
+
 **Release 2.1 (commit 17cda93) is the previous signed-off release**, on
 release 2.0's layout (runs 031 to 033). Release 2.0 (commit e3810b2) is
 that layout, not signed off: its locked testbench's `indirect` run
@@ -164,10 +183,24 @@ stage on the routed database and GDS, the hand-off views with their checks
 and manifest, the power breakdown and heap power window, the timing record
 of a layout at a new period, the metal-only ECO stage that made release 1.2
 (`flow/eco.mk`), releases 1.0 to 2.2 (`doc/release.rst`), the lock of
-each release's sign-off (`runs/release-locks.csv`) and the clock tree's
-stage-by-stage measurement (`make clock-stages`).
+each release's sign-off (`runs/release-locks.csv`), the clock tree's
+stage-by-stage measurement (`make clock-stages`) and the repair census of
+every stage (`make census`, with power by its classes in `make
+power-breakdown`).
 
 Open:
+
+- Release 2.3, a layout with half of release 2.2's repair area: the main
+  branch's flow reaches 1,470.5 um2 of repair (75%) and 96.3% of the cell
+  area, holds setup at +15 ps or more and power under release 2.2's, but
+  its hand-off model of `db_data[7]`'s hold is 14.6 ps pessimistic at
+  `SS_eol` (10.2 at `TT`) against the tolerance of 10 ps (run 041), so
+  no release was made. The arc's port drives two inputs of one gate, and
+  the model's falling-edge hold is 41 ps over the block's; the first
+  candidate (run 040) missed on `cpl_data[29]`'s hold and on the APB read
+  data. What limits the repair area: buffer trees of nets of many loads,
+  the scan enable's tree, which keeps its repairs, and resizing for setup
+  at 1 GHz (run 039).
 
 - Only the `indirect` run reads a profile entry of profiles 4 to 7, or of
   bands 1, 3, 4 or 6, after a close, so a wrong band or profile address
