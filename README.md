@@ -269,7 +269,8 @@ sign-off command's early check on the placed DEF, and the testbench's
 nine runs in Verilator at 1.0, 0.997 and 1.1428 ns with the `indirect` run
 also at 0.9 and 0.8 ns (`make bench-ratio`).
 
-`make` builds the release's layout to GDS and the hand-off views in
+`make` builds the main branch's layout (since run 039 no release's; see
+above) to GDS and the hand-off views in
 `build/views/` (GDS, abstract LEF, Liberty at SS_eol, TT and FF, netlist,
 SPEF, the SDCs as kept and resolved for each mode and corner, and the
 technology script with its output). The layout is placed afresh on the
@@ -288,7 +289,12 @@ reset runs, equivalence, hand-off views and manifest) and then the whole
 sign-off command; `SIGNOFF_FLAGS=--record` also writes
 `runs/signoff.csv`. `make power-breakdown` runs the command's power check
 over the whole workload run, its traffic window and the stretch before it,
-and splits each by unit, cell class and SRAM (run 023). `make grade-875`
+and splits each by unit, cell class, the repair census's class and SRAM
+(runs 023 and 039). `make census` classes every instance of every stage's
+database against the synthesized netlist (synthesized logic, flops, clock
+gates, clock tree, repair by step, hold, port buffers, spares, ties, taps,
+fillers), with counts, areas and the trees of inserted buffers traced to
+their drivers (run 039). `make grade-875`
 runs the command's timing, power and coverage checks on the same build at
 the 875 MHz part's period, `make power-heap` its power check on the
 review run's heap load beside the traffic window, `make period-record`
