@@ -63,4 +63,6 @@ bench-sim:
 # holds every clock net above the leaf level, gate feeds included, on M6 and M7
 export CTS_TREE_ARGS = -max_skew 50
 export CLOCK_TRUNK_TCL = $(CURDIR)/tools/clock_trunk.tcl
+# how the timing models of the hand-off views time a signal on two inputs of one gate
+export VIEWS_TIMER_TCL = $(CURDIR)/tools/views_timer.tcl
 include tools/sim.mk
