@@ -293,7 +293,7 @@ $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_
 endef
 
 $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS) &: $(FLOW_RESULTS)/6_final.odb $(VIEWS_PARASITICS) constraints/func.sdc \
-    flow/scripts/views.tcl scripts/abstract_keepout.py $(FLOW_BUILD)/final.def
+    flow/scripts/views.tcl $(VIEWS_TIMER_TCL) scripts/abstract_keepout.py $(FLOW_BUILD)/final.def
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/aim.lef $(VIEWS_MODELS)
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_model,$(corner)))

@@ -35,6 +35,10 @@ source $sdc_copy
 read_spef $::env(VIEWS_SPEF)
 
 # timing model
+# The layout tool's own timing settings for the model, from tools/ (VIEWS_TIMER_TCL).
+if { [env_var_exists_and_non_empty VIEWS_TIMER_TCL] } {
+  source $::env(VIEWS_TIMER_TCL)
+}
 file mkdir [file dirname $::env(VIEWS_LIB)]
 write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $::env(VIEWS_LIB)
 if { ![file exists $::env(VIEWS_LIB)] || [file size $::env(VIEWS_LIB)] == 0 } {
