@@ -1,4 +1,4 @@
-# Sourced by flow/scripts/views.tcl before the timing model is written (run 042).
+# Sourced by flow/scripts/views.tcl before the timing model is written (run 041).
 # laypnr times a signal that reaches two inputs of one gate as switching them together,
 # which makes the gate faster than its tables; OpenSTA, which times the block for the
 # hand-off check and the chip, takes the inputs one at a time. With laypnr's way the
