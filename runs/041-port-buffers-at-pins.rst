@@ -1,5 +1,5 @@
-Run 041: port buffers at their pins, and the hold model that still misses
-=========================================================================
+Run 041: port buffers at their pins, and the hold model of one input
+====================================================================
 
 Run 040 stopped at the hand-off models check because the port buffers of
 placement had moved into the logic. This run lays out the flow with those
@@ -50,6 +50,8 @@ port nets over 20 um, longest                   11, 27.6 um         0, 18.6 um
 hand-off models at SS_eol, largest gaps         +7.22 ps hold,      +14.62 ps hold
                                                 -7.45 ps output     (``db_data[7]``),
                                                                     -1.27 ps output
+the same, models timed input by input (below)   not run             -0.15 ps hold,
+                                                                    -1.27 ps output
 =============================================== =================== ===================
 
 The partial run passed electrical, parasitics, slack, corners, power,
@@ -76,23 +78,40 @@ the port buffer's output (100.67 ps) and the AO32 stage were left out: 41 ps
 over the block. In release 2.2 the same port drove A1 and A3 of that gate,
 and its gap was +7.22 ps. The model is pessimistic here, so a chip timed on
 it would pad this input more than it needs; but the check's tolerance is
-10 ps either way, and it stays. The first candidate's failing hold arc
-(``cpl_data[29]``, run 040) has no such gate; its cause was not traced.
+10 ps either way, and it stays.
+
+The cause, found after the run
+------------------------------
+
+The layout tool times a signal that reaches two inputs of one gate as
+switching both at once, which makes the gate faster than its tables;
+OpenSTA, which gives the block's figures for this check, takes the inputs
+one at a time. On a two-gate case (a port driving A2 and A3 of an AO32
+before a flop, ``SS_eol``) the tool's falling data arrived at 17.98 ps and
+OpenSTA's at 31.94 ps; with the tool's ``set_joint_inputs 0`` it times
+31.94 ps too. The models are now written with that setting
+(``tools/views_timer.tcl``, sourced by ``flow/scripts/views.tcl``,
+commits 9c57165 and eb4b84a). On this layout the three models then agree
+with the block on all 390 arcs at every corner: largest hold gap -0.15
+ps, largest output gap -1.27 ps. The layout itself does not change, so its
+hash files were written from this run's build (commit b95f7d5), and
+release 2.3's sign-off is run 042.
 
 Verdict
 -------
 
 The layout meets the cell area target (96.3% of release 2.2's) and misses
 the repair target (75%), and holds setup, hold, power, the electrical and
-clock checks and scan. It fails the hand-off models check, which release
-2.2 passed, so it is no release, and release 2.2 stands. The main branch
-keeps this flow.
+clock checks, scan and, with the views written as above, the hand-off
+models. It is the candidate for release 2.3.
 
 Weaknesses
 ----------
 
-- The model's error was found on one arc of each layout; which port it
-  hits moved between layouts, so a later layout of the same flow may pass
-  or fail.
+- The failing arc of run 040 (``cpl_data[29]``'s hold) was not traced to
+  the same cause; its layout was not rebuilt with the new views.
+- The flow's own timing still takes such inputs as switching together,
+  which sign-off does not; the layouts' hold margins are the sign-off
+  command's.
 - The repair fell by 490 um2 where run 039's C2 had 565: with the port
   buffers at their pins, global routing's setup repair added 3,468 cells.
