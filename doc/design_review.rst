@@ -7,8 +7,8 @@ boundaries and corners, and the design's own hazards. Each finding below
 gives the failing case, its severity, the fix adopted in the design
 specification and the test or run that covers it. Findings R14 to R25 are
 later cases handled in the same way, G1 to G8 the cases of the 1 GHz
-grade (release 2.0), G9 the clock tree of release 2.2, and G10 to G14 the
-repair cells of the layout after release 2.2, which was not released.
+grade (release 2.0), G9 the clock tree of release 2.2, and G10 to G15 the
+repair cells and hand-off models of release 2.3.
 
 Bench runs are named by their testbench run (``workload``, ``one_bank``,
 ``latency``, ``resets``, ``reset_min``, ``backpressure``, ``indirect``,
@@ -430,12 +430,11 @@ are recorded in ``runs/``.
        are sized up from the sources before the placement's repair, which
        buffers only where no size cures a net; placement density 0.70;
        setup repair after the tree with ``-skip_buffering``; the port
-       buffers of placement stand at their pins. Run 041's layout: 14,279
+       buffers of placement stand at their pins. Release 2.3: 14,279
        repair cells, 1,470.5 um2 (half of release 2.2's is missed), cell
-       area 14,266.2 um2, 3.7% under release 2.2. Not released: its hand-off
-       model misses one hold arc by 14.6 ps (tolerance 10 ps).
-     - ``make census`` on every stage (run 039), the first candidate's
-       sign-off (run 040) and run 041
+       area 14,266.2 um2, 3.7% under release 2.2.
+     - ``make census`` on every stage (runs 039 and 041), the first
+       candidate's sign-off (run 040) and release 2.3's (run 042)
    * - G11
      - A synthesis change that adds drive or buffers grows the starting
        utilization, which the frozen core bounds at 53.0% (52.5% used), or
@@ -461,8 +460,8 @@ are recorded in ``runs/``.
      - Setup at ``SS_eol`` held at +15 ps or more at sign-off; the flow's
        margin stays at 10 ps.
      - flow and sign-off slack side by side on the layouts taken, C2 +26.4
-       and +36.2 ps (run 039) and run 041's; the layouts dropped have the
-       flow's figure alone
+       and +36.2 ps (run 039) and release 2.3's +29.3 and +32.8 ps (runs
+       041 and 042); the layouts dropped have the flow's figure alone
    * - G14
      - A changed repair can leave the scan enable or another net of many
        loads over its slew or capacitance limit.
@@ -470,7 +469,20 @@ are recorded in ``runs/``.
      - The enable keeps its three repairs and their margins; only the first
        is narrowed to the enable's own tree.
      - the sign-off command's electrical check and ``make scan-sim`` on C2
-       (run 039) and on run 041's layout
+       (run 039), on run 041's layout and in release 2.3's sign-off (run
+       042)
+   * - G15
+     - The hand-off timing models are written by the layout tool, which
+       times a signal on two inputs of one gate as switching both at once;
+       OpenSTA, which the chip and the block's own check use, takes them
+       one at a time. The model of ``db_data[7]``, which drives A2 and A3
+       of one AO32, asked 14.6 ps more hold than the block at ``SS_eol``.
+     - medium
+     - The models are written with the tool timing such inputs one at a
+       time (``tools/views_timer.tcl``); the layout is unchanged.
+     - ``make check-handoff``: 390 arcs within 10 ps at every corner, the
+       largest hold gap -0.15 ps (runs 041 and 042); a two-gate case in
+       both timers (run 041)
 
 Testbench timing at 1 GHz
 -------------------------

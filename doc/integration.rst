@@ -346,6 +346,52 @@ the six resolved constraint files, and the manifest: 54 of the 68 files
 are release 2.1's byte for byte (run 036). The ``clk`` pin's load in the
 models rises from 0.75 to 1.40 fF at ``SS_eol``.
 
+Release 2.3: less repair
+------------------------
+
+Release 2.3 is a new layout of the same block with less repair, for both
+grades (runs 039 to 044). Function, outline, pins, abstract (release 1.2's,
+byte for byte), spare groups and scan chains are release 2.2's; the cells
+are placed at a higher density, in clusters by unit, and the port buffers
+stand at their pins. The tree is built as in release 2.2, of three buffer
+sizes, but ``clk`` now has a buffer ahead of its root again (the root's
+input slew at ``SS_eol`` was 61.3 ps, over the 50 ps rule) and ``pclk``
+has none (45.8 ps). The chip balances its own tree against these figures
+(own clock report, latest and earliest register or SRAM clock pin of
+``clk``; the sign-off command's mean arrival, against which the port
+budgets count):
+
+=============================== ================= ================= =================
+``clk`` arrival, ps             ``SS_eol``        ``TT``            ``FF``
+=============================== ================= ================= =================
+latest (insertion)              319.3 (309.8)     232.8 (225.4)     193.6 (190.5)
+earliest                        271.5 (273.7)     197.4 (201.9)     164.0 (170.6)
+skew                            47.9 (36.1)       35.4 (23.5)       29.6 (19.9)
+mean arrival                    278.9 (270.1)     208.1 (203.3)     173.9 (171.9)
+=============================== ================= ================= =================
+
+(Release 2.2's figures in brackets.) The insertion at ``SS_eol`` is 30.7
+ps under the limit of 350 ps and 5.7 ps under the project's aim of 325 ps.
+``pclk``'s tree: 147.5 ps at ``SS_eol``, skew 4.8 ps.
+
+Hold inside the block signs off at +11.6 ps at ``FF`` (+10.1), so the 6
+ps of margin that flat timing should keep still stands. Setup at
+``SS_eol`` is +32.8 ps (+29.9), still on the doorbell port budget. Power outside the SRAMs at 1 GHz is
+10.05 mW (10.47), the clock's share 3.51 mW (3.69); the drop is 0.92% on
+VDD and 0.93% on VSS (0.87% and 0.96%).
+
+A chip team that holds release 2.2's views keeps the abstract LEF, the
+constraints as kept (``func.sdc``, ``shift.sdc``), the technology script
+and the aged Liberty it writes, and its floorplan, pin and power planning.
+It takes again the GDS, the netlist, the SPEF, the three timing models and
+the six resolved constraint files, and the manifest: 54 of the 68 files
+are release 2.2's byte for byte (run 042). In the models the ``clk`` pin's
+load falls from 1.40 to 0.75 fF at ``SS_eol`` and the ``pclk`` pin's
+rises from 0.77 to 1.42 fF, since the pin buffer moved from one clock to
+the other. The models are written with the layout tool timing a signal on
+two inputs of one gate input by input, as OpenSTA does; every arc agrees
+with the block's own timing within 10 ps at every corner.
+
 Delivered views
 ---------------
 

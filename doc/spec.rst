@@ -616,10 +616,9 @@ global placement, after the tree and after global routing), the first on
 its own tree alone. Before that repair the port buffers of placement are
 moved to their pins, so that no port net is long. Setup is repaired after
 the tree and after global routing with a 10 ps margin, hold with 10 ps.
-These rules hold from run 039 on and are not in a release yet: run 041's
-layout carries 14,279 repair cells (1,470.5 um2) for 78,929 synthesized
-ones, and 14,266 um2 of standard cells; release 2.2 was placed at a
-density of 0.55 with timing-driven placement's trial repairs kept.
+Release 2.3's layout carries 14,279 repair cells (1,470.5 um2) for 78,929
+synthesized ones, and 14,266 um2 of standard cells; release 2.2 was placed
+at a density of 0.55 with timing-driven placement's trial repairs kept.
 
 Clock tree
 ~~~~~~~~~~
@@ -633,7 +632,7 @@ tree. Clock buffers are SLVT in three sizes (BUFx12 for the root, BUFx12,
 BUFx16f and BUFx24 for the levels), flops LVT, and logic LVT and RVT, with
 SLVT at most 25% of cells. A clock pin gets a small buffer ahead of the
 root only where the root's input slew would be over 50 ps at the slow
-corner; in release 2.2 only ``pclk`` has one. The project aims at an
+corner; in release 2.2 only ``pclk`` has one, in release 2.3 only ``clk``. The project aims at an
 insertion of at most 325 ps, 25 ps under the limit, so that a later change
 of the block's tree does not reach it.
 

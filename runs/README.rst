@@ -52,6 +52,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 039   d4da034    final        +26.4       0.0        +11.3     0        0     14,150 um2 039-repair-census.rst
 040   bba8162    sign-off     not run                                                    040-first-release-2.3-signoff.rst
 041   480398d    final        +32.8       0.0        +11.6     0        0     14,266 um2 041-port-buffers-at-pins.rst
+042   b95f7d5    sign-off     +32.8       0.0        +11.6     0        0     14,266 um2 042-release-2.3-signoff.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -183,5 +184,10 @@ it: it rebuilt the layout and passed the layout check, then stopped at the
 hand-off models check, so the sign-off command did not run. Run 041 lays out
 the flow with the port buffers at their pins; its row gives the sign-off
 command's setup and hold from a partial run (clocks, slack, electrical,
-power, timing), and the models check still fails on one hold arc. No
-release was made.
+power, timing), and its models check failed on one hold arc until the
+models were written with the layout tool timing inputs one by one. Run 042
+is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout
+of the release 2.3 commit b95f7d5 with the lock beside it: SIGNOFF PASS
+with 29 passes, the record check not applicable in a run that writes the
+record, and the layout check passing on the hashes committed before the
+run.
