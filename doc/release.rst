@@ -1,36 +1,196 @@
 Releases
 ========
 
-Release 2.3 (not made)
-----------------------
+Release 2.3
+-----------
 
-A new base layout with half of release 2.2's repair area and at most 97%
-of its cell area was to be release 2.3. No release was made; release 2.2
-(commit 045c1ad) stands. Runs 039 to 041 record the work:
+Release 2.3 of ``aim`` is commit b95f7d5. It is a new base layout of the
+same block, for the 1 GHz grade and the 875 MHz part on the same final
+database, with less repair: 14,266.2 um2 of standard cells against release
+2.2's 14,807.2 (96.3%; the target was at most 97%) and 14,279 repair cells
+of 1,470.5 um2 against 26,029 of 1,960.8 (75%; the target of at most half
+is missed, review finding G10). Three well-founded layouts missed the
+repair target (run 039); the best of them that holds everything else is
+released because its cell area is 3.7% under release 2.2's, over the 2%
+that such a release asks. ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean checkout of that commit with the
+specification's lock beside it and an empty build folder (run 042) rebuilt
+the layout whose hashes were committed before the run, and ended::
 
-- Run 039: ``make census`` (new) on every stage of release 2.2's build
-  found its 26,029 repair cells (1,960.8 um2 net), their steps and their
-  causes; fifteen layouts tried the changes. The flow now keeps none of
-  timing-driven placement's trial repairs, repairs the scan enable alone
-  with the dont_use list read (171 barred cell sizes had reached release
-  2.2's netlist), sizes drivers from the sources on before it buffers,
-  places at a density of 0.70 and repairs setup after the tree with
-  ``-skip_buffering``. Layout C2 reached 1,396.0 um2 of repair and
-  14,149.7 um2 of cells, setup +36.2 ps at ``SS_eol`` and 10.200 mW
-  outside the SRAMs by partial runs of the sign-off command.
-- Run 040: ``make signoff`` of C2's flow with its hash files (commit
-  bba8162) rebuilt the layout and passed the layout check, then stopped at
-  the hand-off models check: 16 clock-to-output arcs of the APB read data
-  and one hold arc off the block's timing by up to 15.2 ps (tolerance
-  10 ps). At density 0.70 the port buffers had moved into the logic and
-  58 port nets were over 20 um.
-- Run 041: with the port buffers placed at their pins (commit 480398d)
-  the clock-to-output arcs agree within 1.3 ps, but ``db_data[7]``'s hold
-  model is 14.6 ps pessimistic at ``SS_eol`` and 10.2 ps at ``TT``, so
-  the same check fails. The repair target is missed in every layout.
+   SIGNOFF PASS aim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The release 2.3 hash files were removed and the layout check names release
-2.2 again; ``make signoff`` on the main branch stops there.
+``signoff run signoff/aim.toml --release`` on the same build, with its own
+output folder (run 043), passed with
+nothing open, the lock and the record check (23 of 23 against run 042)
+among its 30 passes. ``make grade-875`` and ``make
+grade-875-drop`` on the same build (run 044) timed the 875 MHz part at 1.1428 ns (setup +175.6 ps at ``SS_eol``),
+measured its power (8.903 mW outside the SRAMs), its coverage (99.86% of
+lines, 98.14% of branches) and its drop (0.81% on VDD, 0.83% on VSS).
+
+Release 2.2 (commit 045c1ad) is the previous signed-off release. The
+release commit differs from release 2.2's in the flow's placement, repair
+and view steps, the layout's hash files, scripts, make targets, tests,
+documents and run records. No file of the RTL, the constraints or the
+testbench changed; the lock is release 2.2's.
+
+What changed since release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The scan enable's first repair (``flow/scripts/scan_stitch.tcl``,
+  ``flow/scripts/scan_enable.tcl``) reads the dont_use list and repairs
+  the enable's tree alone, every other net held by dont_touch; it had
+  resized 5,778 cells at a rough placement, 3,123 of them to barred sizes,
+  171 of which reached release 2.2's final netlist. The enable keeps its
+  three repairs and their margins.
+- Timing-driven placement keeps none of its trial repairs
+  (``GPL_KEEP_OVERFLOW = 0``); release 2.2 kept 23,134 buffers and
+  inverters from a placement at an overflow of 0.3.
+- Before the placement's repair, the port buffers of placement are moved
+  to their pins (``flow/scripts/port_buffers.tcl``) and drivers are sized
+  up from the sources on, a net buffered only where no size of its driver
+  cures it (``flow/scripts/size_drivers.tcl``, 15% under the data slew
+  limit).
+- Placement density 0.70 for 0.55.
+- Setup repair after the tree with ``-skip_buffering``.
+- The hand-off timing models are written with the layout tool timing a
+  signal on two inputs of one gate input by input
+  (``tools/views_timer.tcl``), as OpenSTA does; its default made the
+  model of ``db_data[7]`` 14.6 ps pessimistic in hold (run 041).
+- ``make census`` (``scripts/census.py``, ``scripts/census_dump.tcl``)
+  classes every instance of every stage's database; ``make
+  power-breakdown`` adds the power of each of its classes.
+- ``make check-layout-release`` checks release 2.3's hash files and names
+  release 2.3; release 2.0's and 2.2's stay.
+
+Figures
+~~~~~~~
+
+Release 2.2's figures are runs 036 and 038; release 2.3's are runs 042 and
+044, and the census and power by class runs 039 and 041 (run 041's layout
+is run 042's, by their hash files). Power and drop are taken over the
+workload's traffic window and rest on the SRAMs' typical views (estimates).
+
+======================================= ======================== ======================== ========================
+Figure                                  Release 2.2, 1 GHz       Release 2.3, 1 GHz       Release 2.3, 875 MHz
+                                        (run 036)                (run 042)                (run 044)
+======================================= ======================== ======================== ========================
+sign-off                                SIGNOFF PASS, 29 passed  SIGNOFF PASS, 29 passed  timing, power, coverage
+                                        (record: --record)       (record: --record)       and drop checks
+release bars                            passed (run 037)         passed (run 043)         (the same layout)
+repair cells, area (census, net)        26,029, 1,960.8 um2      14,279, 1,470.5 um2      the same layout
+cell area, placed cells                 14,807 um2, 108,357      14,266 um2, 98,771       the same layout
+hold buffers, SLVT share                4,788, 4.1%              4,337, 4.8%              the same layout
+wire length                             727,993 um               620,133 um               the same layout
+clock insertion, latest (SS_eol)        309.8 ps                 319.3 ps                 the same tree
+earliest, skew (SS_eol)                 273.7, 36.1 ps           271.5, 47.9 ps           the same tree
+worst clock slew                        49.1 ps                  54.8 ps                  the same tree
+setup, func, SS_eol / TT / FF           +29.9 / +153.2 / +204.8  +32.8 / +159.1 / +209.8  +175.6 / +301.9 / +352.6
+                                        ps                       ps                       ps
+setup, shift, SS_eol                    +426.1 ps                +431.2 ps                +574.0 ps
+hold, FF / TT / SS_eol                  +10.1 / +19.6 / +30.1 ps +11.6 / +19.2 / +29.9 ps +11.6 / +19.2 / +29.9 ps
+power outside the SRAMs                 10.472 mW                10.051 mW                8.903 mW
+power of the repair cells               2.268 mW                 1.527 mW                 not run
+power in all, in the SRAM views         35.723, 25.252 mW        35.404, 25.353 mW        32.898, 23.995 mW
+static drop, VDD / VSS                  0.87% / 0.96%            0.92% / 0.93%            0.81% / 0.83%
+coverage, lines / branches              99.86% / 98.31%          99.86% / 98.31%          99.86% / 98.14%
+mutants caught, all / control           96.7% of 30, 90.0% of 20 96.7% of 30, 90.0% of 20 not run
+planted faults caught                   4 of 4                   4 of 4                   not run
+the nine runs in the bench check        42 s                     63 s                     not run
+======================================= ======================== ======================== ========================
+
+What was run
+~~~~~~~~~~~~
+
+- The census of release 2.2's build, its steps' logs, trials on one
+  placement, the power by class, and fifteen layouts, each judged by the
+  census and the flow's figures, C2 also by partial runs of the sign-off
+  command (run 039).
+- ``make signoff`` of the first candidate (bba8162), which stopped at the
+  hand-off models check (run 040); the layout with the port buffers at
+  their pins, its views, census, power by class, scan shift and a partial
+  run of the sign-off command (run 041); its build wrote the hash files.
+- The whole sign-off command, every check, with the lock beside the
+  checkout and ``--record`` in run 042, and with ``--release`` in run 043
+  on the same build.
+- In the same ``make signoff``: the layout check against release 2.3's
+  hashes and the project's own checks (floorplan, grid, spare groups,
+  clock report, SLVT share, scan shift through all 16 chains, the reset
+  runs from random starts, equivalence, the hand-off checks with release
+  1.2's abstract hash and all three models within 10 ps, and the manifest).
+- ``make mutants-compare`` on run 042's table against run 026's.
+- On run 042's build: ``make grade-875`` and ``make grade-875-drop`` (run
+  044).
+- ``make release-lock RELEASE=2.3`` wrote release 2.3's lock, equal to
+  the lock that run 042 compared.
+- CI (``.ci/run``, ``make ci``) on a clean clone of b22edc5 (the release
+  commit's sources and flow, with the records of runs 039 to 042 and the
+  documents before this text) with an empty home: 16 passed, 0 failed, in
+  24 minutes.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- Power at any corner but TT, glitch power, and SRAM views other than the
+  typical one.
+- ``make formal`` (the heap's logic is release 1.3's) and ``make
+  power-heap`` on the new layout.
+- The ideas listed in run 039 as not laid out (synthesis that sizes or
+  buffers, clock gating of wide registers, a lower hold margin, the later
+  scan-enable repairs narrowed to the enable).
+- Everything that release 1.0 lists below as not run stays not run.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Release 2.2's misses carry over, but for its setup margin and skew, which
+moved as below:
+
+- The repair area is 75% of release 2.2's, not the half that was asked:
+  buffer trees of nets of many loads (537.3 um2), the scan enable's tree
+  and the port nets (201.6 um2), and resizing for setup at 1 GHz (265.9
+  um2 of growth) hold it up.
+- Skew rose from 36.1 to 47.9 ps and insertion from 309.8 to 319.3 ps
+  (aim 325 ps), with the ``clk`` pin's buffer back under the ECO stage's
+  rule; the worst clock slew is 54.8 ps (limit 60). Setup at ``SS_eol``
+  is +32.8 ps, on the doorbell port budget as before.
+- The SLVT share rose from 4.1% to 4.8% and the VDD drop from 0.87% to
+  0.92%; neither was traced.
+- The nine bench runs took 63 s in run 042 against 42 s in run 036, with
+  the RTL and testbench unchanged; not traced.
+- Three mutants survive: the reset term of heap level 8's SRAM gate stuck
+  at 0, the insert request turn's increment, and bit 4 of the heap queue's
+  read pointer inverted at the register's output. The sign-off bars of 85%
+  and 70% are met.
+- The SRAMs have typical-only views and the layout one extraction, so
+  every power, drop and SRAM timing figure is an estimate; power is at TT
+  only.
+- ``make formal`` was not rerun, nor ``make power-heap``.
+- The SRAM read checks are assertions, which the sign-off command's bench
+  build does not enable.
+- Only the ``indirect`` run reads a profile entry of profiles 4 to 7, or of
+  bands 1, 3, 4 or 6, after a close, so only it catches a wrong band or
+  profile address into the profile table.
+- The bench's premise check takes the start of the next close partly from
+  the window rule, so a close that the design makes early shows as a field
+  mismatch, not as a broken premise.
+- ``scripts/gds_compare.py`` ignores bytes after the stream's end record
+  and checks the order of records only from the stream's start;
+  ``scripts/compare_mutants.py`` matches mutants by draw and change text,
+  so a mutant whose text changed counts as missing.
+- ``scripts/clock_stages.tcl`` labels the first cell as the root unless
+  its name is ``clkbuf_port_*``.
+- The census takes a cell for inserted by its name's prefix and stops on
+  any name it does not know; it measures a port's tree from its first
+  load, not from the pin.
+- The flow's own timing takes a signal on two inputs of one gate as
+  switching them together, which sign-off does not; the hold margins given
+  are the sign-off command's.
+- The lock's pending list at release 1.3's and 2.0's sign-offs is not on
+  record; ``runs/release-locks.csv`` gives the row that the lock holds
+  today.
+
+Release 2.3's lock is release 2.2's, file for file
+(``runs/release-locks.csv``).
 
 Release 2.2
 -----------

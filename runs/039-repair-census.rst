@@ -339,8 +339,10 @@ miss the repair target; the best, C2, had 4.4% less cell area and held all
 that this run measured, and its flow was to be release 2.3 (commits
 d4da034 and 03975eb, hash files in bba8162). The hand-off views were not
 judged here: the release's sign-off (run 040) stopped at the hand-off
-models check, and the layout with the port buffers at their pins (run 041)
-still fails it on one hold arc. No release is made; release 2.2 stands.
+models check. The layout with the port buffers at their pins (run 041,
+3.7% less cell area than release 2.2, the repair target also missed)
+passed it once the models were written with the layout tool timing inputs
+one by one, and became release 2.3 (runs 042 to 044).
 
 Ideas not laid out
 ------------------

@@ -105,7 +105,7 @@ clk / pclk pin load in the models, SS_eol 1.40 / 0.77 fF        0.75 / 1.42 fF
 
 What moved, and why:
 
-- Cell area -541.0 um2 (-3.7%), placed cells -9,586, repair -490.3 um2 and
+- Cell area -541.1 um2 (-3.7%), placed cells -9,586, repair -490.3 um2 and
   -11,750 cells: the flow's changes of run 039 and run 041 (census by class
   in run 041). Power outside the SRAMs -0.421 mW: the repair cells draw
   1.527 mW against 2.268 on the traffic window (``make power-breakdown``,
@@ -132,3 +132,39 @@ What moved, and why:
 Unchanged: synthesis (78,929 cells, 77,962 logic cells), die and core
 area, the outline and pins, the abstract LEF, the spare groups, coverage,
 mutants and faults, the bench figures.
+
+Census and power by class
+-------------------------
+
+Count / area (um2) of each class at the final database (``make census``,
+release 2.2 from run 039, release 2.3 on this build), and the power of each
+class on the traffic window at 1 GHz and TT (``make power-breakdown``,
+runs 039 and 041, whose layout is this one; mW, estimates). Rebuilt logic
+draws nothing in release 2.3: it has none.
+
+====================================== ================== ================= ====== ====== ======
+Class                                  Release 2.2        Release 2.3       Change mW 2.2 mW 2.3
+====================================== ================== ================= ====== ====== ======
+flops                                  15,885 / 5,793.4   15,885 / 5,793.4  +0.0   2.608  2.962
+clock gates                            261 / 148.4        261 / 155.7       +7.2   0.368  0.387
+synthesized logic (less resize growth) 58,976 / 5,880.5   61,680 / 6,135.8  +255.3 1.678  1.897
+clock tree buffers and inverters       704 / 171.7        615 / 150.1       -21.5  3.322  3.120
+hold buffers                           4,788 / 386.6      4,337 / 352.5     -34.1  0.224  0.151
+ECO stage's port buffers               1 / 0.1            1 / 0.1           +0.0   0.000  0.003
+spare cells                            1,656 / 198.5      1,656 / 198.5     +0.0   0.002  0.002
+tie cells and their buffers            57 / 6.1           57 / 6.1          +0.0   0.001  0.001
+tap and end cells                      7,034 / 205.1      7,034 / 205.1     +0.0   -      -
+repair: buffers from synthesis         0 / 0.0            0 / 0.0           +0.0   -      -
+repair: inverter pairs from synthesis  23 / 1.0           76 / 3.4          +2.4   0.002  0.011
+repair: port buffers of placement      143 / 11.9         229 / 18.7        +6.7   0.010  0.017
+repair: inserted buffers               10,744 / 1,060.1   8,773 / 891.4     -168.7 1.378  1.147
+repair: inserted inverters             12,721 / 741.6     5,201 / 294.7     -447.0 0.740  0.352
+repair: cloned gates                   0 / 0.0            0 / 0.0           +0.0   -      -
+repair: rebuilt logic                  2,398 / 257.5      0 / 0.0           -257.5 0.138  0.000
+repair: growth of resized cells        9,408 / 149.8      11,643 / 265.9    +116.1 -      -
+repair: synthesized cells taken out    2,818 / -261.2     61 / -3.5         +257.6 -      -
+repair in all (net)                    26,029 / 1,960.8   14,279 / 1,470.5  -490.3 2.268  1.527
+cell area (the sign-off command's)     108,357 / 14,807.2 98,771 / 14,266.2 -541.1 -      -
+====================================== ================== ================= ====== ====== ======
+
+The starting utilization is 52.5% in both: synthesis is unchanged.

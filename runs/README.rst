@@ -53,6 +53,8 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 040   bba8162    sign-off     not run                                                    040-first-release-2.3-signoff.rst
 041   480398d    final        +32.8       0.0        +11.6     0        0     14,266 um2 041-port-buffers-at-pins.rst
 042   b95f7d5    sign-off     +32.8       0.0        +11.6     0        0     14,266 um2 042-release-2.3-signoff.rst
+043   b95f7d5    release      +32.8       0.0        +11.6     0        0     14,266 um2 043-release-2.3-bars.rst
+044   b95f7d5    875 MHz      +175.6      0.0        +11.6                    14,266 um2 044-release-2.3-875-mhz.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -190,4 +192,6 @@ is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout
 of the release 2.3 commit b95f7d5 with the lock beside it: SIGNOFF PASS
 with 29 passes, the record check not applicable in a run that writes the
 record, and the layout check passing on the hashes committed before the
-run.
+run. Run 043 is the sign-off command with ``--release`` on run
+042's build, and run 044 the 875 MHz part's timing, power, coverage and
+drop on the same build.

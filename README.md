@@ -1,47 +1,43 @@
 # galibier-aim: adaptive interrupt moderation unit
 
-**Release 2.2 is commit 045c1ad, signed off at 1 GHz, with the 875 MHz
-part on the same layout.** It is a new base layout of the same block whose
-clock tree leaves room under the insertion limit: 309.8 ps at `SS_eol`
-against the limit of 350 ps and the target of 325 ps (release 2.1: 347.1
-ps). The tree is built of three SLVT buffer sizes, which takes a cell off
-most paths from the pin, and the `clk` pin drives the root directly
-(review finding G9, run 035). RTL, constraints and testbench are release
-2.1's; outline, pins and abstract LEF are release 1.2's. `make signoff
-THREADS=8` on a clean checkout of that commit with the specification's
-lock beside it (run 036) rebuilt the layout whose hashes were committed
-before the run and ended **SIGNOFF PASS** with 29 checks passed and nothing
-pending (the record check not applicable: the run wrote the record); the
-release bars passed on the same build (run 037), and the 875 MHz part was
-timed and measured on the same final database (run 038).
+**Release 2.3 is commit b95f7d5, signed off at 1 GHz, with the 875 MHz
+part on the same layout.** It is a new base layout of the same block with
+less repair: 14,266 um2 of standard cells against release 2.2's 14,807
+(96.3%, target at most 97%) and 14,279 repair cells of 1,470.5 um2 against
+26,029 of 1,960.8 (75%; the target of half is missed by three
+well-founded layouts, and the best that holds everything else is released
+since its cell area is 3.7% under release 2.2's, over the 2% that such a
+release asks). A census of every
+stage's database against the synthesized netlist (`make census`, run 039)
+found the repair kept mostly from trial repairs of timing-driven
+placement, a scan-enable repair that resized every net without the
+dont_use list, nets buffered where a larger driver or the net before was
+the cure, and cells spread over the whole core. The flow now keeps no
+trial repair, repairs the scan enable on its own tree, sizes drivers from
+the sources before it buffers, places at a density of 0.70 with the port
+buffers at their pins, and repairs setup after the tree with
+`-skip_buffering` (review finding G10); the hand-off timing models are
+written with the layout tool timing a signal on two inputs of one gate
+input by input, as OpenSTA does (G15, run 041). RTL, constraints and
+testbench are release 2.2's; outline, pins and abstract LEF are release
+1.2's. `make signoff THREADS=8` on a clean checkout of that commit with the
+specification's lock beside it (run 042) rebuilt the layout whose hashes
+were committed before the run and ended **SIGNOFF PASS** with 29 checks
+passed and nothing pending (the record check not applicable: the run
+wrote the record); the release bars passed on the same build (run 043), and the 875 MHz part was
+timed and measured on the same final database (run 044). The first
+candidate's sign-off (run 040) stopped at the hand-off models check.
 
-At 1 GHz setup holds +29.9 ps at `SS_eol` (release 2.1: +48.4) and hold
-+10.1 ps at `FF` (+10.7); the 875 MHz part holds +172.7 ps of setup. On
-the workload's traffic window the block draws 10.47 mW outside the SRAMs
-at 1 GHz (goal at most 17.620 mW) and 9.27 mW at 875 MHz, 35.72 and
-33.18 mW in all (estimates on the SRAMs' typical views).
+At 1 GHz setup holds +32.8 ps at `SS_eol` (release 2.2: +29.9) and hold
++11.6 ps at `FF` (+10.1); the 875 MHz part holds +175.6 ps of setup.
+On the workload's traffic window the block draws 10.05 mW outside the SRAMs
+at 1 GHz (release 2.2: 10.47; goal at most 17.620 mW) and 8.90 mW at
+875 MHz, 35.40 and 32.90 mW in all (estimates on the SRAMs'
+typical views); the repair cells draw 1.53 mW of it (2.27).
 
-**Release 2.3 was not made.** A new base layout with less repair was to
-follow release 2.2: a census of every stage's database against the
-synthesized netlist (`make census`, run 039) found release 2.2's 26,029
-repair cells (1,960.8 um2 net) kept mostly from trial repairs of
-timing-driven placement, a scan-enable repair that resized every net
-without the dont_use list, nets buffered where a larger driver or the net
-before was the cure, and cells spread over the whole core. The flow of the
-present main branch keeps no trial repair, repairs the scan enable on its
-own tree, sizes drivers before buffering, places at a density of 0.70,
-puts the port buffers at their pins and repairs setup after the tree with
-`-skip_buffering` (review finding G10). Its layout has 14,279 repair cells
-(1,470.5 um2; the half that was asked is missed) and 14,266.2 um2 of cells
-(96.3% of release 2.2's, target 97%), but the hand-off timing model of
-`db_data[7]` misses the block's own hold by 14.6 ps at `SS_eol` against
-the project's tolerance of 10 ps (run 041), so `make signoff` cannot pass
-and no release was made. The first candidate's sign-off (run 040) stopped
-at the same check on 17 arcs. Release 2.2 stands, and `make signoff` on
-the main branch stops at the layout check, which names release 2.2.
-
-**Release 2.1 (commit 17cda93) is the previous signed-off release**, on
-release 2.0's layout (runs 031 to 033). Release 2.0 (commit e3810b2) is
+**Release 2.2 (commit 045c1ad) is the previous signed-off release**, the
+layout with the three-size clock tree (runs 035 to 038). Release 2.1
+(commit 17cda93) signed off release 2.0's layout (runs 031 to 033). Release 2.0 (commit e3810b2) is
 that layout, not signed off: its locked testbench's `indirect` run
 outlasted a window close at 1.0 ns (runs 026 and 027), which the testbench
 that release 2.1 locked fixed (run 029).
@@ -68,7 +64,7 @@ by 1.05).
 
 ![floorplan by unit](doc/images/floorplan.png)
 
-The floorplan of release 2.2's layout (run 036), drawn from the final DEF by
+The floorplan of release 2.3's layout (run 042), drawn from the final DEF by
 `scripts/floorplan_picture.py` (`make floorplan-picture`): standard cells
 coloured by top-level unit, the spare groups in yellow (drawn a little
 taller than their row so that they show), the twelve SRAM macros named,
@@ -81,81 +77,88 @@ stand beside the vector banks.
 
 The routed design of the same layout with the clock wires above the leaf
 level, on M6 (blue) and M7 (red). The placed design is in
-`doc/images/placed.png`; placement is release 2.1's, so that picture is
-unchanged.
+`doc/images/placed.png`. At a placement density of 0.70 the cells stand
+in clusters by unit, and the free core between them is room for later
+ECOs.
 
 ## Exit criteria
 
 | Criterion | Figure | Run, commit |
 |---|---|---|
-| sign-off at the aged corner that the technology script writes, at 1 GHz | SIGNOFF PASS with the lock beside the checkout: 29 checks passed, nothing pending, not applicable: frozen, antenna, rebuilt, levels, record (the run wrote the record); setup +29.9 ps at `SS_eol`, hold +10.1 ps at `FF` | run 036, 045c1ad |
-| release bars | SIGNOFF PASS with `--release`, 30 checks passed, nothing open, record check 23 of 23 against run 036 | run 037, 045c1ad |
-| clock insertion with room under its limit | at most 325 ps at `SS_eol` on the own clock report (the project's target; the limit is 350 ps): 309.8 ps, 37.3 ps below release 2.1 | `make clock-report`, run 036; causes and layouts in run 035 |
-| the layout is release 2.2's | final DEF and routed netlist hash as the THREADS=8 build that made `runs/release-2.2-layout.sha256`; GDS content without dates as `runs/release-2.2-gds-content.sha256`; both committed before the sign-off | `make check-layout-release` in run 036 |
-| figures recorded | `runs/signoff.csv` written by run 036 with `--record`; against release 2.1 the setup and hold slack, power, cell area and wire length moved (run 036 lists each with its cause) | runs 036, 037 |
-| testbench verdicts independent of the core-to-APB clock ratio | nine runs pass at 1.0 ns in the sign-off command (run 036); at 1.0, 0.997, 1.1428, 0.9 and 0.8 ns in Verilator and at 1.0 ns in the four-state simulator | run 036, `make bench-ratio`, `make bench-sim` |
-| core period | 1000 ps, goal `period_ns` at most 1.0 | the goals check, run 036 |
-| the 875 MHz part on the same layout | setup +172.7 ps at `SS_eol`, hold +10.1 ps at `FF`, 9.27 mW outside the SRAMs, drop 0.77% VDD and 0.86% VSS, coverage 99.86% / 98.14% at 1.1428 ns | `make grade-875`, `make grade-875-drop`, run 038 |
-| power outside the SRAMs on the 1 GHz traffic window | at most 17.620 mW: 10.472 mW | the goals check, run 036 |
-| same function | the testbench's nine runs at 1.0 ns, the unit benches, the reference model, equivalence from the RTL to the synthesized and routed netlists; the four planted faults caught | run 036, `make equiv`, `make bench-sim` |
-| coverage at 1 GHz | 99.86% of lines (1,429 of 1,431), 98.31% of branches (581 of 591), bars 90% | run 036 |
-| mutants | 96.7% of 30, 90.0% of 20 in control (bars 85% and 70%), the same mutants caught as in run 026 | run 036, `make mutants-compare` |
-| same outline, pins and abstract | die and macros from the frozen floorplan, every pin from release 1.2's final DEF, abstract LEF equal to release 1.2's (SHA-256 in `runs/release-1.2-abstract-lef.sha256`) | `make check-floorplan`, `make check-abstract-release`, run 036 |
-| spare groups for metal-only ECOs | 92 groups of 18 cells, all whole, none in use, each where release 2.1 had it; every logic cell within 23.71 um of one (bound 25 um) | `make check-spares`, run 036 |
-| clock net report: every clock net above the leaf level with its wire per layer | 273 nets (270 of `clk`, 3 of `pclk`), none with wire on M1 to M5 beyond vias and pin access | `make clock-report`, run 036 |
-| sustained workload, spread queues | 1000 completions per kcycle (one a cycle) | bench `workload`, run 036 |
-| worst uncontended latency, completion to fire request | 8 cycles (at most 10) | bench `latency`, run 036 |
-| hand-off from one clean run | GDS, LEF (release 1.2's), Liberty at `SS_eol`, `TT` and `FF`, netlist, SPEF, SDCs, technology script and its output, with `MANIFEST` (68 files, commit 045c1ad, clean); `make check-handoff` passed; 54 files equal to release 2.1's | run 036, 045c1ad |
-| the lock of each release | the files each sign-off locked, with their SHA-256; release 2.2 locked release 2.1's lock unchanged | `runs/release-locks.csv`, `make release-lock`, runs 034, 036 |
+| sign-off at the aged corner that the technology script writes, at 1 GHz | SIGNOFF PASS with the lock beside the checkout: 29 checks passed, nothing pending, not applicable: frozen, antenna, rebuilt, levels, record (the run wrote the record); setup +32.8 ps at `SS_eol`, hold +11.6 ps at `FF` | run 042, b95f7d5 |
+| release bars | SIGNOFF PASS with `--release`, 30 checks passed, nothing open, record check 23 of 23 against run 042 | run 043, b95f7d5 |
+| cell area at most 97% of release 2.2's (14,363 um2) | 14,266.2 um2, 96.3% (release 2.2: 14,807.2) | the placement check, run 042; census, run 041 |
+| repair area at most half of release 2.2's (980.4 um2) | missed: 1,470.5 um2 net, 75% (14,279 cells against 26,029); what limits it is listed under Open | `make census`, runs 039, 041 |
+| held figures | starting utilization 52.5%; setup at `SS_eol` +32.8 ps (floor +15); hold at every corner; power outside the SRAMs 10.051 mW (release 2.2: 10.472); electrical limits and scan shift through all 16 chains; insertion 319.3 ps (aim 325), skew 47.9 ps, clock slew 54.8 ps; SLVT 4.8%; drop 0.92% / 0.93%; outline, pins, abstract, 92 spare groups | run 042 |
+| the layout is release 2.3's | final DEF and routed netlist hash as the THREADS=8 build that made `runs/release-2.3-layout.sha256`; GDS content without dates as `runs/release-2.3-gds-content.sha256`; both committed before the sign-off | `make check-layout-release` in run 042 |
+| figures recorded | `runs/signoff.csv` written by run 042 with `--record`; against release 2.2 the setup and hold slack, power, cell area and wire length moved (run 042 lists each with its cause) | runs 042, 043 |
+| testbench verdicts independent of the core-to-APB clock ratio | nine runs pass at 1.0 ns in the sign-off command (run 042); at 1.0, 0.997, 1.1428, 0.9 and 0.8 ns in Verilator and at 1.0 ns in the four-state simulator | run 042, `make bench-ratio`, `make bench-sim` |
+| core period | 1000 ps, goal `period_ns` at most 1.0 | the goals check, run 042 |
+| the 875 MHz part on the same layout | setup +175.6 ps at `SS_eol`, hold +11.6 ps at `FF`, 8.90 mW outside the SRAMs, drop 0.81% VDD and 0.83% VSS, coverage 99.86% / 98.14% at 1.1428 ns | `make grade-875`, `make grade-875-drop`, run 044 |
+| power outside the SRAMs on the 1 GHz traffic window | at most 17.620 mW: 10.051 mW | the goals check, run 042 |
+| same function | the testbench's nine runs at 1.0 ns, the unit benches, the reference model, equivalence from the RTL to the synthesized and routed netlists; the four planted faults caught | run 042, `make equiv`, `make bench-sim` |
+| coverage at 1 GHz | 99.86% of lines (1,429 of 1,431), 98.31% of branches (581 of 591), bars 90% | run 042 |
+| mutants | 96.7% of 30, 90.0% of 20 in control (bars 85% and 70%), the same mutants caught as in run 026 | run 042, `make mutants-compare` |
+| same outline, pins and abstract | die and macros from the frozen floorplan, every pin from release 1.2's final DEF, abstract LEF equal to release 1.2's (SHA-256 in `runs/release-1.2-abstract-lef.sha256`) | `make check-floorplan`, `make check-abstract-release`, run 042 |
+| spare groups for metal-only ECOs | 92 groups of 18 cells, all whole, none in use, each where release 2.2 had it; every logic cell within 23.41 um of one (bound 25 um) | `make check-spares`, run 042 |
+| clock net report: every clock net above the leaf level with its wire per layer | 242 nets (236 of `clk`, 6 of `pclk`), none with wire on M1 to M5 beyond vias and pin access | `make clock-report`, run 042 |
+| sustained workload, spread queues | 1000 completions per kcycle (one a cycle) | bench `workload`, run 042 |
+| worst uncontended latency, completion to fire request | 8 cycles (at most 10) | bench `latency`, run 042 |
+| hand-off from one clean run | GDS, LEF (release 1.2's), Liberty at `SS_eol`, `TT` and `FF`, netlist, SPEF, SDCs, technology script and its output, with `MANIFEST` (68 files, commit b95f7d5, clean); `make check-handoff` passed, every model arc within 10 ps; 54 files equal to release 2.2's | run 042, b95f7d5 |
+| the lock of each release | the files each sign-off locked, with their SHA-256; release 2.3 locked release 2.2's lock unchanged | `runs/release-locks.csv`, `make release-lock`, runs 034, 042 |
 
 ## Targets and results
 
-Figures are from run 036, `make signoff` on a clean checkout of commit
-045c1ad with the lock beside it (extracted parasitics, propagated clocks),
-unless the row names another source. Run 036 wrote the main figures into
-`runs/signoff.csv`, and its record compares them with release 2.1's
-figure by figure. Power and drop are taken over the workload's traffic
-window, from the bench's `workload_start_ns` to its `workload_end_ns`.
+Figures are from run 042, `make signoff` on a clean checkout of commit
+b95f7d5 with the lock beside it (extracted parasitics, propagated clocks),
+unless the row names another source. Run 042 wrote the main figures into
+`runs/signoff.csv`, and run 043's record check compares them with that
+file figure by figure. Power and drop are taken over the workload's
+traffic window, from the bench's `workload_start_ns` to its
+`workload_end_ns`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
 | sustained completions, spread queues | at least 1000 per kcycle | 1000 | bench `workload` |
 | completions, one context bank | at least 500 per kcycle | 956 | bench `one_bank` |
 | completion to fire request | at most 10 cycles | 8 | bench `latency` |
-| core period | 1000 ps (the project's target; the locked limit is 1142.8 ps) | 1000 ps | run 036 |
-| setup, both modes, SS_eol / TT / FF | slack at least 0 | +29.9 / +153.2 / +204.8 ps (func), +426.1 ps (shift, SS_eol) | run 036 |
-| hold, both modes, FF / TT / SS_eol | slack at least 0 | +10.1 / +19.6 / +30.1 ps | run 036 |
-| setup at 875 MHz, SS_eol / TT / FF | slack at least 0 | +172.7 / +296.0 / +347.6 ps | run 038 |
-| clock gate enables at SS_eol | slack at least 0 | met (in the setup figure) | run 036 |
-| setup at SS_eol, the flow's own extraction | slack at least 0 | +26.3 ps | `make finish` |
-| clock insertion at SS_eol | at most 350 ps (target 325 ps) | 309.8 ps latest (an SRAM clock pin of context bank 3) | `make clock-report` |
-| clock skew at SS_eol | at most 80 ps | 36.1 ps | `make clock-report` |
-| clock slew, every tree pin, both modes, three corners | at most 60 ps | 49.1 ps worst (a leaf buffer's input, SS_eol) | `make clock-report` |
+| core period | 1000 ps (the project's target; the locked limit is 1142.8 ps) | 1000 ps | run 042 |
+| setup, both modes, SS_eol / TT / FF | slack at least 0 | +32.8 / +159.1 / +209.8 ps (func), +431.2 ps (shift, SS_eol) | run 042 |
+| hold, both modes, FF / TT / SS_eol | slack at least 0 | +11.6 / +19.2 / +29.9 ps | run 042 |
+| setup at 875 MHz, SS_eol / TT / FF | slack at least 0 | +175.6 / +301.9 / +352.6 ps | run 044 |
+| clock gate enables at SS_eol | slack at least 0 | met (in the setup figure) | run 042 |
+| setup at SS_eol, the flow's own extraction | slack at least 0 | +29.3 ps | `make finish` |
+| clock insertion at SS_eol | at most 350 ps (target 325 ps) | 319.3 ps latest | `make clock-report` |
+| clock skew at SS_eol | at most 80 ps | 47.9 ps | `make clock-report` |
+| clock slew, every tree pin, both modes, three corners | at most 60 ps | 54.8 ps worst (SS_eol) | `make clock-report` |
 | clock nets above the leaf level | M6 and M7 only | none on M1 to M5 beyond pin access | `make clock-report` |
-| spare groups | about 1% of the cell area, a whole group within about 25 um of every logic cell | 92 groups, 1,656 cells, 198.5 um2 (1.3%); 23.71 um worst (Manhattan), none in use | `make check-spares` |
-| die area | at most 47,800 um2 | 47,769 um2 (229.18 x 208.44 um), frozen since release 1.0 | run 036 |
-| cells | at most 100,000 (planned 50,000) | synthesized: 78,929 in all (the sign-off command's `synth_cells`) and 77,962 without buffers and ties (its `logic_cells`, which its size check judges); placed: 108,357 with the tree, repair, hold and port buffers and 1,656 spare cells | run 036 |
-| SLVT share | at most 25% | 4.1% | `make slvt-share` |
+| spare groups | about 1% of the cell area, a whole group within about 25 um of every logic cell | 92 groups, 1,656 cells, 198.5 um2 (1.4%); 23.41 um worst (Manhattan), none in use | `make check-spares` |
+| die area | at most 47,800 um2 | 47,769 um2 (229.18 x 208.44 um), frozen since release 1.0 | run 042 |
+| cells | at most 100,000 (planned 50,000) | synthesized: 78,929 in all (the sign-off command's `synth_cells`) and 77,962 without buffers and ties (its `logic_cells`, which its size check judges); placed: 98,771 with the tree, repair, hold and port buffers and 1,656 spare cells | run 042 |
+| cell area | at most 97% of release 2.2's (the project's target) | 14,266.2 um2, 96.3% | run 042 |
+| repair area | at most half of release 2.2's (the project's target) | 1,470.5 um2, 75%: missed | `make census`, run 041 |
+| SLVT share | at most 25% | 4.8% | `make slvt-share` |
 | starting utilization, aspect | 52%, 1:1 to 1.2:1 | 52.5%, 1.10 | `make check-floorplan` |
 | keep-out, pin sides, macros, 16 chains | as planned | all held | `make check-floorplan` |
 | power grid: M1 and M2 rails, M8 and M9 straps | every strap across the core | held | `make check-grid` |
-| static IR drop on the traffic window | under 2% per rail | 0.87% VDD, 0.96% VSS at 1 GHz; 0.77% VDD, 0.86% VSS at 875 MHz (estimates: typical-only SRAM power) | runs 036, 038 |
-| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 036 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met | run 036 |
-| power outside the SRAMs, traffic window, TT | at most 17.620 mW | 10.472 mW at 1 GHz, 9.274 mW at 875 MHz (estimates) | runs 036, 038 |
-| power in all, traffic window, TT | reported, not judged | 35.72 mW at 1 GHz, 25.25 mW of it in the SRAM views; 33.18 mW at 875 MHz (estimates) | runs 036, 038 |
-| power with the heap's SRAM levels in use | reported, not judged | see run 028 (release 2.0's layout; not run on release 2.2's) | `make power-heap` |
-| equivalence of the RTL with the synthesized and the routed netlist (scan enable at 0) | proved | proved | `make equiv`; the command's equiv and rtl checks, run 036 |
+| static IR drop on the traffic window | under 2% per rail | 0.92% VDD, 0.93% VSS at 1 GHz; 0.81% VDD, 0.83% VSS at 875 MHz (estimates: typical-only SRAM power) | runs 042, 044 |
+| DRC (the flow's deck) and router markers | none beyond a stock block's | none | run 042 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met | run 042 |
+| power outside the SRAMs, traffic window, TT | at most 17.620 mW | 10.051 mW at 1 GHz, 8.903 mW at 875 MHz (estimates) | runs 042, 044 |
+| power in all, traffic window, TT | reported, not judged | 35.40 mW at 1 GHz, 25.35 mW of it in the SRAM views; 32.90 mW at 875 MHz (estimates) | runs 042, 044 |
+| power of the repair cells, traffic window | reported, not judged | 1.527 mW (release 2.2: 2.268) | `make power-breakdown`, runs 039, 041 |
+| power with the heap's SRAM levels in use | reported, not judged | see run 028 (release 2.0's layout; not run on release 2.3's) | `make power-heap` |
+| equivalence of the RTL with the synthesized and the routed netlist (scan enable at 0) | proved | proved | `make equiv`; the command's equiv and rtl checks, run 042 |
 | scan shift through all 16 chains | every bit back | passed on the routed netlist | `make scan-sim` |
 | reset from random starts, assertions on | every start passes | 16 of 16 reset-bench starts, 6 of 6 testbench reset runs | `make reset-sim-random` |
 | own crossing, reset and register benches at 1.0, 0.997 and 1.1428 ns | every run passes at its period | 24 of 24 | `make bench-periods` |
-| hand-off views against the layout | abstract, models within 10 ps, GDS; abstract equal to release 1.2's | passed | `make check-handoff` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90.0% (the same mutants caught as in run 026) | run 036 |
-| the fault that reverts release 1.2's RTL change | caught | caught by the bench's `error` run | run 036 |
-| planted faults in what the `indirect` run checks: another band's profile entry, another profile's entry, two row words swapped | caught by `indirect` | caught at 1.0 ns | runs 029, 036 |
-| line and branch coverage | 90% | 99.86%, 98.31% at 1.0 ns; 99.86%, 98.14% at 1.1428 ns | runs 036, 038 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the record check not applicable (`--record`) | `make signoff` on a clean checkout, run 036 |
-| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks passed, nothing open | run 037, 045c1ad |
+| hand-off views against the layout | abstract, models within 10 ps, GDS; abstract equal to release 1.2's | passed (largest model gap 1.27 ps) | `make check-handoff` |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90.0% (the same mutants caught as in run 026) | run 042 |
+| the fault that reverts release 1.2's RTL change | caught | caught by the bench's `error` run | run 042 |
+| planted faults in what the `indirect` run checks: another band's profile entry, another profile's entry, two row words swapped | caught by `indirect` | caught at 1.0 ns | runs 029, 042 |
+| line and branch coverage | 90% | 99.86%, 98.31% at 1.0 ns; 99.86%, 98.14% at 1.1428 ns | runs 042, 044 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the record check not applicable (`--record`) | `make signoff` on a clean checkout, run 042 |
+| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks passed, nothing open | run 043, b95f7d5 |
 
 Rows without a run were made by the project's own scripts in the same
 `make signoff`. The throughput and latency figures come from the
@@ -182,7 +185,7 @@ their check and list (`doc/spare_groups.csv`), clock tree, routing, the ECO
 stage on the routed database and GDS, the hand-off views with their checks
 and manifest, the power breakdown and heap power window, the timing record
 of a layout at a new period, the metal-only ECO stage that made release 1.2
-(`flow/eco.mk`), releases 1.0 to 2.2 (`doc/release.rst`), the lock of
+(`flow/eco.mk`), releases 1.0 to 2.3 (`doc/release.rst`), the lock of
 each release's sign-off (`runs/release-locks.csv`), the clock tree's
 stage-by-stage measurement (`make clock-stages`) and the repair census of
 every stage (`make census`, with power by its classes in `make
@@ -190,24 +193,19 @@ power-breakdown`).
 
 Open:
 
-- Release 2.3, a layout with half of release 2.2's repair area: the main
-  branch's flow reaches 1,470.5 um2 of repair (75%) and 96.3% of the cell
-  area, holds setup at +15 ps or more and power under release 2.2's, but
-  its hand-off model of `db_data[7]`'s hold is 14.6 ps pessimistic at
-  `SS_eol` (10.2 at `TT`) against the tolerance of 10 ps (run 041), so
-  no release was made. The arc's port drives two inputs of one gate, and
-  the model's falling-edge hold is 41 ps over the block's; the first
-  candidate (run 040) missed on `cpl_data[29]`'s hold and on the APB read
-  data. What limits the repair area: buffer trees of nets of many loads,
-  the scan enable's tree, which keeps its repairs, and resizing for setup
-  at 1 GHz (run 039).
-
+- Half of release 2.2's repair area is missed: release 2.3 has 1,470.5
+  um2 (75%; 14,279 cells against 26,029). What limits it: buffer trees of
+  nets of many loads (537 um2), the scan enable's tree, which keeps its
+  three repairs and their margins (about 200 um2 with the port nets),
+  and resizing for setup at 1 GHz (266 um2 of growth); three layouts that
+  tried more placement density, less flow margin or slack spent on area
+  did not do better (run 039).
 - Only the `indirect` run reads a profile entry of profiles 4 to 7, or of
   bands 1, 3, 4 or 6, after a close, so a wrong band or profile address
   into the profile table is caught by that run alone (run 029).
-- The new tree cost setup margin: +29.9 ps at `SS_eol` against release
-  2.1's +48.4 ps, on the doorbell port budget, and 443 hold buffers more
-  with 7.6 ps more skew (run 036). Every limit holds.
+- Setup at `SS_eol` is +32.8 ps on the doorbell port budget (release
+  2.1: +48.4 ps), skew 47.9 ps and insertion 319.3 ps, 5.7 ps under the
+  project's aim of 325 ps (run 042). Every limit holds.
 - Three mutants survive the sign-off command's mutant check, which passes
   at 96.7% of 30 and 90.0% of 20 in control logic against its bars of 85%
   and 70%. Bit 4 of the heap queue's read pointer inverted at the
@@ -221,8 +219,9 @@ Open:
   accessed, and the logic reads an SRAM only in the cycle after a read,
   so no output depends on it. The term stands because every gate's enable
   includes the reset.
-- The testbench's nine runs take 42 s together in run 036 (49 s in run
-  031) against the 40 s that the sign-off command advises, because the backpressure run's
+- The testbench's nine runs took 63 s together in run 042 (42 s in run
+  036 on the same RTL and testbench, 49 s in run 031) against the 40 s
+  that the sign-off command advises, because the backpressure run's
   stall past 1,023 ticks alone is about 560,000 cycles, and the gated
   clocks add events to the simulation.
 - The SRAM read checks (review finding R23) are assertions, which the
@@ -234,7 +233,7 @@ Open:
 - The DRC deck runs on the windows that the sign-off command draws.
 - Power is taken at TT only, `make formal` was last run on release
   1.3's heap, whose logic is unchanged since, and `make power-heap` on
-  release 2.0's layout (run 028), not on release 2.2's.
+  release 2.0's layout (run 028), not on release 2.3's.
 
 `doc/release.rst` lists these with the weaker points found by probes.
 
@@ -269,8 +268,7 @@ sign-off command's early check on the placed DEF, and the testbench's
 nine runs in Verilator at 1.0, 0.997 and 1.1428 ns with the `indirect` run
 also at 0.9 and 0.8 ns (`make bench-ratio`).
 
-`make` builds the main branch's layout (since run 039 no release's; see
-above) to GDS and the hand-off views in
+`make` builds the release's layout to GDS and the hand-off views in
 `build/views/` (GDS, abstract LEF, Liberty at SS_eol, TT and FF, netlist,
 SPEF, the SDCs as kept and resolved for each mode and corner, and the
 technology script with its output). The layout is placed afresh on the
@@ -280,7 +278,7 @@ frozen floorplan with every pin from `flow/pins_release_1_2.tcl`, which
 other, and with release 1.2's abstract through its recorded SHA-256, and
 `make manifest` writes `build/views/MANIFEST`. `make signoff` rebuilds
 everything from a clean checkout, stops unless the final DEF and routed
-netlist hash as release 2.2's and its GDS holds the same records apart
+netlist hash as release 2.3's and its GDS holds the same records apart
 from the dates (`make check-layout-release`; `make
 layout-release-hashes` wrote the hash files from a THREADS=8 build before
 the release run), runs the project's own checks
@@ -333,8 +331,8 @@ step.
 | `doc/` | specification, interface, review table, integration notes, release |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `tech/` | technology script for the `SS_eol` corner and its check |
-| `flow/` | flow configuration, floorplan script and frozen floorplan, pin file, flow hooks, the spare group, the ECO stage, the metal-only ECO, the power breakdown, the 875 MHz grade and the timing record |
-| `scripts/` | floorplan, grid, spare and clock checks, period check, pin file, power breakdown and heap window, grade configuration, timing record, the metal-only patch finder, hand-off checks, manifest and pictures |
+| `flow/` | flow configuration, floorplan script and frozen floorplan, pin file, flow hooks, the spare group, the ECO stage, the metal-only ECO, the power breakdown, the repair census, the 875 MHz grade and the timing record |
+| `scripts/` | floorplan, grid, spare and clock checks, period check, pin file, repair census, power breakdown and heap window, grade configuration, timing record, the metal-only patch finder, hand-off checks, manifest and pictures |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | table and records of the runs that decided something |
 | `tools/` | everything that names the team's tools |
