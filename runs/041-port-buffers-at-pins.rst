@@ -4,7 +4,7 @@ Run 041: port buffers at their pins, and the hold model of one input
 Run 040 stopped at the hand-off models check because the port buffers of
 placement had moved into the logic. This run lays out the flow with those
 buffers moved to the core point nearest their pins before the placement's
-repair (``flow/scripts/port_buffers.tcl``, commit 480398d; the flow is
+repair (``flow/scripts/port_buffers.tcl``, commit 53e68dc; the flow is
 otherwise commit 03975eb's) and checks it.
 
 What was run

@@ -47,7 +47,9 @@ the one whose hashes were committed before the run::
 
 The hash files came from run 041's ``make finish THREADS=8`` with an empty
 build folder, of the same flow; the views change of commit eb4b84a touches
-no layout step.
+no layout step. The release commit's message names that flow as 480398d's;
+it is commit 53e68dc's, which holds the port-buffer change (480398d was an
+earlier form of that commit without the flow files, before it was amended).
 
 Own checks
 ----------

@@ -51,7 +51,7 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 038   045c1ad    875 MHz      +172.7      0.0        +10.1                    14,807 um2 038-release-2.2-875-mhz.rst
 039   d4da034    final        +26.4       0.0        +11.3     0        0     14,150 um2 039-repair-census.rst
 040   bba8162    sign-off     not run                                                    040-first-release-2.3-signoff.rst
-041   480398d    final        +32.8       0.0        +11.6     0        0     14,266 um2 041-port-buffers-at-pins.rst
+041   53e68dc    final        +32.8       0.0        +11.6     0        0     14,266 um2 041-port-buffers-at-pins.rst
 042   b95f7d5    sign-off     +32.8       0.0        +11.6     0        0     14,266 um2 042-release-2.3-signoff.rst
 043   b95f7d5    release      +32.8       0.0        +11.6     0        0     14,266 um2 043-release-2.3-bars.rst
 044   b95f7d5    875 MHz      +175.6      0.0        +11.6                    14,266 um2 044-release-2.3-875-mhz.rst
