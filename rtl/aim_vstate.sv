@@ -148,6 +148,7 @@ module aim_vstate #(
 
   // window close starts a sweep unless one is still running
   logic [3:0] sweep_pending;
+  logic [3:0] sweep_claim;
   logic       sweep_start;
 
   assign sweep_active = sweep_pending != 4'd0;
@@ -305,6 +306,9 @@ module aim_vstate #(
       .ins_deadline    (ins_deadline[b]),
       .sweep_start     (sweep_start),
       .sweep_pending   (sweep_pending[b]),
+      .sweep_claim     (sweep_claim[b]),
+      // the other bank of the same read phase
+      .pair_sweep_claim (sweep_claim[b ^ 1]),
       .lane_valid      (lane_valid[b]),
       .lane_row        (lane_row[b]),
       .lane_event_avg  (bank_event_avg[b]),
@@ -321,5 +325,17 @@ module aim_vstate #(
       .row_out         (bank_row[b])
     );
   end
+
+`ifndef SYNTHESIS
+  // each lane starts at most one row a cycle
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_check
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert ($countones(g_lane[l].in_valid) <= 1)
+          else $error("lane %0d offered %0d sweep rows in one cycle", l, $countones(g_lane[l].in_valid));
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -34,6 +34,8 @@ module aim_vstate_bank #(
 
   input  logic              sweep_start,
   output logic              sweep_pending,
+  output logic              sweep_claim,
+  input  logic              pair_sweep_claim,
 
   output logic              lane_valid,
   output logic [127:0]      lane_row,
@@ -130,14 +132,16 @@ module aim_vstate_bank #(
   endfunction
 
   // read slots
-  // Banks 0 and 1 read in even cycles, banks 2 and 3 in odd ones, so each lane
-  // sees at most one sweep row per cycle. With one lane the sweep slots of the
-  // two banks of a phase alternate as well.
+  // Banks 0 and 1 read in even cycles, banks 2 and 3 in odd ones, so with two
+  // lanes each lane sees at most one sweep row per cycle. With one lane the two
+  // banks of a phase share the lane in their read cycles: each read cycle is the
+  // home slot of one of them, which sweeps there first, and the other bank may
+  // sweep in it when the home bank does not.
   logic read_slot;
-  logic sweep_slot;
+  logic sweep_home;
 
   assign read_slot = !rst && !init_active && (slot_cycle[0] == BANK_ID[1]);
-  assign sweep_slot = (LANES == 2) || (slot_cycle[1] == BANK_ID[0]);
+  assign sweep_home = (LANES == 2) || (slot_cycle[1] == BANK_ID[0]);
 
   // channel pick, registered before the queue
   logic [3:0] request;
@@ -306,9 +310,21 @@ module aim_vstate_bank #(
   logic       sweep_issue;
   logic [1:0] rotation;
 
+  // whether the rotation gives an idle slot to the sweep
+  function automatic logic sweep_wins(logic [1:0] turn, logic check, logic sweep, logic indirect);
+    case (turn)
+      2'd0: return sweep && !check;
+      2'd1: return sweep;
+      default: return sweep && !indirect && !check;
+    endcase
+  endfunction
+
   assign idle_slot = read_slot && !event_issue;
   assign check_ready = fetch_valid && credit_held;
-  assign sweep_ready = sweep_pending && sweep_slot;
+  // the claim is made from this bank's own state, so that the pair's choice never
+  // depends on its own
+  assign sweep_claim = idle_slot && sweep_home && sweep_wins(rotation, check_ready, sweep_pending, ind_request);
+  assign sweep_ready = sweep_pending && (sweep_home || !pair_sweep_claim);
 
   always_comb begin
     check_issue = 1'b0;
@@ -355,7 +371,7 @@ module aim_vstate_bank #(
 
   aim_clock_gate u_sweep_gate (
     .clk         (clk),
-    .enable      (sweep_start || (idle_slot && sweep_ready) || rst),
+    .enable      (sweep_start || (idle_slot && sweep_pending) || rst),
     .test_enable (scan_en),
     .gated_clk   (sweep_clk)
   );
@@ -710,6 +726,10 @@ module aim_vstate_bank #(
         else $error("vector bank %0d merged and appended one event", BANK);
       assert (op_load == any_issue)
         else $error("vector bank %0d operation gate differs from its issue", BANK);
+      assert ((sweep_issue && sweep_home) == sweep_claim)
+        else $error("vector bank %0d sweep claim differs from its sweep in its home slot", BANK);
+      assert (!(sweep_issue && !sweep_home && pair_sweep_claim))
+        else $error("vector bank %0d swept in the slot that its pair claimed", BANK);
       assert (!(u1_valid && !op_forward) || ram_read_q)
         else $error("vector bank %0d row %0d read data taken without a read in the cycle before", BANK, op_row);
     end

@@ -499,6 +499,84 @@ module aim_vstate_tb #(
     idle(4);
   endtask
 
+  // sweep under spread traffic
+  // With every bank busy in one of its two read slots, each bank has one idle read
+  // slot in four cycles for its 256 rows, 1,024 cycles. With one lane the two banks
+  // of a read phase may meet their events in the same slot and then share one lane
+  // start in four cycles, 2,048 cycles for their 512 rows. The bounds add 64 cycles
+  // for the pipeline and the start of the traffic.
+  localparam int SWEEP_BOUND = (LANES == 2) ? 1_024 + 64 : 2_048 + 64;
+  // rows 200 to 207 of each bank take the traffic
+  localparam int TRAFFIC_ROW = 200;
+  int sweep_worst = 0;
+  bit traffic_run = 1'b0;
+
+  task automatic sweep_under_traffic(int order);
+    int bank_of_slot [4];
+    int pool [$];
+    int rest;
+    int close_cycle;
+    int length;
+    int stalls_before;
+    int k;
+    logic [127:0] row;
+    // the order-th permutation of the four banks over the four cycles
+    pool = '{0, 1, 2, 3};
+    rest = order;
+    for (int s = 0; s < 4; s++) begin
+      int pick;
+      pick = rest % (4 - s);
+      rest = rest / (4 - s);
+      bank_of_slot[s] = pool[pick];
+      pool.delete(pick);
+    end
+    drain();
+    stalls_before = channel_stalls;
+    traffic_run = 1'b1;
+    fork
+      begin
+        // cycle 4n + s carries an event of bank bank_of_slot[s] on channel s
+        @(posedge clk);
+        while (cycle % 4 != 3) @(posedge clk);
+        k = 0;
+        while (traffic_run) begin
+          @(posedge clk);
+          #2;
+          send(k % 4, 4 * (TRAFFIC_ROW + (k / 4) % 8) + bank_of_slot[k % 4], 1, 128, 0, 0, 0, 0);
+          k++;
+        end
+      end
+      begin
+        idle(200);
+        @(negedge clk);
+        window_close = 1'b1;
+        close_cycle = cycle;
+        @(negedge clk);
+        window_close = 1'b0;
+        for (int v = 0; v < 1024; v++) model_sweep_row(v);
+        @(posedge clk);
+        while (sweep_active && cycle - close_cycle <= SWEEP_BOUND) @(posedge clk);
+        length = cycle - close_cycle;
+        if (sweep_active) fail($sformatf("sweep with banks %0d %0d %0d %0d on cycles 0 to 3 not ended %0d cycles after the close",
+                                         bank_of_slot[0], bank_of_slot[1], bank_of_slot[2], bank_of_slot[3], length));
+        if (length > sweep_worst) sweep_worst = length;
+        idle(16);
+        traffic_run = 1'b0;
+      end
+    join
+    drain();
+    if (channel_stalls != stalls_before)
+      fail($sformatf("spread traffic stalled the channels %0d times", channel_stalls - stalls_before));
+    // which window each event fell in depends on when its row was swept, so the
+    // traffic's rows are taken from the design
+    for (int r = TRAFFIC_ROW; r < TRAFFIC_ROW + 8; r++) begin
+      for (int b = 0; b < 4; b++) begin
+        indirect(4 * r + b, 0, '0, row);
+        model_row[4 * r + b] = row;
+      end
+    end
+  endtask
+
   // timer checks
   int tick_seen = 0;
   int last_tick_cycle = -1;
@@ -853,6 +931,17 @@ module aim_vstate_tb #(
     drain();
     if (overruns != base + 1) fail("overrun not counted");
 
+    // Sweep under spread traffic: one plain event every fourth cycle into each vector
+    // bank, each bank on one cycle of four, for every assignment of the four cycles
+    // to the four banks. That includes each bank meeting its events in the read slot
+    // that it would otherwise sweep in, and the two banks of one read phase meeting
+    // theirs in the same slot. A window close then has to end its sweep within the
+    // bound while the traffic runs, and every event is taken in its cycle.
+    $display("test sweep under spread traffic");
+    sweep_worst = 0;
+    for (int order = 0; order < 24; order++) sweep_under_traffic(order);
+    $display("sweep under spread traffic: longest %0d cycles, bound %0d", sweep_worst, SWEEP_BOUND);
+
     // every row against the model
     $display("test final rows");
     fetch_hold = 1'b1;
@@ -873,9 +962,9 @@ module aim_vstate_tb #(
   end
 
   // cycle limit
-  // A passing run ends at cycle 24,838 for one lane and for two. The limit is twice that,
-  // so that added tests have room while a hang ends within seconds.
-  localparam int CYCLE_LIMIT = 50_000;
+  // A passing run ends at cycle 68,161 with one lane and 49,257 with two. The limit is
+  // about twice the longer, so that added tests have room while a hang ends within seconds.
+  localparam int CYCLE_LIMIT = 140_000;
 
   always @(posedge clk) begin
     if (cycle >= CYCLE_LIMIT) begin
