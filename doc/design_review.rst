@@ -483,6 +483,22 @@ are recorded in ``runs/``.
      - ``make check-handoff``: 390 arcs within 10 ps at every corner, the
        largest hold gap -0.15 ps (runs 041 and 042); a two-gate case in
        both timers (run 041)
+   * - G16
+     - With one lane a vector bank swept only in one of its two read
+       slots. Spread traffic that reached each bank in that slot's phase
+       took every one of them while the other read slot stood idle, so
+       the sweep ran until the traffic stopped, and every later window
+       close was an overrun.
+     - high
+     - A bank sweeps in any idle read slot that the other bank of its
+       read phase leaves free; each read cycle is one bank's home slot,
+       where it sweeps first (Estimator lanes and profile table). Under
+       spread traffic the sweep takes about 1,024 cycles with two lanes
+       and at most about 2,048 with one (Sweep time).
+     - the vector-state unit bench's sweep test, all 24 assignments of
+       four cycles to four banks: failed on 22 before the change, longest
+       sweep 2,049 cycles with one lane and 1,025 with two after it
+       (run 045)
 
 Testbench timing at 1 GHz
 -------------------------

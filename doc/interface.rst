@@ -413,6 +413,11 @@ completion that fires at once, no other traffic,    ``fire_valid`` high at most 
 ``fire_ready`` high                                 cycle in which the completion is accepted
 APB transfer, core idle                             ends within 8 cycles of ``pclk``
 window sweep, no events                             512 cycles with two lanes, 1,024 with one
+window sweep, completions spread as above           about 1,024 cycles with two lanes; with one,
+                                                    about 2,048 where events reach vector banks 0
+                                                    and 1 (vector bits 1:0), or 2 and 3, in the
+                                                    same cycles, and about 1,024 otherwise
+
 deadline checks                                     one started every second cycle; under a burst the
                                                     queue of checks drains in about 2,000 cycles for
                                                     all 1,023 vectors

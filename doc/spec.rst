@@ -352,8 +352,13 @@ Estimator lanes and profile table
 
 A sweep operation is a read-modify-write of one row whose update runs in a
 lane during the two update cycles. With two lanes, lane l serves banks l
-and l+2. With one lane, it serves all four banks, which take turns so that
-the lane starts at most one row a cycle. For each row the lane computes
+and l+2. With one lane, it serves all four banks and starts at most one
+row a cycle: banks 0 and 1 read in even cycles and banks 2 and 3 in odd
+ones, and each read cycle is the home slot of one bank of its pair, which
+sweeps there first. The other bank of the pair sweeps in that slot when
+the home bank does not, so a bank sweeps in any of its idle read slots
+that its pair leaves free. The home bank decides from its own state
+alone. For each row the lane computes
 both averages, the band (leading-one position of the new event average,
 halved), reads the profile table entry of the row's profile select and
 band, writes the thresholds and clears the window counts. It replaces only
@@ -835,9 +840,15 @@ Sweep time
 Each bank sweeps 256 rows at one row every second cycle, so the sweep
 takes 512 cycles with two lanes. One lane takes one row a cycle for all
 four banks, so the sweep takes 1,024 cycles. Under full spread traffic
-half of every bank's slots are idle, and both settings take about 1,024
-cycles. The shortest window, 16 ticks, is 8,192 cycles, so the sweep uses
-at most 12.5% of it, and 0.8% of the default window of 256 ticks.
+each bank has one event every fourth cycle, which takes one of its two
+read slots. With two lanes every bank sweeps in the other, and the sweep
+takes about 1,024 cycles. With one lane it takes about 1,024 cycles when
+the two banks of a pair meet their events in different slots, since each
+then sweeps in the slot where the other has its event, and about 2,048
+cycles in the worst alignment of the rotation, when they meet them in
+the same slot and share one lane start in four cycles. The shortest
+window, 16 ticks, is 8,192 cycles, so the sweep uses at most 25% of it,
+and 1.6% of the default window of 256 ticks.
 
 Fire queue credits
 ~~~~~~~~~~~~~~~~~~
