@@ -111,7 +111,8 @@ profile select      77:75     profile used at each window close
 count threshold     85:78     pending count that fires the vector; 0 reads as 1
 time threshold      95:86     ticks an event may wait; values below 32 read as 32
 pending count       111:96    moderated events not yet reported, saturating
-deadline            126:112   tick at which the oldest pending event is due
+deadline            126:112   tick at which the oldest pending event is due; kept
+                              when the pending count clears
 in heap             127       the vector has a deadline entry or one is on its way
 =================== ========= ==========================================================
 
@@ -209,12 +210,13 @@ within 16 cycles of the tick at which it passed.
 Error vector
 ~~~~~~~~~~~~
 
-Vector 0 is the error vector. Every error event, and every moderated
-event that reaches vector 0, fires it at once with cause error and count
-1. Error events are never merged. Consecutive completions of one armed
-queue whose vector is 0 can be merged, and such a group fires vector 0
-once with cause error and the group's count. Vector 0 never holds a pending count and never schedules a check.
-Its window counts are kept like those of any vector.
+Vector 0 is the error vector. Every error event, and every moderated event
+that reaches vector 0, fires it at once with cause error and count 1.
+Error events are never merged. Consecutive completions of one armed queue
+whose vector is 0 can be merged (a doorbell of operation 2 or 3 does not
+separate them), and such a group fires vector 0 once with cause error and
+the group's count. Vector 0 never holds a pending count and never
+schedules a check. Its window counts are kept like those of any vector.
 
 Doorbells
 ~~~~~~~~~
@@ -252,10 +254,11 @@ Events that reach a row after the sweep has passed it count in the new
 window. A window close that comes while the previous sweep is still
 running adds one to the overrun counter and is otherwise ignored, so the
 rows not yet swept count both windows (saturating). A change of the
-profile table or of a profile select takes effect at the next window
-close. When ``WINDOW`` is lowered below the ticks already counted, the
-window closes at the next tick. Window sweeps and deadline checks go on
-while the unit enable is off.
+profile table or of a profile select takes effect for each row at the
+first sweep that reaches the row after the change. When ``WINDOW`` is
+lowered below the ticks already counted, the window closes at the next
+tick. Window sweeps and deadline checks go on while the unit enable is
+off.
 
 Fire requests
 ~~~~~~~~~~~~~
@@ -278,13 +281,16 @@ completion and doorbell on one queue, one cycle     applied in that order: compl
 completion and doorbell on one queue, any cycles    applied in the order of acceptance
 completions on one queue                            applied in the order of acceptance; consecutive
                                                     ones may be merged into one update with the same
-                                                    result
-events of several queues on one vector              each counts once; the merged update gives the same
-                                                    counts as one at a time, and fires once with the
-                                                    summed pending count if the threshold is reached
-                                                    within the merged group
-event, deadline check and window close on one row   each is applied whole, in an order that is free;
-                                                    no update is lost or applied twice
+                                                    result (a doorbell of operation 2 or 3 does not
+                                                    separate them)
+events of several queues on one vector              each counts once, in an order that is free; the
+                                                    merged update gives the same counts as one at a
+                                                    time, and fires once with the summed pending
+                                                    count if the threshold is reached within the
+                                                    merged group
+event, deadline check, window close and indirect    each is applied whole, in an order that is free;
+read on one row                                     no update is lost or applied twice, however long
+                                                    ``fire_ready`` has been low
 field write against an event or doorbell            applied whole, in an order that is free; the fields
                                                     not written keep the event's update
 field write of the enable bit against completions   each completion is applied with the enable bit
@@ -303,6 +309,7 @@ The registers are 32 bits wide at 12-bit byte addresses; address bits 1:0
 are ignored. Writes honour ``pstrb``. ``pprot`` is ignored. An access to
 an address not listed ends with ``pslverr`` high and has no effect (reads
 return 0). Writes to read-only fields are ignored without an error.
+Bits that the table does not list read as 0 and ignore writes.
 
 =========== ================= ====== ========== ================================================
 Address     Name              Access Reset      Fields
@@ -346,10 +353,11 @@ the command has been carried out in the bank pipeline, after which a read
 leaves the row in ``IND_DATA0`` to ``IND_DATA3`` (a queue context in
 ``IND_DATA0`` and ``IND_DATA1``, with ``IND_DATA2`` and ``IND_DATA3``
 zero). A command written while busy is ignored, and so are writes to
-``IND_TARGET`` and ``IND_DATA0`` to ``IND_DATA3``, so that the operands stay
-fixed until the command is done. The error bit is set by a
-refused command and cleared by the next accepted one. Command 3 leaves
-both bits unchanged.
+``IND_TARGET`` and ``IND_DATA0`` to ``IND_DATA3``, so that the operands
+stay fixed until the command is done. The error bit is set by a refused
+command and cleared by the next accepted one. Command 3 leaves both bits
+unchanged. A write command leaves ``IND_DATA0`` to ``IND_DATA3``
+unchanged.
 
 * A field write to a queue context changes only its enable bit and vector,
   taken from ``IND_DATA0`` bits 0 and 12:3.
@@ -364,8 +372,8 @@ both bits unchanged.
 * A vector index above 1,023 is refused with the error bit.
 
 Each command is one read-modify-write in the row's bank, so it never
-undoes an event's update. In a vector bank that events keep busy, a
-command waits until the bank has an idle slot.
+undoes an event's update. In a context or vector bank that traffic keeps
+busy, a command waits until the bank has an idle slot.
 
 Resets and initialization
 -------------------------
@@ -390,13 +398,19 @@ deadline entry then holds its reset value, and the current tick, the
 window counter and all counters start at 0.
 
 An APB transfer that starts, or is waiting, while the core domain is in
-reset or initializing ends with ``pslverr`` high and has no effect. The
-APB side leaves reset at most 3 cycles of ``pclk`` after ``presetn`` rises.
-While it is in reset ``pready`` is low, so a transfer started meanwhile
-waits. A core-domain reset during an APB transfer ends that transfer with
-``pslverr``. An APB reset during a transfer either lets the access take
-place whole, with the data it was started with, or drops it whole. The
-first transfer after either reset is carried out normally.
+reset or initializing ends with ``pslverr`` high and has no effect, as can
+one that starts less than 4 cycles of ``pclk`` after initialization ends.
+The APB side leaves reset at most 3 cycles of ``pclk`` after ``presetn``
+rises. While it is in reset ``pready`` is low, so a transfer started
+meanwhile waits; ``pready`` falls at most 4 cycles of ``pclk`` after
+``presetn`` falls. The first transfer after ``presetn`` rises ends within
+11 cycles of ``pclk``, counted from the rise or from its own start,
+whichever is later. A core-domain reset during an APB transfer ends that
+transfer with ``pslverr``, unless it ends within 4 cycles of ``clk`` and 4
+of ``pclk`` after ``rst_n`` falls. An APB reset during a transfer either
+lets the access take place whole, with the data it was started with, or
+drops it whole. The first transfer after either reset is carried out
+normally.
 
 Rates and latency
 -----------------
@@ -411,7 +425,9 @@ all completions and doorbells in one context bank   at least one completion or d
                                                     merged and can reach one a cycle
 completion that fires at once, no other traffic,    ``fire_valid`` high at most 10 cycles after the
 ``fire_ready`` high                                 cycle in which the completion is accepted
-APB transfer, core idle                             ends within 8 cycles of ``pclk``
+APB transfer, core idle                             ends within 8 cycles of ``pclk``; the first after
+                                                    ``presetn`` rises within 11 (see Resets and
+                                                    initialization)
 window sweep, no events                             512 cycles with two lanes, 1,024 with one
 window sweep, completions spread as above           about 1,024 cycles with two lanes; with one,
                                                     about 2,048 where events reach vector banks 0
@@ -424,13 +440,16 @@ deadline checks                                     one started every second cyc
 =================================================== ===================================================
 
 Latency is counted from the cycle in which the completion is accepted
-(``cpl_valid`` and ``cpl_ready`` high at its rising edge is cycle 0) to the
-first cycle in which ``fire_valid`` is high.
+(``cpl_valid`` and ``cpl_ready`` high at its rising edge is cycle 0) to
+the first cycle in which ``fire_valid`` is high (the acceptance edge
+begins cycle 0, and ``fire_valid`` rises after the edge that begins cycle
+n).
 
 Events always take precedence in a vector bank. A vector bank that events
 keep busy defers its deadline checks, its part of the sweep and indirect
 commands until the traffic eases, so such a fire is late by the length of
 the burst and such a sweep can overrun. The other banks are not held up.
-A window close that lowers a vector's time threshold can make a batch
+A window close or a whole-row write that lowers a vector's time
+threshold can make a batch
 that opened before the vector's old deadline entry was checked fire up to
 the old threshold late.
