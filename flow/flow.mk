@@ -110,12 +110,12 @@ finish: eco
 $(FLOW_BUILD)/final.def: $(FLOW_RESULTS)/6_final.def
 	cp $< $@
 
-# Release 2.3's layout is signed off under its name only as a build of its sources at
+# Release 2.4's layout is signed off under its name only as a build of its sources at
 # THREADS=8 made it: the final DEF and routed netlist must hash as that build's did, and
 # the GDS merged from them must hold the same records apart from the dates it was written.
-# The router repeats only at eight threads. Release 2.0's and 2.2's hash files stay in
-# runs/ for their own commits' checks.
-LAYOUT_RELEASE := 2.3
+# The router repeats only at eight threads. Release 2.0's, 2.2's and 2.3's hash files stay
+# in runs/ for their own commits' checks.
+LAYOUT_RELEASE := 2.4
 LAYOUT_HASH := runs/release-$(LAYOUT_RELEASE)-layout.sha256
 GDS_CONTENT_HASH := runs/release-$(LAYOUT_RELEASE)-gds-content.sha256
 
