@@ -23,12 +23,17 @@ def test_planted_hang_ends_at_the_cycle_limit(tmp_path):
     assert result.returncode != 0, output
     assert "aim_vstate unit test FAILED" in output, output
 
+    bench = (ROOT / "tests" / "unit" / "aim_vstate_tb.sv").read_text()
+    found = re.search(r"localparam int CYCLE_LIMIT = ([\d_]+);", bench)
+    assert found, "the bench's cycle limit is not found"
+    limit = int(found.group(1).replace("_", ""))
+
     for lanes in (1, 2):
         log = (tmp_path / "build" / "unit_vstate" / f"lanes{lanes}" / "sim.log").read_text()
         assert f"LANES={lanes} run ended with exit status" in output, output
         errors = [line for line in log.splitlines() if line.startswith("ERROR")]
         assert errors, log
         # the plant is a hang, so the limit is the first and only error
-        assert re.fullmatch(r"ERROR cycle \d+: cycle limit of 50000 reached, the run hangs", errors[0]), errors
+        assert re.fullmatch(rf"ERROR cycle \d+: cycle limit of {limit} reached, the run hangs", errors[0]), errors
         assert len(errors) == 1, errors
         assert f"PASS aim_vstate_tb LANES={lanes}" not in log
