@@ -37,3 +37,10 @@ release,commit,kind,path,sha256
 2.3,b95f7d510291341987c9bd9b64ff1ac17b9ede5d,file,tb/macros/fakeram_256x128.sv,566e3c884052c94e00628ab6d2cebedd60a5696ab45b7b09b011248355f63397
 2.3,b95f7d510291341987c9bd9b64ff1ac17b9ede5d,file,tb/macros/fakeram_256x64.sv,9b2b7572b43fa465bb424716d58b448ccc4874105dcddee7661346b080338455
 2.3,b95f7d510291341987c9bd9b64ff1ac17b9ede5d,pending,"*  any item may stand open while the testbench is locked for a job that pushes power, speed or area",b64f7873dd18a229a7383a563aed60a54150296d10e2023bbaeaf6094ecf77d8
+2.4,ed0fa65a8e73a30fc34016039e45e12b64694dca,file,signoff/aim.limits.toml,19e866cd152f7edd3b75f7cf3070bae66466798beeb32c0f38a819dc0747e5e0
+2.4,ed0fa65a8e73a30fc34016039e45e12b64694dca,file,tb/aim_tb.sv,a233dc650140c37a6353c9d8b72e69d6d4faa7054ae443e201b5733c67088a72
+2.4,ed0fa65a8e73a30fc34016039e45e12b64694dca,file,tb/macros/fakeram7_128x64.sv,f76aa9d6c2413952a46e32eff06a2519535b0e241c397822b0dffee157e3997b
+2.4,ed0fa65a8e73a30fc34016039e45e12b64694dca,file,tb/macros/fakeram7_64x28.sv,1d3538df47b5d8a69fcca237f53c1360475585c85cdb62e5243069dcebbbfdc1
+2.4,ed0fa65a8e73a30fc34016039e45e12b64694dca,file,tb/macros/fakeram_256x128.sv,566e3c884052c94e00628ab6d2cebedd60a5696ab45b7b09b011248355f63397
+2.4,ed0fa65a8e73a30fc34016039e45e12b64694dca,file,tb/macros/fakeram_256x64.sv,9b2b7572b43fa465bb424716d58b448ccc4874105dcddee7661346b080338455
+2.4,ed0fa65a8e73a30fc34016039e45e12b64694dca,pending,"*  any item may stand open while the testbench is locked for a job that pushes power, speed or area",b64f7873dd18a229a7383a563aed60a54150296d10e2023bbaeaf6094ecf77d8
