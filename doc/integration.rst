@@ -70,15 +70,15 @@ block therefore feeds each net on every strap of that net under a bump's
 16 um pad, at three points along each strap. These points are the power
 sources of the sign-off configuration, written by ``make ir-drop``. If the
 chip's bumps fall elsewhere, the block's drop must be analysed again with
-their positions. With these sources the block's own static drop is 0.87%
-on VDD and 0.96% on VSS at the power of the 1 GHz part's traffic window
-(release 2.2, run 036, an estimate on the SRAMs' typical power). The drop
+their positions. With these sources the block's own static drop is 1.05%
+on VDD and 0.95% on VSS at the power of the 1 GHz part's traffic window
+(release 2.4, run 046, an estimate on the SRAMs' typical power). The drop
 inside the block adds to the chip's own, so the chip's budget must leave
 the block its share of the 2% per rail.
 
 At full load, one completion a cycle with the queues spread over the
 banks, the block draws the power below at TT, on the workload run's
-traffic window at each grade's clock (runs 036 and 038). The
+traffic window at each grade's clock (release 2.4, runs 046 and 048). The
 figures are estimates: the SRAMs have typical views only, and their views
 charge energy on every clock edge that reaches the macro, whatever the
 enable, plus the specification's fixed 1.2 mW a 256x128 macro and 0.5 mW a
@@ -89,9 +89,9 @@ thermal and supply budgets are the traffic window's.
 =============================== =============== ===============
 Power at TT, traffic window     1 GHz part      875 MHz part
 =============================== =============== ===============
-outside the SRAMs               10.47 mW        9.27 mW
-SRAMs                           25.25 mW        23.91 mW
-in all                          35.72 mW        33.18 mW
+outside the SRAMs               10.45 mW        9.24 mW
+SRAMs                           25.42 mW        24.06 mW
+in all                          35.87 mW        33.30 mW
 =============================== =============== ===============
 
 The heap's SRAM levels are not accessed on the traffic window. On the
@@ -100,7 +100,7 @@ they are (22,009 accesses in 43.4 us at 1 GHz): there the block draws
 5.56 mW outside the SRAMs and 21.78 mW in all, less than on the traffic
 window because completions arrive at an eighth of the full rate, and the
 heap's four SRAMs add 1.38 mW of internal power to their leakage (run
-028, on release 2.0's layout; not measured again on release 2.2's).
+028, on release 2.0's layout; not measured again on release 2.4's).
 
 Clocks and resets
 -----------------
@@ -117,10 +117,10 @@ In scan shift both clocks run at 100 MHz. The block's only clock crossing
 is its APB bridge, which synchronizes a four-phase handshake in both
 directions.
 
-``pclk`` drives one BUFx2 placed at the pin, which in turn drives the root
-of its tree; ``clk`` drives the root of the core tree, a BUFx12 at the
-pin, directly (release 2.2). The timing models give each pin's load:
-1.40 fF on ``clk`` and 0.77 fF on ``pclk`` at ``SS_eol``. The block's
+``clk`` and ``pclk`` each drive the root of their tree, a BUFx12 at the
+pin, directly, with no buffer ahead of it (release 2.4). The timing
+models give each pin's load: 1.53 fF on ``clk`` and 1.70 fF on ``pclk``
+at ``SS_eol`` (1.63 and 1.80 fF at ``TT``, 1.78 and 1.95 fF at ``FF``). The block's
 insertion delay includes every cell from the pin on.
 
 Both resets are asynchronous inputs, synchronized inside the block and
@@ -171,7 +171,7 @@ only and carry a 10% derate, so figures that rest on them are estimates.
 A chip that times the block flat, with its own clock tree and one
 extraction of both levels, can read hold inside the block a few
 picoseconds worse than the block alone. The block is repaired to a hold
-margin of 10 ps and signs off with +10.1 ps at ``FF`` (release 2.2, run 036), so
+margin of 10 ps and signs off with +12.2 ps at ``FF`` (release 2.4, run 046), so
 flat timing should keep at least 6 ps of hold margin on the block's
 internal paths and on the paths into its port registers.
 
@@ -391,6 +391,52 @@ rises from 0.77 to 1.42 fF, since the pin buffer moved from one clock to
 the other. The models are written with the layout tool timing a signal on
 two inputs of one gate input by input, as OpenSTA does; every arc agrees
 with the block's own timing within 10 ps at every corner.
+
+Release 2.4: the one-lane sweep
+-------------------------------
+
+Release 2.4 is a new layout of the same block after one RTL change, for
+both grades (runs 045 to 048): with one lane, a vector bank sweeps in any
+idle read slot that the other bank of its read phase leaves free, so
+that spread traffic no longer holds a window sweep off (the interface's
+rates table gives the sweep's length under traffic). No port, register or
+reset changes. Outline, pins, abstract (release 1.2's, byte for byte),
+spare groups and scan chains are release 2.3's; the placement differs
+throughout, and neither clock pin has a buffer ahead of its root (root
+input slew at ``SS_eol`` 46.7 ps on ``clk`` and 48.3 ps on ``pclk``,
+under the 50 ps rule). The chip balances its own tree against these
+figures (own clock report, latest and earliest register or SRAM clock pin
+of ``clk``; the sign-off command's mean arrival, against which the port
+budgets count):
+
+=============================== ================= ================= =================
+``clk`` arrival, ps             ``SS_eol``        ``TT``            ``FF``
+=============================== ================= ================= =================
+latest (insertion)              304.0 (319.3)     223.0 (232.8)     188.4 (193.6)
+earliest                        275.7 (271.5)     201.9 (197.4)     169.0 (164.0)
+skew                            28.2 (47.9)       21.1 (35.4)       19.4 (29.6)
+mean arrival                    267.8 (278.9)     201.8 (208.1)     170.5 (173.9)
+=============================== ================= ================= =================
+
+(Release 2.3's figures in brackets.) The insertion at ``SS_eol`` is 46.0
+ps under the limit of 350 ps and 21.0 ps under the project's aim of 325
+ps. ``pclk``'s tree: 159.6 ps at ``SS_eol``, skew 3.5 ps, mean arrival
+145.7 ps.
+
+Hold inside the block signs off at +12.2 ps at ``FF`` (+11.6), so the 6
+ps of margin that flat timing should keep still stands. Setup at
+``SS_eol`` is +41.4 ps (+32.8), on the doorbell port budget. Power
+outside the SRAMs at 1 GHz is 10.45 mW (10.05), the clock's share 3.84 mW
+(3.51); the drop is 1.05% on VDD and 0.95% on VSS (0.92% and 0.93%).
+
+A chip team that holds release 2.3's views keeps the abstract LEF, the
+constraints as kept (``func.sdc``, ``shift.sdc``), the technology script
+and the aged Liberty it writes, and its floorplan, pin and power planning.
+It takes again the GDS, the netlist, the SPEF, the three timing models and
+the six resolved constraint files, and the manifest: 54 of the 68 files
+are release 2.3's byte for byte (run 046). In the models the ``clk`` pin's
+load rises from 0.75 to 1.53 fF at ``SS_eol`` and the ``pclk`` pin's
+from 1.42 to 1.70 fF, since neither pin has a buffer now.
 
 Delivered views
 ---------------
