@@ -933,8 +933,8 @@ module aim_vstate_tb #(
 
     // Sweep under spread traffic: one plain event every fourth cycle into each vector
     // bank, each bank on one cycle of four, for every assignment of the four cycles
-    // to the four banks. That includes each bank meeting its events in the read slot
-    // that it would otherwise sweep in, and the two banks of one read phase meeting
+    // to the four banks. That includes each bank meeting its events in its home slot,
+    // where it sweeps first, and the two banks of one read phase meeting
     // theirs in the same slot. A window close then has to end its sweep within the
     // bound while the traffic runs, and every event is taken in its cycle.
     $display("test sweep under spread traffic");
