@@ -1,6 +1,175 @@
 Releases
 ========
 
+Release 2.4
+-----------
+
+Release 2.4 of ``aim`` is commit ed0fa65. It is a new layout of the same
+block after one RTL change, for the 1 GHz grade and the 875 MHz part on
+the same final database. With one estimator lane, a vector bank now
+sweeps in any idle read slot that the other bank of its read phase leaves
+free, so that spread traffic cannot hold a window sweep off (review
+finding G16). The vector-state unit bench's new test (one event
+every fourth cycle into each bank, all 24 alignments, a close, a bound on
+the sweep's end) failed on 22 alignments before the change; after it the
+longest sweep is 2,049 cycles with one lane and 1,025 with two (run 045).
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+that commit with the specification's lock beside it and an empty build
+folder (run 046) rebuilt the layout whose hashes were committed before
+the run, and ended::
+
+   SIGNOFF PASS aim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+``signoff run signoff/aim.toml --release`` on the same build, with its own
+output folder (run 047), passed with nothing open, the lock and the record
+check (23 of 23 against run 046) among its 30 passes. ``make grade-875``
+and ``make grade-875-drop`` on the same build (run 048) timed the 875 MHz
+part at 1.1428 ns (setup +184.2 ps at ``SS_eol``), measured its power
+(9.244 mW outside the SRAMs), its coverage (99.86% of lines, 98.14% of
+branches) and its drop (0.93% on VDD, 0.85% on VSS).
+
+Release 2.3 (commit b95f7d5) is the previous signed-off release. The
+release commit differs from release 2.3's in the vector bank and vector
+state RTL, the vector-state unit bench, the layout's hash files and the
+release that the layout check names, the specification, interface and
+review table, and run records. No file of the constraints, the layout
+steps or the testbench changed; the lock is release 2.3's.
+
+What changed since release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rtl/aim_vstate_bank.sv``: each read cycle is the home slot of one bank
+  of its pair, which sweeps there first; the other bank sweeps in it when
+  the home bank makes no sweep claim, the claim made from the home bank's
+  own state. The sweep state's clock gate opens in every idle read slot
+  while a sweep is pending. Two lanes are unchanged.
+- ``rtl/aim_vstate.sv``: each bank's claim wired to the other bank of its
+  read phase; a simulation check that each lane is offered at most one
+  sweep row a cycle.
+- ``tests/unit/aim_vstate_tb.sv``: the sweep test under spread traffic, and
+  a cycle limit of 140,000; ``tests/test_vstate_watchdog.py`` reads the
+  limit from the bench.
+- The specification's lane and Sweep time sections and the interface's
+  rates table give the sweep's length under spread traffic.
+- ``make check-layout-release`` checks release 2.4's hash files and names
+  release 2.4; release 2.0's, 2.2's and 2.3's stay.
+
+Figures
+~~~~~~~
+
+Release 2.3's figures are runs 042 and 044; release 2.4's are runs 046 and
+048, and the census and power by class run 045 (run 045's layout is run
+046's, by their hash files). Power and drop are taken over the workload's
+traffic window and rest on the SRAMs' typical views (estimates).
+
+======================================= ======================== ======================== ========================
+Figure                                  Release 2.3, 1 GHz       Release 2.4, 1 GHz       Release 2.4, 875 MHz
+                                        (run 042)                (run 046)                (run 048)
+======================================= ======================== ======================== ========================
+sign-off                                SIGNOFF PASS, 29 passed  SIGNOFF PASS, 29 passed  timing, power, coverage
+                                        (record: --record)       (record: --record)       and drop checks
+release bars                            passed (run 043)         passed (run 047)         (the same layout)
+longest sweep under spread traffic,     not ended while the      2,049 / 1,025 cycles     the same RTL
+one / two lanes (unit bench)            traffic ran / 1,025      (run 045)
+synthesized cells                       78,929                   78,987                   the same layout
+repair cells, area (census, net)        14,279, 1,470.5 um2      12,218, 1,439.3 um2      the same layout
+cell area, placed cells                 14,266 um2, 98,771       14,252 um2, 96,361       the same layout
+hold buffers, SLVT share                4,337, 4.8%              4,610, 4.0%              the same layout
+wire length                             620,133 um               653,554 um               the same layout
+clock insertion, latest (SS_eol)        319.3 ps                 304.0 ps                 the same tree
+earliest, skew (SS_eol)                 271.5, 47.9 ps           275.7, 28.2 ps           the same tree
+worst clock slew                        54.8 ps                  48.7 ps                  the same tree
+setup, func, SS_eol / TT / FF           +32.8 / +159.1 / +209.8  +41.4 / +162.5 / +211.8  +184.2 / +305.3 / +354.6
+                                        ps                       ps
+setup, shift, SS_eol                    +431.2 ps                +600.6 ps                +743.4 ps
+hold, FF / TT / SS_eol                  +11.6 / +19.2 / +29.9 ps +12.2 / +19.0 / +24.3 ps +12.2 / +19.0 / +24.3 ps
+power outside the SRAMs                 10.051 mW                10.446 mW                9.244 mW
+power of the repair cells               1.527 mW                 1.494 mW                 not run
+power in all, in the SRAM views         35.404, 25.353 mW        35.866, 25.421 mW        33.304, 24.060 mW
+static drop, VDD / VSS                  0.92% / 0.93%            1.05% / 0.95%            0.93% / 0.85%
+coverage, lines / branches              99.86% / 98.31%          99.86% / 98.31%          99.86% / 98.14%
+mutants caught, all / control           96.7% of 30, 90.0% of 20 96.7% of 30, 90.0% of 20 not run
+planted faults caught                   4 of 4                   4 of 4                   not run
+the nine runs in the bench check        63 s                     71 s                     not run
+======================================= ======================== ======================== ========================
+
+What was run
+~~~~~~~~~~~~
+
+- The vector-state unit bench with its new test, one and two lanes, on
+  release 2.3's RTL and on the changed RTL (run 045).
+- ``make finish THREADS=8`` from an empty build folder, the own checks,
+  ``make census``, ``make power-breakdown`` and a partial run of the
+  sign-off command on that build, whose hash files the release commit
+  holds (run 045); on another build folder the model and script tests,
+  the unit benches, the command's lock, design, bench and mutants
+  checks, the testbench in the four-state simulator, the reset runs and
+  the benches at three periods.
+- The whole sign-off command, every check, with the lock beside the
+  checkout and ``--record`` in run 046, and with ``--release`` in run 047
+  on the same build.
+- In the same ``make signoff``: the layout check against release 2.4's
+  hashes and the project's own checks (floorplan, grid, spare groups,
+  clock report, SLVT share, scan shift through all 16 chains, the reset
+  runs from random starts, equivalence, the hand-off checks with release
+  1.2's abstract hash and all three models within 10 ps, and the manifest).
+- Release 2.3's views rebuilt on this machine from a clean checkout of
+  b95f7d5 (its layout check passed), to compare the manifests.
+- ``make mutants-compare`` on run 046's table against run 026's.
+- On run 046's build: ``make grade-875`` and ``make grade-875-drop`` (run
+  048).
+- ``make release-lock RELEASE=2.4`` wrote release 2.4's lock, equal to
+  the lock that run 046 compared.
+- CI (``.ci/run``, ``make ci``) on a clean clone of 33cebb2 (the release
+  commit's sources with the mended watchdog test, the record of run 046's
+  figures and the pictures) with an empty home: 16 passed, 0 failed, in
+  30 minutes.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- A sweep-time measurement at the top level: the figures are the
+  vector-state unit bench's, from the close to the end of the sweep.
+- Power at any corner but TT, glitch power, and SRAM views other than the
+  typical one.
+- ``make formal`` (the heap's logic is release 1.3's) and ``make
+  power-heap`` on the new layout.
+- The census's tree tracing against release 2.3's census, whose build is
+  not on this machine: the census of this layout was read on its own.
+- Everything that release 1.0 lists below as not run stays not run.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Release 2.3's misses carry over, except its skew and insertion, which
+fell, and its setup margin, which rose; and these moved or are new:
+
+- With one lane the sweep takes about 2,048 cycles where the two vector
+  banks of a read phase meet their events in the same cycles, twice the
+  two-lane figure; it stays within a quarter of the shortest window.
+- The repair area is 73% of release 2.2's (1,439.3 um2), over the half
+  that release 2.3 aimed at; the causes were measured on release 2.3's
+  layout only (run 039).
+- Power outside the SRAMs rose 0.395 mW with this layout's clock tree
+  (657 buffers against 615) and hold buffers (4,610 against 4,337); the
+  VDD drop rose from 0.92% to 1.05%. Why the tree came out larger was not
+  traced.
+- Setup in shift mode rose from +431.2 to +600.6 ps on ``rst_n`` into the
+  reset synchronizer; not traced.
+- The nine bench runs took 71 s in run 046 against 63 s in run 042, with
+  the testbench unchanged; not traced.
+- ``make mutants-compare`` reports MUTANTS WORSE after an RTL change that
+  moves lines, since it matches mutants by their text with the line
+  number; the six it named were read one by one (run 046). Mutant 29
+  (``sweep_ready`` stuck at 1 in the operation gate's enable), caught in
+  run 026, is now judged equivalent by the sign-off command.
+- The release commit ed0fa65 holds the watchdog test that names the
+  bench's old cycle limit and fails in ``make test-python``; commit
+  22866dd mends it, and no layout or sign-off step runs it.
+
+Release 2.4's lock is release 2.3's, file for file
+(``runs/release-locks.csv``).
+
 Release 2.3
 -----------
 

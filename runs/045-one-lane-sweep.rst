@@ -19,8 +19,8 @@ What was run
   and on the changed RTL of commit aaeff1e, 2026-12-28.
 - ``make finish THREADS=8`` from an empty build folder on aaeff1e's
   sources, then ``make views check-floorplan check-grid check-spares
-  clock-report slvt-share check-handoff`` and ``make census`` on the same
-  build; ``make layout-release-hashes`` wrote the hash files of commit
+  clock-report slvt-share check-handoff``, ``make census`` and ``make
+  power-breakdown POWER_THREADS=2`` on the same build; ``make layout-release-hashes`` wrote the hash files of commit
   ed0fa65 from it.
 - The sign-off command's ``--only placement,slack,electrical,clocks,
   routing,power,ir -j 4`` on the same build, beside run 046's sign-off,
@@ -114,8 +114,8 @@ slew 46.7 ps on ``clk`` and 48.3 ps on ``pclk`` at ``SS_eol``, within
 own check passed: floorplan, grid, spare groups, clock report, SLVT, and
 the hand-off checks with the abstract equal to release 1.2's and all 390
 model arcs within 10 ps at every corner. The partial sign-off run passed
-placement, electrical, slack and power (the rest were still running when
-run 046 had passed them).
+all seven checks it ran (placement, electrical, slack, clocks, routing,
+power, ir), with the figures that run 046 then gave.
 
 Separate build: the model and script tests passed but for the watchdog
 test above (251 of 252; it passed after 22866dd), the unit benches, the

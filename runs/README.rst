@@ -55,6 +55,10 @@ Run   Commit     Stage        WNS (ps)    TNS (ns)   Hold (ps) Overflow DRC   Ce
 042   b95f7d5    sign-off     +32.8       0.0        +11.6     0        0     14,266 um2 042-release-2.3-signoff.rst
 043   b95f7d5    release      +32.8       0.0        +11.6     0        0     14,266 um2 043-release-2.3-bars.rst
 044   b95f7d5    875 MHz      +175.6      0.0        +11.6                    14,266 um2 044-release-2.3-875-mhz.rst
+045   aaeff1e    final        +39.3       0.0        +12.2     0        0     14,252 um2 045-one-lane-sweep.rst
+046   ed0fa65    sign-off     +41.4       0.0        +12.2     0        0     14,252 um2 046-release-2.4-signoff.rst
+047   ed0fa65    release      +41.4       0.0        +12.2     0        0     14,252 um2 047-release-2.4-bars.rst
+048   ed0fa65    875 MHz      +184.2      0.0        +12.2                    14,252 um2 048-release-2.4-875-mhz.rst
 ===== ========== ============ =========== ========== ========= ======== ===== ========== ==============================================
 
 Synthesis timing uses ideal clocks and no wires. Placement timing uses
@@ -195,3 +199,16 @@ record, and the layout check passing on the hashes committed before the
 run. Run 043 is the sign-off command with ``--release`` on run
 042's build, and run 044 the 875 MHz part's timing, power, coverage and
 drop on the same build.
+
+Run 045 adds the vector-state unit bench's sweep test under spread
+traffic, sees it fail on release 2.3's RTL and pass on the changed RTL,
+and lays out the changed design with ``make finish THREADS=8`` from an
+empty build folder; its row is that build at the flow's final report, with
+the census's cell area, and its build wrote the hash files. Run 046 is
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+the release 2.4 commit ed0fa65 with the lock beside it: SIGNOFF PASS with
+29 passes, the record check not applicable in a run that writes the
+record, and the layout check passing on the hashes committed before the
+run. Run 047 is the sign-off command with ``--release`` on run 046's
+build, and run 048 the 875 MHz part's timing, power, coverage and drop on
+the same build.
